@@ -1,0 +1,117 @@
+espalier_shp interface
+======================
+
+The block has a video input and a video output on the pixel clock ``clk``, an
+APB3 slave on ``pclk``, and scan ports. The two clocks are asynchronous. The
+function behind the ports is given in the specification (specification.rst).
+
+Ports
+-----
+
+===================  =====  =====  ======  ============================================
+Port                 Dir    Width  Clock   Function
+===================  =====  =====  ======  ============================================
+clk                  in     1              pixel clock, 118 MHz
+rst_n                in     1      async   pixel domain reset, active low
+s_axis_tdata         in     20     clk     two input pixels, even in bits 9:0
+s_axis_tvalid        in     1      clk     input beat valid
+s_axis_tready        out    1      clk     input beat accepted when high with TVALID
+s_axis_tuser         in     1      clk     first beat of a frame
+s_axis_tlast         in     1      clk     last beat of a line
+m_axis_tdata         out    20     clk     two output pixels, even in bits 9:0
+m_axis_tvalid        out    1      clk     output beat valid
+m_axis_tready        in     1      clk     output beat taken when high with TVALID
+m_axis_tuser         out    1      clk     first beat of a frame
+m_axis_tlast         out    1      clk     last beat of a line
+pclk                 in     1              APB clock, 50 MHz
+presetn              in     1      async   APB domain reset, active low
+paddr                in     12     pclk    byte address
+psel                 in     1      pclk    select
+penable              in     1      pclk    access phase
+pwrite               in     1      pclk    write when high
+pwdata               in     32     pclk    write data
+prdata               out    32     pclk    read data, zero outside a read's access phase
+pready               out    1      pclk    always high, no wait states
+pslverr              out    1      pclk    error response, valid in the access phase
+scan_en              in     1      clk     scan shift enable
+test_mode            in     1      static  bypasses the reset synchronizers
+scan_in              in     8      clk     scan chain inputs
+scan_out             out    8      clk     scan chain outputs, gated by scan_en
+===================  =====  =====  ======  ============================================
+
+AXI4-Stream rules hold on both video ports. An output beat, once valid, keeps
+its data until it is taken. ``s_axis_tready`` may fall without a transfer.
+
+Registers
+---------
+
+Addresses are byte addresses on ``paddr``. Every access is 32 bits wide, and
+``paddr[1:0]`` is ignored. An access to an address not listed completes with
+PSLVERR, and a read of it returns zero.
+
+========  ==================  ======  ===========================================
+Address   Name                Access  Content
+========  ==================  ======  ===========================================
+0x000     ID                  RO      0x5348_5000 plus RADIUS
+0x004     CTRL                RW      bit 0 COMMIT: write 1 to request a commit,
+                                      reads 1 while a commit is pending
+0x008     STATUS              W1C     error flags, see below
+0x00C     FRAME_COUNT         RO      bits 15:0, frames started, wraps
+0x010     WIDTH               staged  bits 10:0, line width in pixels
+0x014     HEIGHT              staged  bits 10:0, frame height in lines
+0x018     MARGIN              staged  bits 9:0, clamp margin
+0x01C     EDGE_THRESHOLD      staged  bits 11:0, least edge strength sharpened
+0x020     CONTRAST_THRESHOLD  staged  bits 12:0, least zeroth moment sharpened
+0x100     RATIO0 to RATIO31   staged  entry 2n in bits 11:0 and 2n+1 in bits 27:16
+to 0x17C                              of RATIOn (address 0x100 + 4n), Q2.10
+========  ==================  ======  ===========================================
+
+Bits not listed read as zero and are ignored on writes. A write to ID or
+FRAME_COUNT completes with PSLVERR and changes nothing.
+
+STATUS bits are set by events and cleared by writing 1:
+
+===  ==================  ==========================================================
+Bit  Name                Set when
+===  ==================  ==========================================================
+0    TUSER_MISSING       a beat outside a frame had TUSER low and was discarded
+1    TUSER_EARLY         a beat inside a frame had TUSER high
+2    TLAST_EARLY         TLAST was high before the line's last beat
+3    TLAST_LATE          TLAST was low on the line's last beat
+4    GEOMETRY_REFUSED    a commit was requested with a staged width or height
+                         out of range
+===  ==================  ==========================================================
+
+Reset values: CTRL, STATUS and FRAME_COUNT are zero after ``presetn``. The
+staged registers have no reset and must all be written before the first
+commit.
+
+Where requests meet
+-------------------
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Staged write while a commit is pending         PSLVERR, the register keeps its value
+Commit request while one is pending            PSLVERR, no new request
+Commit request with a bad staged geometry      no request, GEOMETRY_REFUSED set, no PSLVERR
+Event and a write of 1 to its STATUS bit in    the bit stays set: the event wins
+the same cycle
+``presetn`` during a pending commit            the request is cleared, the staged values
+                                               stay. If the pixel domain has taken the
+                                               request it completes its loads, and COMMIT
+                                               reads 1 until it has
+``rst_n`` during a pending commit              a taken commit is abandoned and the defaults
+                                               are loaded. A request still set in ``pclk``
+                                               is taken at the next frame's first beat
+Back-pressure on the output during flush       flush steps wait for credit like input beats.
+lines                                          ``s_axis_tready`` stays low until the flush
+                                               line ends
+A frame's first beat offered during a flush    it waits (``s_axis_tready`` low) until the
+line                                           flush line ends, then its lines carry the
+                                               remaining flush lines if its width is the
+                                               old one. Otherwise the flush lines all run
+                                               alone first
+TUSER inside a frame                           the beat waits while fill beats complete
+                                               the old frame, then starts the new one
+=============================================  ==============================================

@@ -1,0 +1,422 @@
+espalier_shp specification
+==========================
+
+espalier_shp sharpens the luma of upscaled video for a 1080p monitor scaler.
+It takes two 10-bit pixels per clock on an AXI4-Stream input, rebuilds each
+pixel from the gradient profile along the edge normal through it, and returns
+two pixels per clock on an AXI4-Stream output. The profile is narrowed by a
+64-entry ratio table indexed by the profile's width. The block runs at 118 MHz
+on IHP SG13G2, holds its line buffers in six 512x64 single-port SRAMs, and is
+hardened flat as one level named ``espalier_shp``.
+
+Ports and registers are listed in the interface description (interface.rst).
+The floorplan and clocking are in the physical plan (physical.rst). This
+document fixes the function, which the reference model (``model/``) follows
+bit for bit.
+
+Parameters
+----------
+
+The search radius along the normal is ``RADIUS``, from 2 to 4. The block
+holds ``2*RADIUS`` line buffers and a window of ``2*RADIUS+1`` rows by
+``2*RADIUS+2`` columns. The delivered design uses ``RADIUS`` = 3, which gives
+six SRAMs and a 7x8 window. Figures in this document are for that value
+unless stated otherwise.
+
+Video stream
+------------
+
+Each input beat carries two horizontally adjacent pixels. TDATA bits 9:0 hold
+the even pixel (column 2j) and bits 19:10 the odd pixel (column 2j+1). TUSER
+marks the first beat of a frame and TLAST the last beat of a line. The output
+stream has the same format.
+
+A frame has the geometry of the active configuration when its first beat is
+accepted. The width W is a multiple of 6 from 24 to 1920 pixels, so a line has
+W/2 beats and W/6 SRAM words. The height H is from 8 to 2047 lines.
+
+Beats are placed by count. Line ends and frame ends follow from the geometry,
+and TUSER and TLAST are only checked against it:
+
+* A beat accepted outside a frame with TUSER low is discarded and sets
+  ``TUSER_MISSING``. After ``rst_n`` the block is outside a frame, so a
+  stream that was interrupted by the reset is discarded up to the next
+  frame's first beat.
+* A beat accepted inside a frame with TUSER high, other than the frame's
+  first, sets ``TUSER_EARLY``. The beat is held (``s_axis_tready`` low), the
+  rest of the old frame is completed with fill beats, and the held beat then
+  starts the new frame. Each fill beat repeats the last accepted beat's
+  TDATA. The old frame's output is therefore complete, and the blender sees
+  whole frames.
+* TLAST high on a beat that is not the last of its line sets ``TLAST_EARLY``.
+  TLAST low on a line's last beat sets ``TLAST_LATE``. In both cases the beat
+  is taken as a normal pixel beat.
+
+The output frame has H lines of W/2 beats. ``m_axis_tuser`` is high on its
+first beat and ``m_axis_tlast`` on the last beat of every line.
+
+Window and border rule
+----------------------
+
+Output pixel (x, y) is computed from the window of pixels (x+dc, y+dr) for dr
+and dc from -RADIUS to RADIUS. Pixels outside the frame are replaced by the
+nearest frame pixel, by clamping the offsets::
+
+    u = min(RADIUS, y)          d = min(RADIUS, H-1-y)
+    l = min(RADIUS, x)          r = min(RADIUS, W-1-x)
+    P(dr, dc) = pixel(x + clamp(dc, -l, r), y + clamp(dr, -u, d))
+
+Every read of the window in the steps below goes through P.
+
+Pixel function
+--------------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift to the right
+(rounding towards minus infinity), and ``sat(v, lo, hi)`` limits v to the
+range. The steps below are given for one pixel and are applied to both pixels
+of a beat.
+
+Sobel gradient
+~~~~~~~~~~~~~~
+
+::
+
+    sx = P(-1,1) + 2 P(0,1) + P(1,1) - P(-1,-1) - 2 P(0,-1) - P(1,-1)
+    sy = P(1,-1) + 2 P(1,0) + P(1,1) - P(-1,-1) - 2 P(-1,0) - P(-1,1)
+    gx = sx >> 1
+    gy = sy >> 1
+
+The sums reach plus or minus 4092, so the shift keeps gx and gy within 12-bit
+signed (plus or minus 2046). A positive gy means that intensity grows
+downwards. The 3x3 minimum ``mn`` and maximum ``mx`` are taken over P(dr, dc)
+for dr and dc from -1 to 1. The edge strength is ``e = |gx| + |gy|``.
+
+Direction
+~~~~~~~~~
+
+The gradient direction is quantized to 16 sectors of 22.5 degrees, sector s
+centred on the angle s x 22.5 degrees measured from the +x axis towards +y.
+With ``ax = |gx|`` and ``ay = |gy|``, the angle within the quadrant is
+``a = t1 + t2 + t3 + t4`` (0 to 4), where each term is 1 when its comparison
+holds:
+
+=====  ===================  =========================
+Term   Comparison           Boundary
+=====  ===================  =========================
+t1     256 ay > 51 ax       tan 11.25 degrees
+t2     256 ay > 171 ax      tan 33.75 degrees
+t3     256 ay > 383 ax      tan 56.25 degrees
+t4     256 ay > 1287 ax     tan 78.75 degrees
+=====  ===================  =========================
+
+The sector then follows from the signs:
+
+=============  ==============  ==================
+gx             gy              Sector s
+=============  ==============  ==================
+0 or more      0 or more       a
+below 0        0 or more       8 - a
+below 0        below 0         8 + a
+0 or more      below 0         (16 - a) mod 16
+=============  ==============  ==================
+
+Normal offsets
+~~~~~~~~~~~~~~
+
+The samples lie along the gradient direction of the sector, stepping one
+pixel at a time along the major axis. For sector s with angle t = s x 22.5
+degrees, sample d (d = 1 to RADIUS) is at::
+
+    |cos t| >= |sin t|:   dc = d sign(cos t),   dr = round(d sin t / |cos t|)
+    otherwise:            dr = d sign(sin t),   dc = round(d cos t / |sin t|)
+
+rounded to the nearest integer (no case falls on a half). Sample -d is at
+(-dr, -dc), and sample 0 is the pixel itself. For sectors 0 to 4 this gives:
+
+======  ===========  ===========  ===========  ===========
+Sector  d = 1        d = 2        d = 3        d = 4
+======  ===========  ===========  ===========  ===========
+0       (0, 1)       (0, 2)       (0, 3)       (0, 4)
+1       (0, 1)       (1, 2)       (1, 3)       (2, 4)
+2       (1, 1)       (2, 2)       (3, 3)       (4, 4)
+3       (1, 0)       (2, 1)       (3, 1)       (4, 2)
+4       (1, 0)       (2, 0)       (3, 0)       (4, 0)
+======  ===========  ===========  ===========  ===========
+
+Entries are (dr, dc). Sectors 5 to 7 mirror sectors 3 to 1 in dc, and
+sectors 8 to 15 are sectors 0 to 7 with both offsets negated. Every sector
+and distance gives distinct samples, so no sample is used twice.
+
+Profile and moments
+~~~~~~~~~~~~~~~~~~~
+
+The samples are ``p[d] = P(dr_d, dc_d)`` for d from -RADIUS to RADIUS. Their
+neighbour differences form the profile ``g[k] = p[k+1] - p[k]`` for k from
+-RADIUS to RADIUS-1. Difference k lies at position k + 1/2, which is held
+doubled as ``X[k] = 2k + 1``.
+
+Only the run of positive differences next to the pixel takes part in the
+moments. A difference is kept when it is positive and every difference
+between it and the pixel is kept::
+
+    keep[0]  = g[0] > 0           keep[k]  = g[k] > 0 and keep[k-1]    (k > 0)
+    keep[-1] = g[-1] > 0          keep[k]  = g[k] > 0 and keep[k+1]    (k < -1)
+    h[k] = g[k] if keep[k] else 0
+
+The sampling direction follows the gradient, so an edge through the pixel
+gives positive differences, and the opposite flank of a thin line is left
+out. The moments are::
+
+    m0 = sum h[k]         m1 = sum h[k] X[k]         m2 = sum h[k] X[k]^2
+
+For ``RADIUS`` = 3, m0 is at most 6138 (13 bits), m1 lies within plus or
+minus 30690 and m2 is at most 153450.
+
+Bypass
+~~~~~~
+
+The pixel passes unchanged (output ``p[0]``) when ``e`` is below
+``EDGE_THRESHOLD``, when m0 is zero, or when m0 is below
+``CONTRAST_THRESHOLD``.
+
+Reciprocal, centre and width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reciprocal of m0 comes from a 128-entry table on the normalized value::
+
+    b = position of the highest set bit of m0      (0 to 12)
+    n = m0 << (12 - b)                             (4096 to 8191)
+    i = (n >> 5) & 127
+    T[i] = floor((2^25 + 4112 + 32 i) / (2 (4112 + 32 i)))
+
+``T[i]`` is 2^24 divided by the middle of the table interval, rounded half
+up, and lies from 2052 to 4080. With ``q = 12 - b``::
+
+    c8 = (m1 T[i] 2^q) >> 16          centre, doubled position, 8 fraction bits
+    e8 = (m2 T[i] 2^q) >> 16          mean of X^2, 8 fraction bits
+    v8 = max(0, e8 - ((c8 c8) >> 8))  variance in doubled units
+
+The sample spacing along the normal is 1/cos of the sector's angle from its
+major axis, so the variance is scaled by its square:
+
+=============  =========================  ======
+s mod 4        Angle from major axis      S
+=============  =========================  ======
+0              0 degrees                  256
+1 or 3         22.5 degrees               300
+2              45 degrees                 512
+=============  =========================  ======
+
+::
+
+    vs  = (v8 S) >> 8
+    idx = min(63, vs >> 7)
+
+One step of ``idx`` is 1/8 of a square pixel of variance. The centre, rounded
+half up to the nearest sample, is::
+
+    ci = sat((c8 + 256) >> 9, -RADIUS, RADIUS)
+
+Remap
+~~~~~
+
+The ratio ``ratio = RATIO[idx]`` is unsigned Q2.10 (1024 is 1.0). Each kept
+difference is scaled, rounding half up and saturating to 12-bit signed.
+Differences that are not kept are used as they are::
+
+    gs[k] = sat((g[k] ratio + 512) >> 10, -2048, 2047)   if keep[k]
+    gs[k] = g[k]                                         otherwise
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The scaled profile is integrated from the centre sample to the pixel::
+
+    ci <= 0:   acc = p[ci] + sum of gs[k] for k = ci .. -1
+    ci > 0:    acc = p[ci] - sum of gs[k] for k = 0 .. ci-1
+
+and limited to the local range widened by the margin, then to 10 bits::
+
+    out = sat(sat(acc, mn - MARGIN, mx + MARGIN), 0, 1023)
+
+With every ratio at 1024 the output equals the input, which is the
+configuration after ``rst_n``.
+
+Line buffers
+------------
+
+SRAM k (k = 0 to 2 RADIUS - 1) holds line L-1-k while line L enters. Each
+holds one line of up to 1920 pixels in 320 words of six pixels. Word w holds
+columns 6w to 6w+5, as pixel 2 ph + j of the word for phase ph (0 to 2) and
+lane j (0 even, 1 odd). Pixel bit i of that pixel is word bit::
+
+    6 i + 3 j + ph          for i below 5
+    6 i + 3 j + ph + 2      for i of 5 and above
+
+Word bits 30, 31, 62 and 63 are written as zero. Each lane bit therefore
+occupies three adjacent data pins on one side of the SRAM's central control
+pins.
+
+A word slot is three beats of the input line, phases 0 to 2. In every slot
+each SRAM is read once and written once:
+
+* Phase 0 reads word w+2 of every SRAM (two slots ahead of the line's word
+  w). Reads past the line's last word wrap to words 0 and 1 of the next line.
+* Phase 1 captures the read words in the read registers.
+* Phase 2 writes the word read from SRAM k-1 into SRAM k at the same address
+  (the cascade), and writes the input word completed in the previous slot
+  into SRAM 0.
+
+A_DIN is therefore stable for a whole cycle on both sides of the write edge,
+which the SRAM's 1.02 ns data hold at the slow corner needs. The reads of
+words 0 and 1 of the next line happen in a line's last two slots, after the
+writes to those addresses in its slots 1 and 2, which needs at least four
+words per line, hence the minimum width of 24 pixels.
+
+Window
+------
+
+The window holds 2 RADIUS + 1 rows and 2 RADIUS + 2 columns. Columns 0 to 6
+are the even pixel's window and columns 1 to 7 the odd pixel's. Row 6 comes
+from the live input and rows 0 to 5 from the SRAM words. Each step shifts two
+columns in. The window for the pair at columns x and x+1 is complete when the
+beat holding column x+4 has been shifted in, so a staging register keeps the
+odd column of the newest beat.
+
+After a line's last beat the window takes two more steps without waiting for
+the next line, using the next line's first two beats or idle cycles. The
+columns shifted in then are outside the line and are removed by the border
+rule.
+
+The Sobel unit works on window rows 2 to 4, which come from the SRAMs. It
+computes the sector of a pair one step before that pair's window is complete
+and registers it with the step, so it adds no cycle.
+
+Frames and flush lines
+----------------------
+
+Output line y is produced while input line y + RADIUS enters. A frame's last
+three output lines therefore need three more window lines, the flush lines,
+whose content the border rule removes. A frame's first three input lines
+produce no output of their own.
+
+When the next frame's first beat is offered (TVALID and TUSER high) at the
+line boundary after the frame's last line, and the next frame has the same
+width, the flush lines run in the slots of the new frame's first three
+lines. Frames sent back to back therefore keep two pixels per clock.
+Otherwise each flush line is generated alone, at the old frame's width, with
+``s_axis_tready`` low, and a frame that arrives meanwhile joins at the next
+line boundary if its width is the same. A commit that changes the width
+therefore makes all three flush lines run alone at the old width before the
+new frame's first beat is accepted.
+
+Output flow control
+-------------------
+
+The output has a 32-entry FIFO, bypassed when empty. Every window step that
+completes a pixel pair takes one credit, and every beat that leaves the
+output returns one. Steps, including flush, fill and line-end steps, are made
+only with a credit in hand, so no accepted beat can overflow the FIFO under
+back-pressure. The pipeline holds fewer than 32 pairs, so with
+``m_axis_tready`` high the credit never runs out and the rate stays at two
+pixels per clock.
+
+Latency
+-------
+
+The bound is 21 cycles, with no back-pressure. At full rate it is measured
+from the acceptance of the beat of line y + RADIUS that holds the output's
+column to the output beat. With gaps in the input it is measured from the
+last input beat that the output depends on (the beat holding column x + 4, or
+the line's last beat). The design gives 20 cycles by the first measure and 18
+by the second:
+
+======================================  ======
+Step                                    Cycles
+======================================  ======
+Input register                          1
+Look-ahead for columns x+3 and x+4      2
+Window column load                      1
+Sample multiplexers                     2
+Profile differences                     1
+Moments                                 2
+Reciprocal of the zeroth moment         2
+Centre and width                        2
+Width index and table read              1
+Remap products                          2
+Reconstruction                          2
+Clamp and saturation                    1
+Output register                         1
+Total                                   20
+======================================  ======
+
+Configuration and commit
+------------------------
+
+Software writes the staged registers on ``pclk`` and then requests a commit
+by writing 1 to ``CTRL.COMMIT``. The request is refused, with
+``GEOMETRY_REFUSED`` set, when the staged width is not a multiple of 6 from
+24 to 1920 or the staged height is outside 8 to 2047. An accepted request is
+a level that crosses into ``clk`` through a synchronizer.
+
+The pixel domain takes a pending request at the first beat of the next frame.
+The geometry applies from that beat. A start-of-frame marker travels with the
+frame's first pixel pair, marked as taking the commit. The tracer loads its
+thresholds, the remap unit its table and the reconstruction unit its margin,
+each from the staged registers, when the marker reaches it. The whole of
+that frame's output therefore uses the new values, and the frames before it
+the old ones. After the last load the pixel domain raises its acknowledge,
+and the request and acknowledge return to zero in a four-phase handshake.
+
+``CTRL.COMMIT`` reads as pending from the request until the handshake is
+complete, including the time in which the pixel domain is loading. While it
+is pending, writes to staged registers and new commit requests complete with
+PSLVERR and change nothing. The staged values are therefore constant while
+the pixel domain copies them, and every crossing of staged data is held
+stable by this rule.
+
+Status
+------
+
+Each status event in ``clk`` (the four stream errors and the start of a
+frame) sets a pending level, which is held until ``pclk`` acknowledges it
+through a four-phase handshake. The ``pclk`` side sets its write-one-to-clear
+status bit, or counts the frame, from the synchronized high level, not from an
+edge. Events that occur while their handshake is in progress are merged into
+one report. A frame lasts at least 96 cycles and the handshake about 20, so
+frames are never merged.
+
+Resets
+------
+
+``rst_n`` resets the pixel domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a synchronizer in its own
+domain. ``test_mode`` bypasses both synchronizers. ``presetn`` must be held
+for at least two ``pclk`` cycles.
+
+While ``rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+and the output FIFO and pipeline are emptied. Afterwards the block is outside
+a frame and discards beats up to the next TUSER. The active configuration
+returns to its defaults (width 1920, height 1080, margin 0, both thresholds
+0, every ratio 1024), so the output equals the input until the next commit.
+A commit that was taken but not finished is abandoned. A request that is
+still pending in ``pclk`` is taken again at the next frame's first beat.
+Pending status events are dropped. The APB side keeps running and sees
+nothing but the events that follow.
+
+While ``presetn`` is asserted the APB slave accepts no transfer (PREADY is
+high, but PSEL is ignored and PRDATA is zero). The status bits, the frame
+count and the commit request are cleared. The staged registers have no reset
+and keep their values. After ``presetn`` the commit reads as pending until
+the pixel domain's state has crossed, so a commit that the pixel domain is
+still loading cannot be followed by staged writes. The video path keeps
+running and sees nothing. A status event whose handshake was cut by the reset
+may be reported once more afterwards.
+
+Modes
+-----
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift
+both are 1, and ``clk`` and ``pclk`` run at 25 MHz. Scan outputs are gated by
+``scan_en``, so they are constant in the functional mode. The pixel domain's
+flip-flops lie on chains 0 to 6 and the APB domain's on chain 7.
