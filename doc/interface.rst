@@ -31,7 +31,7 @@ penable              in     1      pclk    access phase
 pwrite               in     1      pclk    write when high
 pwdata               in     32     pclk    write data
 prdata               out    32     pclk    read data, zero outside a read's access phase
-pready               out    1      pclk    always high, no wait states
+pready               out    1      pclk    low while the APB domain is in reset, else high
 pslverr              out    1      pclk    error response, valid in the access phase
 scan_en              in     1      clk     scan shift enable
 test_mode            in     1      static  bypasses the reset synchronizers

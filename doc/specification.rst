@@ -169,8 +169,9 @@ out. The moments are::
 
     m0 = sum h[k]         m1 = sum h[k] X[k]         m2 = sum h[k] X[k]^2
 
-For ``RADIUS`` = 3, m0 is at most 6138 (13 bits), m1 lies within plus or
-minus 30690 and m2 is at most 153450.
+Every kept difference is positive and at most 1023. For ``RADIUS`` = 3, m0
+is therefore at most 6138 (13 bits), m1 lies within plus or minus 9207 and m2
+is at most 71610.
 
 Bypass
 ~~~~~~
@@ -404,8 +405,10 @@ still pending in ``pclk`` is taken again at the next frame's first beat.
 Pending status events are dropped. The APB side keeps running and sees
 nothing but the events that follow.
 
-While ``presetn`` is asserted the APB slave accepts no transfer (PREADY is
-high, but PSEL is ignored and PRDATA is zero). The status bits, the frame
+While ``presetn`` or its synchronized release is asserted the APB slave
+accepts no transfer: PREADY is low and PRDATA is zero. A transfer that starts
+then waits in its access phase and completes normally once the domain is out
+of reset. The status bits, the frame
 count and the commit request are cleared. The staged registers have no reset
 and keep their values. After ``presetn`` the commit reads as pending until
 the pixel domain's state has crossed, so a commit that the pixel domain is

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each fault that a case showed is listed
+below with the change it caused and the test or run that covers it. A second
+reading of the plan added cases R1 to R5. Bench runs are named by their
+plusargs (tb/espalier_shp_tb.sv).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With word bit 6i+3j+k, the slice of lane bit 10 takes word bits 30 to
+       32, whose data pins lie 77 um apart across the SRAM's control pin
+       gap, so no 40 um band can hold it.
+     - serious
+     - Pixel bits use word bits 0 to 29 and 32 to 61, and bits 30, 31, 62
+       and 63 are zero. Slice bands come from a query of the placed pins.
+     - Slice band report on the routed database (flow/report_slices.tcl)
+   * - 2
+     - A full-contrast vertical edge gives a Sobel sum of 4092, which wraps
+       in 12-bit signed and moves the sector.
+     - serious
+     - Gx and Gy are the sums shifted right by one bit.
+     - Model test ``test_sobel_fits_twelve_bits``, bench run ``test=sectors``
+   * - 3
+     - A line's last two windows wait for the next line, and a frame's last
+       pixels for the next frame. Input gaps also inflate a same-column
+       latency count.
+     - serious
+     - The window takes two line-end steps without input. Latency has a
+       full-rate measure and a last-dependent-beat measure.
+     - ``test=workload`` prints ``latency_cycles``; ``test=stalls`` checks
+       the bound from the last dependent beat
+   * - 4
+     - A configuration copied at the input's frame start changes the table
+       under the previous frame's last pixels.
+     - serious
+     - The commit is taken at a frame's first beat, and each unit loads its
+       copy when that frame's first output pair reaches it.
+     - ``test=commits``, bit-exact per frame
+   * - 5
+     - Nearest-pixel rounding at 45 degrees samples (1,1) twice.
+     - serious
+     - Samples step along the major axis, and the width is scaled by the
+       sample spacing.
+     - Model test ``test_samples_are_distinct``, bench run ``test=diagonal``
+   * - 6
+     - Flush lines that stall the input drop back-to-back frames below two
+       pixels per clock.
+     - serious
+     - Flush lines run in the next frame's first lines when it follows at
+       once with the same width.
+     - ``test=workload`` (``pixels_per_cycle`` of 2.0), ``test=gaps``
+   * - 7
+     - At a width of 12 pixels the read-ahead reads a word before the
+       previous line has written it.
+     - serious
+     - The width is at least 24 pixels, and a narrower commit is refused.
+     - ``test=widths`` (24, 1920, refused 18)
+   * - 8
+     - A one-cycle status pulse is missed by a ``pclk`` synchronizer.
+     - serious
+     - Events are held as levels until acknowledged (see R5).
+     - ``test=errors`` reads every flag through APB
+   * - 9
+     - The pre-tree budget left out the 5% data derate.
+     - serious
+     - Every mode's SDC carries 5% early and late derates from the first
+       synthesis, and 0.15 ns of extra setup uncertainty before the tree.
+     - Placed timing at the slow corner (runs/), sign-off timing
+   * - 10
+     - ``presetn`` during a pending commit clears the staged registers while
+       the pixel domain copies them.
+     - minor
+     - Staged registers have no reset (see also R2).
+     - ``test=apb_reset``
+   * - 11
+     - Writing the cascade word on the edge that reloads the read register
+       breaks the SRAM's 1.02 ns data hold at the slow corner.
+     - minor
+     - Read at phase 0, capture at phase 1, write at phase 2.
+     - Hold slack at both corners in sign-off
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A width change between back-to-back frames runs the old frame's
+       flush lines at the new width, cutting or overrunning its last lines.
+     - serious
+     - A frame whose width differs from the old frame's waits until the
+       three flush lines have run alone at the old width.
+     - ``test=commits`` (96, 48 and 96 pixels back to back)
+   * - R2
+     - After ``presetn`` the register file shows no pending commit while the
+       pixel domain still has to copy the table, so software can rewrite it
+       under the copy.
+     - serious
+     - The pixel domain returns a busy level. The commit reads pending, and
+       staged writes are refused, until that level has crossed and fallen.
+       Its synchronizer resets to busy.
+     - ``test=apb_reset``
+   * - R3
+     - After ``rst_n`` in mid-frame the block counts frame position from an
+       arbitrary beat. An early TUSER leaves the old frame open.
+     - serious
+     - After ``rst_n`` beats are discarded up to TUSER. An early TUSER waits
+       while fill beats complete the old frame.
+     - ``test=pixel_reset``, ``test=errors``
+   * - R4
+     - On a thin line the two flanks cancel in signed moments, giving a
+       centre far outside the window or a zero moment.
+     - serious
+     - Only the run of positive differences next to the pixel takes part,
+       and a zero moment passes the pixel unchanged.
+     - Model test ``test_thin_line_uses_rising_run_only``, bench pictures
+       with strokes
+   * - R5
+     - A toggle crossing misses two close events and reports a false one
+       after a reset of one side.
+     - serious
+     - Events are levels held until a four-phase acknowledge, and are read
+       from the synchronized level.
+     - ``test=errors`` (two errors on successive beats), ``test=apb_reset``
+       and ``test=pixel_reset`` (no false flag)
