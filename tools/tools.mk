@@ -1,0 +1,57 @@
+KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REFS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# place and route, simulation
+PNR := laypnr -no_init -no_splash -exit -threads 4
+SIM := poppy sim --threads 4
+
+# synthesis
+$(STAMPS)/synthesis.sha: $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl tools/tools.mk FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell gatesyn --version))
+
+$(NETLIST) $(SYNTH_DIR)/reference.v &: $(STAMPS)/synthesis.sha
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synthesis.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synthesis.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(SYNTH_DIR)/reference_findings.txt -o $(SYNTH_DIR)/reference.v $(RTL_FILES) \
+	  > $(SYNTH_DIR)/reference.log 2>&1 || { tail -20 $(SYNTH_DIR)/reference.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synthesis.log || true
+
+# equivalence of the last netlist of the CI flow
+.PHONY: eqcheck
+eqcheck: equivalence
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# resolved folder with its inputs one level below; scan outputs are taken off both sides
+# and scan_en is held low, so the chains themselves are not compared
+$(STAMPS)/equivalence.sha: $(CI_FLOW_NETLIST) $(NETLIST) $(SYNTH_DIR)/reference.v tools/drop_ports.py tools/tools.mk FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell eqcheck --version))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/inputs/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	python3 tools/drop_ports.py $(CI_FLOW_NETLIST) $(EQUIV_DIR)/inputs/netlist.v $(DESIGN) scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(foreach lib,$(SLOW_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1 \
+	  || { tail -30 run.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/run.log
+	touch $@
