@@ -1,0 +1,60 @@
+DESIGN := espalier_shp
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+LAYOUT_DIR := $(BUILD)/layout
+EQUIV_DIR := $(BUILD)/equivalence
+HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+
+export NETLIST LAYOUT_DIR
+
+# build/ may be a link whose folder is not made yet
+$(shell mkdir -p "$$(readlink -f $(BUILD))")
+
+# content stamps
+# a stamp is rewritten only when the sha256 of its files, or of the text given with them,
+# changes, and stages depend on stamps, so a new date alone never runs a stage again
+content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+all: synthesis ci-flow equivalence layout handoff
+
+.DELETE_ON_ERROR:
+.PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean FORCE
+FORCE:
+
+include flow/layout.mk
+include tools/tools.mk
+
+synthesis: $(NETLIST)
+
+layout: $(FINAL_GDS)
+
+ci-flow: $(CI_FLOW_NETLIST) $(CI_FLOW_CHECKS)
+
+equivalence: $(EQUIV_DIR)/passed
+
+early: $(CI_FLOW_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
+
+# hand-off views
+$(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(HANDOFF_DIR)/SHA256SUMS: $(STAMPS)/handoff.sha
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT)) > SHA256SUMS
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*
