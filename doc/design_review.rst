@@ -109,7 +109,7 @@ Second reading
        flush lines at the new width, cutting or overrunning its last lines.
      - serious
      - A frame whose width differs from the old frame's waits until the
-       three flush lines have run alone at the old width.
+       flush lines have run alone at the old width.
      - ``test=commits`` (96, 48 and 96 pixels back to back)
    * - R2
      - After ``presetn`` the register file shows no pending commit while the

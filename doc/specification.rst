@@ -6,7 +6,7 @@ It takes two 10-bit pixels per clock on an AXI4-Stream input, rebuilds each
 pixel from the gradient profile along the edge normal through it, and returns
 two pixels per clock on an AXI4-Stream output. The profile is narrowed by a
 64-entry ratio table indexed by the profile's width. The block runs at 118 MHz
-on IHP SG13G2, holds its line buffers in six 512x64 single-port SRAMs, and is
+on IHP SG13G2, holds its line buffers in four 512x64 single-port SRAMs, and is
 hardened flat as one level named ``espalier_shp``.
 
 Ports and registers are listed in the interface description (interface.rst).
@@ -19,9 +19,11 @@ Parameters
 
 The search radius along the normal is ``RADIUS``, from 2 to 4. The block
 holds ``2*RADIUS`` line buffers and a window of ``2*RADIUS+1`` rows by
-``2*RADIUS+2`` columns. The delivered design uses ``RADIUS`` = 3, which gives
-six SRAMs and a 7x8 window. Figures in this document are for that value
-unless stated otherwise.
+``2*RADIUS+2`` columns. The delivered design uses ``RADIUS`` = 2, which gives
+four SRAMs and a 5x6 window. The value was chosen by cell count: the first
+synthesis gave 39,752 cells at ``RADIUS`` = 3 and 31,865 at 2, against a plan of
+about 32,000 (runs/001_first_synthesis.rst). Figures in this document are for
+``RADIUS`` = 2 unless stated otherwise.
 
 Video stream
 ------------
@@ -169,9 +171,9 @@ out. The moments are::
 
     m0 = sum h[k]         m1 = sum h[k] X[k]         m2 = sum h[k] X[k]^2
 
-Every kept difference is positive and at most 1023. For ``RADIUS`` = 3, m0
-is therefore at most 6138 (13 bits), m1 lies within plus or minus 9207 and m2
-is at most 71610.
+Every kept difference is positive and at most 1023. For ``RADIUS`` = 2, m0
+is therefore at most 4092, m1 lies within plus or minus 4092 and m2 is at most
+20460. For ``RADIUS`` = 4 the bounds are 8184, 16368 and 171864.
 
 Bypass
 ~~~~~~
@@ -277,38 +279,44 @@ words per line, hence the minimum width of 24 pixels.
 Window
 ------
 
-The window holds 2 RADIUS + 1 rows and 2 RADIUS + 2 columns. Columns 0 to 6
-are the even pixel's window and columns 1 to 7 the odd pixel's. Row 6 comes
-from the live input and rows 0 to 5 from the SRAM words. Each step shifts two
-columns in. The window for the pair at columns x and x+1 is complete when the
-beat holding column x+4 has been shifted in, so a staging register keeps the
-odd column of the newest beat.
+The window holds 2 RADIUS + 1 rows and 2 RADIUS + 2 columns. Columns 0 to
+2 RADIUS are the even pixel's window and columns 1 to 2 RADIUS + 1 the odd
+pixel's. Row 2 RADIUS comes from the live input and rows 0 to 2 RADIUS - 1
+from the SRAM words. Each step shifts two columns in. The window for the pair
+at columns x and x+1 ends at column x + RADIUS + 1 and is complete when the
+beat holding that column has been shifted in, ceil(RADIUS/2) beats after the
+pair's own beat. For an odd RADIUS that column is the even pixel of its beat,
+so a staging register keeps the odd column of the newest beat until the next
+step. For an even RADIUS both columns of a beat enter the window directly.
 
-After a line's last beat the window takes two more steps without waiting for
-the next line, using the next line's first two beats or idle cycles. The
-columns shifted in then are outside the line and are removed by the border
-rule.
+After a line's last beat the window takes ceil(RADIUS/2) more steps (one at
+RADIUS = 2) without waiting for the next line, using the next line's first
+beats or idle cycles. The columns shifted in then are outside the line and are
+removed by the border rule.
 
-The Sobel unit works on window rows 2 to 4, which come from the SRAMs. It
-computes the sector of a pair one step before that pair's window is complete
-and registers it with the step, so it adds no cycle.
+The Sobel unit works on window rows RADIUS - 1 to RADIUS + 1, which come from
+the SRAMs. It computes the sector of a pair one step before that pair's window
+is complete and registers it with the step, so it adds no cycle. At RADIUS = 2
+the pair's column x + 2 enters the window only with that step, so its three
+Sobel pixels are taken from a register that the line buffers load, one beat
+ahead, from the SRAM words.
 
 Frames and flush lines
 ----------------------
 
 Output line y is produced while input line y + RADIUS enters. A frame's last
-three output lines therefore need three more window lines, the flush lines,
-whose content the border rule removes. A frame's first three input lines
+RADIUS output lines therefore need RADIUS more window lines, the flush lines,
+whose content the border rule removes. A frame's first RADIUS input lines
 produce no output of their own.
 
 When the next frame's first beat is offered (TVALID and TUSER high) at the
 line boundary after the frame's last line, and the next frame has the same
-width, the flush lines run in the slots of the new frame's first three
+width, the flush lines run in the slots of the new frame's first RADIUS
 lines. Frames sent back to back therefore keep two pixels per clock.
 Otherwise each flush line is generated alone, at the old frame's width, with
 ``s_axis_tready`` low, and a frame that arrives meanwhile joins at the next
 line boundary if its width is the same. A commit that changes the width
-therefore makes all three flush lines run alone at the old width before the
+therefore makes all the flush lines run alone at the old width before the
 new frame's first beat is accepted.
 
 Output flow control
@@ -327,16 +335,18 @@ Latency
 
 The bound is 21 cycles, with no back-pressure. At full rate it is measured
 from the acceptance of the beat of line y + RADIUS that holds the output's
-column to the output beat. With gaps in the input it is measured from the
-last input beat that the output depends on (the beat holding column x + 4, or
-the line's last beat). The design gives 20 cycles by the first measure and 18
-by the second:
+column to the output beat. With gaps in the input it is measured from the last
+input beat that the output depends on (the beat holding column
+x + RADIUS + 1, or the line's last beat). The design gives 19 cycles at
+RADIUS = 2 by the first measure (20 at RADIUS = 3 and 4). By the second it
+gives 18, except for the last pairs of a line, which complete with the steps
+after the line's last beat and take up to 19 (20 at RADIUS = 3 and 4):
 
-======================================  ======
+======================================  ================
 Step                                    Cycles
-======================================  ======
+======================================  ================
 Input register                          1
-Look-ahead for columns x+3 and x+4      2
+Look-ahead to column x + RADIUS + 1     ceil(RADIUS/2)
 Window column load                      1
 Sample multiplexers                     2
 Profile differences                     1
@@ -348,8 +358,8 @@ Remap products                          2
 Reconstruction                          2
 Clamp and saturation                    1
 Output register                         1
-Total                                   20
-======================================  ======
+Total at RADIUS = 2                     19
+======================================  ================
 
 Configuration and commit
 ------------------------

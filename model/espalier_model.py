@@ -1,6 +1,6 @@
 import math
 
-RADIUS = 3
+RADIUS = 2
 MAX_WIDTH = 1920
 MIN_WIDTH = 24
 MIN_HEIGHT = 8

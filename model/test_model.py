@@ -76,14 +76,15 @@ def test_thin_line_uses_rising_run_only():
     assert trace['m2'] == 100
 
 
-def test_sharpening_steepens_a_ramp():
-    row = [100] * 8 + [100 + 40 * i for i in range(1, 8)] + [380] * 9
+def test_sharpening_overshoots_within_margin():
+    row = [100] * 10 + [120, 300] + [320] * 12
     frame = [list(row) for _ in range(8)]
-    cfg = m.Config(ratio=[2048] * 64, width=24, height=8)
+    cfg = m.Config(ratio=[3072] * 64, width=24, height=8, margin=64)
     result = m.sharpen_frame(frame, cfg)
-    assert result[4][8] < frame[4][8]
-    assert result[4][13] > frame[4][13]
-    assert result[4][10] == frame[4][10]
+    assert result[4][9] == 60
+    assert result[4][12] == 360
+    assert result[4][0] == 100
+    assert result[4][23] == 320
 
 
 def test_early_tuser_completes_frame():

@@ -1,5 +1,5 @@
 module espalier_shp #(
-  parameter int RADIUS = 3,
+  parameter int RADIUS = 2,
   localparam int FW = $clog2(RADIUS + 1),
   localparam int NR = 2*RADIUS + 1,
   localparam int NC = 2*RADIUS + 2
@@ -75,6 +75,13 @@ module espalier_shp #(
   logic [FW-1:0]          pair_right_even;
   logic [FW-1:0]          pair_left_odd;
   logic [FW-1:0]          pair_right_odd;
+  logic [FW-1:0]          sobel_row_up;
+  logic [FW-1:0]          sobel_row_down;
+  logic [FW-1:0]          sobel_left_even;
+  logic [FW-1:0]          sobel_right_even;
+  logic [FW-1:0]          sobel_left_odd;
+  logic [FW-1:0]          sobel_right_odd;
+  logic [29:0]            sobel_ahead;
 
   logic                   in_valid;
   logic                   in_sof;
@@ -185,7 +192,13 @@ module espalier_shp #(
     .pair_left_even  (pair_left_even),
     .pair_right_even (pair_right_even),
     .pair_left_odd   (pair_left_odd),
-    .pair_right_odd  (pair_right_odd)
+    .pair_right_odd  (pair_right_odd),
+    .sobel_row_up     (sobel_row_up),
+    .sobel_row_down   (sobel_row_down),
+    .sobel_left_even  (sobel_left_even),
+    .sobel_right_even (sobel_right_even),
+    .sobel_left_odd   (sobel_left_odd),
+    .sobel_right_odd  (sobel_right_odd)
   );
 
   linebuf #(
@@ -198,7 +211,8 @@ module espalier_shp #(
     .word         (word),
     .read_address (read_address),
     .live_word    (live_word),
-    .line_pairs   (line_pairs)
+    .line_pairs   (line_pairs),
+    .sobel_ahead  (sobel_ahead)
   );
 
   window #(
@@ -210,6 +224,7 @@ module espalier_shp #(
     .beat_step       (beat_step),
     .live_pair       (live_pair),
     .line_pairs      (line_pairs),
+    .sobel_ahead     (sobel_ahead),
     .pair_complete   (pair_complete),
     .pair_sof        (pair_sof),
     .pair_eol        (pair_eol),
@@ -220,6 +235,12 @@ module espalier_shp #(
     .pair_right_even (pair_right_even),
     .pair_left_odd   (pair_left_odd),
     .pair_right_odd  (pair_right_odd),
+    .sobel_row_up     (sobel_row_up),
+    .sobel_row_down   (sobel_row_down),
+    .sobel_left_even  (sobel_left_even),
+    .sobel_right_even (sobel_right_even),
+    .sobel_left_odd   (sobel_left_odd),
+    .sobel_right_odd  (sobel_right_odd),
     .live_word       (live_word),
     .in_valid        (in_valid),
     .in_sof          (in_sof),

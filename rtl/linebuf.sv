@@ -1,5 +1,5 @@
 module linebuf #(
-  parameter int RADIUS = 3
+  parameter int RADIUS = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -8,7 +8,8 @@ module linebuf #(
   input  logic [8:0]              word,
   input  logic [8:0]              read_address,
   input  logic [59:0]             live_word,
-  output logic [2*RADIUS*20-1:0]  line_pairs
+  output logic [2*RADIUS*20-1:0]  line_pairs,
+  output logic [29:0]             sobel_ahead
 );
 
   localparam int LINES = 2*RADIUS;
@@ -32,6 +33,14 @@ module linebuf #(
       pair[10 + i] = data[6*i + 3 + ph];
     end
     return pair;
+  endfunction
+
+  function automatic logic [9:0] even_of(logic [59:0] data, int ph);
+    logic [9:0] pixel;
+    for (int i = 0; i < 10; i++) begin
+      pixel[i] = data[6*i + ph];
+    end
+    return pixel;
   endfunction
 
   function automatic logic [59:0] pack_word(logic [59:0] pixels);
@@ -131,6 +140,29 @@ module linebuf #(
         default: line_pairs[r*20 +: 20] = last_pair_q[LINES-1-r];
       endcase
     end
+  end
+
+  // even pixels of window rows R-1 .. R+1 for the beat after the newest one
+  // with a radius of 2 the sobel unit needs them one step before they enter the
+  // window
+  if (RADIUS == 2) begin : g_ahead
+    logic [2:0][9:0] sobel_ahead_q;
+
+    always_ff @(posedge clk) begin
+      if (beat_step) begin
+        for (int dr = 0; dr < 3; dr++) begin
+          case (phase)
+            2'd0: sobel_ahead_q[dr] <= even_of(next_word_q[RADIUS-dr], 1);
+            2'd1: sobel_ahead_q[dr] <= even_of(next_word_q[RADIUS-dr], 2);
+            default: sobel_ahead_q[dr] <= even_of(next_word_q[RADIUS-dr], 0);
+          endcase
+        end
+      end
+    end
+
+    assign sobel_ahead = sobel_ahead_q;
+  end else begin : g_no_ahead
+    assign sobel_ahead = '0;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 module recon #(
-  parameter int RADIUS = 3
+  parameter int RADIUS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,5 +1,5 @@
 module regfile #(
-  parameter int RADIUS = 3
+  parameter int RADIUS = 2
 ) (
   input  logic pclk,
   input  logic presetn,

@@ -1,5 +1,5 @@
 module remap #(
-  parameter int RADIUS = 3
+  parameter int RADIUS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

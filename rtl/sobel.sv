@@ -1,5 +1,5 @@
 module sobel #(
-  parameter int RADIUS = 3,
+  parameter int RADIUS = 2,
   localparam int FW = $clog2(RADIUS + 1)
 ) (
   input  logic [3*4*10-1:0] rows,

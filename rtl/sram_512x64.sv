@@ -8,6 +8,10 @@ module sram_512x64 (
   output logic [63:0] read_data
 );
 
+  // the write data never changes at a write edge, which the SDC's hold cut on
+  // A_DIN rests on
+  write_data_stable: assert property (@(posedge clk) write |=> $stable(write_data));
+
   // bist port tied off, all bits written
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),

@@ -1,5 +1,5 @@
 module stream_in #(
-  parameter int RADIUS = 3,
+  parameter int RADIUS = 2,
   localparam int FW = $clog2(RADIUS + 1)
 ) (
   input  logic          clk,
@@ -33,10 +33,19 @@ module stream_in #(
   output logic [FW-1:0] pair_left_even,
   output logic [FW-1:0] pair_right_even,
   output logic [FW-1:0] pair_left_odd,
-  output logic [FW-1:0] pair_right_odd
+  output logic [FW-1:0] pair_right_odd,
+  output logic [FW-1:0] sobel_row_up,
+  output logic [FW-1:0] sobel_row_down,
+  output logic [FW-1:0] sobel_left_even,
+  output logic [FW-1:0] sobel_right_even,
+  output logic [FW-1:0] sobel_left_odd,
+  output logic [FW-1:0] sobel_right_odd
 );
 
   localparam int CREDITS = 32;
+  localparam int AHEAD = (RADIUS + 1) / 2;
+  localparam logic [9:0] FIRST_PAIR_BEAT = 10'(AHEAD);
+  localparam logic [1:0] TAIL_PAIRS = 2'(AHEAD);
   localparam logic [FW-1:0] FULL = FW'(RADIUS);
 
   function automatic logic [FW-1:0] border(logic [10:0] distance);
@@ -98,6 +107,12 @@ module stream_in #(
   logic [FW-1:0] pair_right_even_q;
   logic [FW-1:0] pair_left_odd_q;
   logic [FW-1:0] pair_right_odd_q;
+  logic          sobel_up_q;
+  logic          sobel_down_q;
+  logic          sobel_left_even_q;
+  logic          sobel_right_even_q;
+  logic          sobel_left_odd_q;
+  logic          sobel_right_odd_q;
 
   logic [5:0]    credit_q;
   logic          credit_ok_q;
@@ -130,6 +145,21 @@ module stream_in #(
   logic          frame_line_first_output;
   logic [10:0]   line_output_line;
   logic [10:0]   line_output_height;
+  logic          line_output_next;
+  logic          line_first_next;
+  logic          line_load_next;
+  logic [FW-1:0] line_row_up_next;
+  logic [FW-1:0] line_row_down_next;
+  logic          pair_complete_next;
+  logic          pair_sof_next;
+  logic          pair_eol_next;
+  logic          pair_load_next;
+  logic [FW-1:0] pair_row_up_next;
+  logic [FW-1:0] pair_row_down_next;
+  logic [FW-1:0] pair_left_even_next;
+  logic [FW-1:0] pair_right_even_next;
+  logic [FW-1:0] pair_left_odd_next;
+  logic [FW-1:0] pair_right_odd_next;
   logic [9:0]    beat_next;
   logic [1:0]    tail_pairs_next;
   logic [FW-1:0] tail_row_up_next;
@@ -286,6 +316,14 @@ module stream_in #(
   assign line_output_line = frame_line_first_output ? 11'd0 : out_line_q;
   assign line_output_height = frame_line_first_output ? active_height_q : out_height_q;
 
+  // the first pair of a line can complete with its first beat, so the pair
+  // flags below take these values before they are registered
+  assign line_output_next = line_start ? (frame_line_first_output || out_active_q) : line_output_q;
+  assign line_first_next = line_start ? frame_line_first_output : line_first_q;
+  assign line_load_next = line_start ? (frame_line_first_output && frame_commit_q) : line_load_q;
+  assign line_row_up_next = line_start ? border(line_output_line) : line_row_up_q;
+  assign line_row_down_next = line_start ? border(line_output_height - 11'd1 - line_output_line) : line_row_down_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_line_q <= '0;
@@ -295,14 +333,16 @@ module stream_in #(
       line_load_q <= 1'b0;
       line_row_up_q <= '0;
       line_row_down_q <= '0;
-    end else if (line_start) begin
-      line_output_q <= frame_line_first_output || out_active_q;
-      line_first_q <= frame_line_first_output;
-      line_load_q <= frame_line_first_output && frame_commit_q;
-      line_row_up_q <= border(line_output_line);
-      line_row_down_q <= border(line_output_height - 11'd1 - line_output_line);
-      out_line_q <= line_output_line + 11'd1;
-      out_height_q <= line_output_height;
+    end else begin
+      line_output_q <= line_output_next;
+      line_first_q <= line_first_next;
+      line_load_q <= line_load_next;
+      line_row_up_q <= line_row_up_next;
+      line_row_down_q <= line_row_down_next;
+      if (line_start) begin
+        out_line_q <= line_output_line + 11'd1;
+        out_height_q <= line_output_height;
+      end
     end
   end
 
@@ -316,13 +356,13 @@ module stream_in #(
 
   assign out_active_next = line_start ? ((frame_line_first_output || out_active_q) && (line_output_line + 11'd1 != line_output_height)) : out_active_q;
 
-  // the last two pairs of a line complete after its last beat
+  // the last pairs of a line complete after its last beat
   always_comb begin
     tail_pairs_next = tail_pairs_q;
     tail_row_up_next = tail_row_up_q;
     tail_row_down_next = tail_row_down_q;
     if (line_end) begin
-      tail_pairs_next = line_output_q ? 2'd2 : 2'd0;
+      tail_pairs_next = line_output_q ? TAIL_PAIRS : 2'd0;
       tail_row_up_next = line_row_up_q;
       tail_row_down_next = line_row_down_q;
     end else if (step && tail_pairs_q != 2'd0) begin
@@ -343,6 +383,42 @@ module stream_in #(
   end
 
   // pair completed by the next step
+  // beat k completes the pair held in beat k - AHEAD, and the pair t beats
+  // before a line's end has its right borders at 2t - 1 and 2t - 2
+  always_comb begin
+    if (tail_pairs_next != 2'd0) begin
+      pair_complete_next = 1'b1;
+      pair_sof_next = 1'b0;
+      pair_eol_next = (tail_pairs_next == 2'd1);
+      pair_load_next = 1'b0;
+      pair_row_up_next = tail_row_up_next;
+      pair_row_down_next = tail_row_down_next;
+      pair_left_even_next = FULL;
+      pair_left_odd_next = FULL;
+      pair_right_even_next = (tail_pairs_next == 2'd1) ? border_small(1) : border_small(3);
+      pair_right_odd_next = (tail_pairs_next == 2'd1) ? border_small(0) : border_small(2);
+    end else begin
+      pair_complete_next = line_output_next && (beat_next >= FIRST_PAIR_BEAT);
+      pair_sof_next = line_first_next && (beat_next == FIRST_PAIR_BEAT);
+      pair_eol_next = 1'b0;
+      pair_load_next = line_load_next && (beat_next == FIRST_PAIR_BEAT);
+      pair_row_up_next = line_row_up_next;
+      pair_row_down_next = line_row_down_next;
+      if (beat_next == FIRST_PAIR_BEAT) begin
+        pair_left_even_next = border_small(0);
+        pair_left_odd_next = border_small(1);
+      end else if (beat_next == FIRST_PAIR_BEAT + 10'd1) begin
+        pair_left_even_next = border_small(2);
+        pair_left_odd_next = border_small(3);
+      end else begin
+        pair_left_even_next = FULL;
+        pair_left_odd_next = FULL;
+      end
+      pair_right_even_next = FULL;
+      pair_right_odd_next = FULL;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_complete_q <= 1'b0;
@@ -355,28 +431,39 @@ module stream_in #(
       pair_right_even_q <= '0;
       pair_left_odd_q <= '0;
       pair_right_odd_q <= '0;
-    end else if (tail_pairs_next != 2'd0) begin
-      pair_complete_q <= 1'b1;
-      pair_sof_q <= 1'b0;
-      pair_eol_q <= (tail_pairs_next == 2'd1);
-      pair_load_q <= 1'b0;
-      pair_row_up_q <= tail_row_up_next;
-      pair_row_down_q <= tail_row_down_next;
-      pair_left_even_q <= FULL;
-      pair_left_odd_q <= FULL;
-      pair_right_even_q <= (tail_pairs_next == 2'd1) ? border_small(1) : border_small(3);
-      pair_right_odd_q <= (tail_pairs_next == 2'd1) ? border_small(0) : border_small(2);
     end else begin
-      pair_complete_q <= line_output_q && (beat_next >= 10'd2);
-      pair_sof_q <= line_first_q && (beat_next == 10'd2);
-      pair_eol_q <= 1'b0;
-      pair_load_q <= line_load_q && (beat_next == 10'd2);
-      pair_row_up_q <= line_row_up_q;
-      pair_row_down_q <= line_row_down_q;
-      pair_left_even_q <= (beat_next == 10'd2) ? border_small(0) : ((beat_next == 10'd3) ? border_small(2) : FULL);
-      pair_left_odd_q <= (beat_next == 10'd2) ? border_small(1) : ((beat_next == 10'd3) ? border_small(3) : FULL);
-      pair_right_even_q <= FULL;
-      pair_right_odd_q <= FULL;
+      pair_complete_q <= pair_complete_next;
+      pair_sof_q <= pair_sof_next;
+      pair_eol_q <= pair_eol_next;
+      pair_load_q <= pair_load_next;
+      pair_row_up_q <= pair_row_up_next;
+      pair_row_down_q <= pair_row_down_next;
+      pair_left_even_q <= pair_left_even_next;
+      pair_right_even_q <= pair_right_even_next;
+      pair_left_odd_q <= pair_left_odd_next;
+      pair_right_odd_q <= pair_right_odd_next;
+    end
+  end
+
+  // own copies of the borders for the sobel unit
+  // they hold only whether the 3x3 neighbour is inside the frame, which is all
+  // that a radius of one needs, so the sobel select lines start at a flip-flop
+  // that drives nothing else and skip the compare with zero
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sobel_up_q <= 1'b0;
+      sobel_down_q <= 1'b0;
+      sobel_left_even_q <= 1'b0;
+      sobel_right_even_q <= 1'b0;
+      sobel_left_odd_q <= 1'b0;
+      sobel_right_odd_q <= 1'b0;
+    end else begin
+      sobel_up_q <= (pair_row_up_next != '0);
+      sobel_down_q <= (pair_row_down_next != '0);
+      sobel_left_even_q <= (pair_left_even_next != '0);
+      sobel_right_even_q <= (pair_right_even_next != '0);
+      sobel_left_odd_q <= (pair_left_odd_next != '0);
+      sobel_right_odd_q <= (pair_right_odd_next != '0);
     end
   end
 
@@ -390,6 +477,12 @@ module stream_in #(
   assign pair_right_even = pair_right_even_q;
   assign pair_left_odd = pair_left_odd_q;
   assign pair_right_odd = pair_right_odd_q;
+  assign sobel_row_up = FW'(sobel_up_q);
+  assign sobel_row_down = FW'(sobel_down_q);
+  assign sobel_left_even = FW'(sobel_left_even_q);
+  assign sobel_right_even = FW'(sobel_right_even_q);
+  assign sobel_left_odd = FW'(sobel_left_odd_q);
+  assign sobel_right_odd = FW'(sobel_right_odd_q);
 
   // output credit
   assign credit_next = credit_q - {5'd0, step && pair_complete_q} + {5'd0, credit_return};

@@ -1,5 +1,5 @@
 module tracer #(
-  parameter int RADIUS = 3,
+  parameter int RADIUS = 2,
   localparam int FW = $clog2(RADIUS + 1),
   localparam int CW = FW + 1,
   localparam int NR = 2*RADIUS + 1,

@@ -1,5 +1,5 @@
 module window #(
-  parameter int RADIUS = 3,
+  parameter int RADIUS = 2,
   localparam int FW = $clog2(RADIUS + 1),
   localparam int NR = 2*RADIUS + 1,
   localparam int NC = 2*RADIUS + 2
@@ -10,6 +10,7 @@ module window #(
   input  logic                    beat_step,
   input  logic [19:0]             live_pair,
   input  logic [2*RADIUS*20-1:0]  line_pairs,
+  input  logic [29:0]             sobel_ahead,
   input  logic                    pair_complete,
   input  logic                    pair_sof,
   input  logic                    pair_eol,
@@ -20,6 +21,12 @@ module window #(
   input  logic [FW-1:0]           pair_right_even,
   input  logic [FW-1:0]           pair_left_odd,
   input  logic [FW-1:0]           pair_right_odd,
+  input  logic [FW-1:0]           sobel_row_up,
+  input  logic [FW-1:0]           sobel_row_down,
+  input  logic [FW-1:0]           sobel_left_even,
+  input  logic [FW-1:0]           sobel_right_even,
+  input  logic [FW-1:0]           sobel_left_odd,
+  input  logic [FW-1:0]           sobel_right_odd,
   output logic [59:0]             live_word,
   output logic                    in_valid,
   output logic                    in_sof,
@@ -45,6 +52,7 @@ module window #(
   logic [NR-1:0][NC-1:0][9:0] window_q;
   logic [NR-1:0][9:0]         staging_q;
   logic [NR-1:0][19:0]        column_pair;
+  logic [NR-1:0][9:0]         newest_odd;
   logic [3*4*10-1:0]          sobel_rows;
 
   logic                       valid_q;
@@ -83,43 +91,58 @@ module window #(
     column_pair[NR-1] = live_pair;
   end
 
-  // two columns per step, the odd one through the staging column
+  // two columns per step
+  // the window of pair x ends at column x + RADIUS + 1, which is even for an odd
+  // radius, so there the odd column of the newest beat waits in a staging column
   // a line-end step without a beat leaves the newest pair in place, because it
   // can fall between the first two beats of the next line, whose columns must
   // stay adjacent in the window
   always_ff @(posedge clk) begin
-    if (step) begin
-      for (int r = 0; r < NR; r++) begin
+    for (int r = 0; r < NR; r++) begin
+      if (step) begin
         for (int c = 0; c < NC - 2; c++) begin
           window_q[r][c] <= window_q[r][c+2];
         end
-        window_q[r][NC-2] <= staging_q[r];
+      end
+      if (RADIUS % 2 == 1) begin
+        if (step) begin
+          window_q[r][NC-2] <= staging_q[r];
+        end
+        if (beat_step) begin
+          window_q[r][NC-1] <= column_pair[r][9:0];
+          staging_q[r] <= column_pair[r][19:10];
+        end
+      end else if (beat_step) begin
+        window_q[r][NC-2] <= column_pair[r][9:0];
+        window_q[r][NC-1] <= column_pair[r][19:10];
       end
     end
-    if (beat_step) begin
-      for (int r = 0; r < NR; r++) begin
-        window_q[r][NC-1] <= column_pair[r][9:0];
-        staging_q[r] <= column_pair[r][19:10];
-      end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NR; r++) begin
+      newest_odd[r] = (RADIUS % 2 == 1) ? staging_q[r] : window_q[r][NC-1];
     end
   end
 
   // newest word of the live row, for the first line buffer
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      live_word[p*10 +: 10] = window_q[NR-1][NC-5+p];
+      live_word[p*10 +: 10] = window_q[NR-1][NC-6+p+RADIUS%2];
     end
-    live_word[50 +: 10] = staging_q[NR-1];
+    live_word[50 +: 10] = newest_odd[NR-1];
   end
 
   // sobel rows at the columns that the next step moves to R-1 .. R+2
+  // for a radius of 2 the last of them arrives with that step, and its sram
+  // rows come from the look-ahead register of the line buffers
   always_comb begin
     for (int dr = 0; dr < 3; dr++) begin
       for (int j = 0; j < 4; j++) begin
         if (RADIUS + 1 + j < NC) begin
           sobel_rows[(dr*4 + j)*10 +: 10] = window_q[RADIUS-1+dr][RADIUS+1+j];
         end else begin
-          sobel_rows[(dr*4 + j)*10 +: 10] = staging_q[RADIUS-1+dr];
+          sobel_rows[(dr*4 + j)*10 +: 10] = sobel_ahead[dr*10 +: 10];
         end
       end
     end
@@ -129,12 +152,12 @@ module window #(
     .RADIUS(RADIUS)
   ) u_sobel (
     .rows        (sobel_rows),
-    .row_up      (pair_row_up),
-    .row_down    (pair_row_down),
-    .left_even   (pair_left_even),
-    .right_even  (pair_right_even),
-    .left_odd    (pair_left_odd),
-    .right_odd   (pair_right_odd),
+    .row_up      (sobel_row_up),
+    .row_down    (sobel_row_down),
+    .left_even   (sobel_left_even),
+    .right_even  (sobel_right_even),
+    .left_odd    (sobel_left_odd),
+    .right_odd   (sobel_right_odd),
     .sector_even (sector_even),
     .sector_odd  (sector_odd),
     .edge_even   (edge_even),

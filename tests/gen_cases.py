@@ -509,7 +509,7 @@ class Case:
                 per_line = frame.cfg.width // 2
                 height = frame.cfg.height
                 y, b = divmod(n, per_line)
-                delta = min(2, per_line - 1 - b)
+                delta = min((m.RADIUS + 1) // 2, per_line - 1 - b)
                 if y + m.RADIUS < height:
                     first = frame.base + (y + m.RADIUS) * per_line + b
                     anchor = first

@@ -1,0 +1,250 @@
+espalier_shp physical plan
+==========================
+
+The block is hardened flat as one level, ``espalier_shp``, on IHP SG13G2. Its
+four line-buffer SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 by 191.34 um,
+every signal pin on one long edge, Metal1 to Metal4 blocked) stand in two
+strips at the west end of the core and face one channel. The read registers,
+the window, the Sobel unit and the front of the tracer lie in that channel,
+and the rest of the logic east of the window. The layout scripts are in
+``flow/`` and find every object by query: SRAMs by master, numbered by the
+line index in their instance names (``u_linebuf.g_line[k]``), and slice
+registers by their RTL names.
+
+Figures in this document come from one run of ``make place`` on the netlist
+of the RADIUS 2 RTL (31,894 cells, 6,224 flops), with the reports that the run
+writes named in each table.
+
+Outline
+-------
+
+The core is sized for 52% utilization by the cells of the scan netlist and the
+SRAMs, at 1.6:1 east-west. Every flop is counted as its scan twin, since the
+scan swap follows the floorplan. The width is rounded to the 0.48 um site and
+the height to the 3.78 um row. The die adds a margin of 10.08 um east and west
+and 11.34 um north and south, on the track and row grids.
+
+==============================================  ====================
+Quantity (``floorplan.txt``)                    Value
+==============================================  ====================
+Standard cells, flops as scan flops             636,100 um2
+SRAMs, 4 x 784.48 x 191.34 um                   600,410 um2
+Core for 52%                                    2,377,900 um2
+Core                                            1950.72 x 1217.16 um
+Die                                             1970.88 x 1239.84 um
+Utilization at the floorplan                    52.1%
+Utilization after placement                     52.9%
+==============================================  ====================
+
+SRAM arrangement
+----------------
+
+SRAM k holds line y+1-k while the window works on output line y, and feeds
+window row 3-k. Row 4 is the live input. The Sobel unit reads rows 1 to 3,
+that is SRAMs 2, 1 and 0. SRAM k is written with the word read from SRAM k-1
+(the cascade), and SRAM 0 with the packed input word.
+
+The SRAMs stand two to a column, from the west end, with the north strip
+rotated R0 (pins facing south) and the south strip mirrored MX (pins facing
+north). Both strips lie on the core edges, so the single channel between them
+faces all four pin edges and no row is cut into slivers behind an SRAM. The
+columns snake: SRAM 0 north and SRAM 1 south in the west column, SRAM 2 south
+and SRAM 3 north in the east column.
+
+===========  ===========  =======  ======  ===========  ==========  =====================
+SRAM         Line held    Column   Strip   Orientation  Window row  Origin (um)
+===========  ===========  =======  ======  ===========  ==========  =====================
+0            y+1          west     north   R0           3           (30.24, 1035.72)
+1            y            west     south   MX           2           (30.24, 11.34)
+2            y-1          east     south   MX           1           (835.20, 11.34)
+3            y-2          east     north   R0           0           (835.20, 1035.72)
+===========  ===========  =======  ======  ===========  ==========  =====================
+
+Origins are from ``macros.txt``. The arrangement follows the data flow:
+
+* Every read register is at its own SRAM's data pins. The read path from the
+  SRAM clock to the read register is the block's tightest register path that
+  the layout cannot shorten (0.53 ns of slack after placement).
+* Each cascade write runs straight: SRAM 0 to 1 across the channel in the west
+  column, SRAM 1 to 2 along the south strip, and SRAM 2 to 3 across the
+  channel in the east column. No 60-bit write bus crosses the channel
+  diagonally.
+* The window lies in the west column, whose SRAMs hold two of the three Sobel
+  rows. It is centred in the channel, so that the rows of SRAMs 0 and 1 travel
+  alike (about 400 um), and it sits beside the video input pins, which feed
+  its live row.
+* Rows 1 and 0 reach the window from the east column as two 20-bit pixel
+  pairs a cycle. The 60-bit words stay in registers at their own SRAM.
+
+The same rule places any even number of SRAMs, a column per pair. Six SRAMs
+would need three columns, 2,414 um from the core's west edge to the east end
+of the last one, against a core 2,267 um wide in the placement run of the
+RADIUS 3 netlist. The macro step stops with an error in such a case.
+
+Channel and keep-outs
+---------------------
+
+Every SRAM has a keep-out blockage of 10.08 um at its ends and 5.04 um at its
+long edges, and the rows under it are cut to the keep-out. The columns stand
+20.16 um apart, two keep-outs, and 20.16 um from the core's west edge, which
+leaves room for the clock trunk.
+
+======================================  ==============
+Dimension (``macros.txt``)              Value
+======================================  ==============
+Channel between the keep-outs           822.96 um
+East region, from the east keep-out     331.04 um
+West margin                             20.16 um
+Gap between the columns                 20.16 um
+======================================  ==============
+
+The channel is as high as the outline allows, because the strips lie on the
+core edges. The slices need about 210 um of it. The window stack takes 45 rows
+(170.1 um, from y = 532.98 to 703.08 um in ``slices.tsv``) and the registers at
+the pins take up to 10 rows beside each strip. The tracer's moments, the reciprocal, the remap and
+the reconstruction place freely in the rest of the channel and in the east
+region.
+
+Pins
+----
+
+=====================  =====  ============================================  =========  ========
+Pins                   Edge   Span (``9_place.def``)                        Layer      Pitch
+=====================  =====  ============================================  =========  ========
+``s_axis_*``           west   y 570.78 to 667.38, centred on the channel    Metal3     4.20 um
+``m_axis_*``           east   y 571.62 to 668.22, centred on the core       Metal3     4.20 um
+APB, then scan         south  x 1651.20 to 1939.20, under the east region   Metal2     2.88 um
+``clk``                south  x 14.88, at the southwest corner              Metal4
+``rst_n``              south  x 19.68, beside ``clk``                       Metal2
+VDD, VSS               top    on the grid straps                            TopMetal2
+=====================  =====  ============================================  =========  ========
+
+Buses are in bit order. The 101 APB and scan pins share the 331 um under the
+east region, so their pitch is the largest multiple of the site that fits.
+
+Power grid
+----------
+
+The core grid has Metal1 rails on the rows, and straps of 2.2 um at a 60 um
+pitch on TopMetal1 and TopMetal2, joined by via stacks. The block's supply
+pins are on TopMetal2. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run
+upright on Metal4, which the core grid does not reach, so every SRAM gets its
+own Metal5 straps, 2.0 um wide at a 15 um pitch, which cross those pins and
+join TopMetal1 above them. Signals route on Metal2 to Metal5.
+
+Bit slices
+----------
+
+The slice step runs after the grid and before global placement. It places and
+fixes 1,490 registers in bit order, and no later step moves them. The band of
+each lane bit is taken from the placed SRAM: its centre is the middle of the
+A_DOUT and A_DIN pins of that lane bit's three word bits, and its width is the
+narrowest pitch between bands (33.72 um) rounded in to the site grid. Each
+SRAM therefore has 20 bands, one per lane bit, and no band straddles the
+control pins. Inside a band, registers take one row each, at alternate sides,
+so half of every row stays free for the logic between them.
+
+=====================================  =====  ================================
+Registers (``6_slices.log``)           Count  Stack
+=====================================  =====  ================================
+``u_linebuf.read_word_q``              240    at the pins of their SRAM
+``u_linebuf.write_word_q``             60     at the pins of SRAM 0
+``u_linebuf.next_word_q``              240    at the pins of their SRAM
+``u_linebuf.last_pair_q``              80     at the pins of their SRAM
+``u_linebuf.g_ahead.sobel_ahead_q``    30     window stack, beside its row
+``u_window.window_q``                  300    window stack, live row first
+``u_tracer.sample_row_q``              340    window stack, by sample
+``u_tracer.sample_q``                  100    window stack, after its rows
+``u_tracer.pixel_q[3]``                20     window stack
+``u_tracer.kept_q[3]``                 80     window stack
+=====================================  =====  ================================
+
+The window stack lies in the bands of the west column, centred in the channel.
+Window columns alternate between the lanes, so each lane-bit band holds three
+columns of all five rows, and the two lanes of one pixel bit are adjacent
+bands. The tracer's sample multiplexers for a bit therefore draw on 67 um of
+width.
+
+==========================================  =========
+Slice figure (``slices.rpt``)               Value
+==========================================  =========
+Slices                                      80
+Widest band                                 33.60 um
+Largest displacement after placement        0.00 um
+Limit on the band                           40 um
+==========================================  =========
+
+``make slice-report SLICE_DB=...`` reports the same figures from any later
+database, the routed one included.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan. After a first
+placement for wire length, eight chains are stitched by location, nearest
+neighbour from their scan input. Chains 0 to 6 take the ``clk`` flops in
+strips from west to east and chain 7 the ``pclk`` flops, so no chain mixes
+clocks. No chain ends on the first stage of a synchronizer. Each scan output
+is an AND of the chain's last flop and ``scan_en``.
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Chain      0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Clock      clk     clk     clk     clk     clk     clk     clk     pclk
+Flops      761     761     761     761     761     761     757     901
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Clock
+-----
+
+``clk`` enters on Metal4 at the southwest corner. Its sinks are the four SRAM
+clock pins, 386.5 um from the west end of each SRAM on its pin edge (two on
+each side of the channel), the slice registers in the west half of the
+channel and the rest of the flops spread to the east. The trunk is planned as
+buffers on a wide Metal4 and Metal5 route north through the 20.16 um west
+margin to the middle of the channel, then east along the channel's middle
+line to the east region. Branches leave the trunk north and south. The SRAM
+clock pins then lie about 410 um from the trunk on either side, and the
+branches into the east region are balanced against those in the channel.
+
+=============================================  ===========
+Estimate                                       Value
+=============================================  ===========
+Trunk north to the channel middle              about 620 um
+Trunk east to the core's east edge             about 1,930 um
+Route to the farthest sink (northeast corner)  about 3.2 mm
+=============================================  ===========
+
+The estimates are Manhattan route lengths over the placed database, not a
+measurement of a tree. The insertion delay and skew are held to the
+specification's limits over every ``clk`` sink, the SRAM clock pins included,
+once the tree is built. Before the tree is built the flow's SDC carries 0.15 ns
+more setup uncertainty for the clock derate on unshared latency, and every
+placed slack below includes it.
+
+Placement
+---------
+
+Placement is timing driven at a target density of 0.62, with the slice
+registers and SRAMs fixed. Timing is read at the slow corner (1.08 V, 125 C)
+in the functional mode, with ideal clocks and placement parasitics.
+
+=========================================  =========
+Figure (``place_summary.txt``)             Value
+=========================================  =========
+Worst setup slack                          +0.272 ns
+Total negative slack                       0.000 ns
+Setup uncertainty before the tree          0.40 ns
+=========================================  =========
+
+The worst paths are logic depth rather than wire. They are the Sobel
+sector, minimum and maximum, from the row clamp flags of ``stream_in`` (+0.27
+to +0.60 ns), the SRAM read into ``read_word_q`` (+0.53 ns) and the tracer's
+mean and centroid (+0.55 to +0.61 ns). The rows from the east column reach
+``window_q`` with 1.67 ns to spare, and the cascade writes reach A_DIN with
+more than 7 ns.
+
+With ideal clocks, nine address pins of SRAM 0 miss their hold time at the
+slow corner by up to 0.31 ns. ``write_address_q`` reaches them through the
+two gates of the address multiplexer, against a hold time of about 0.76 ns. Hold repair after the clock tree must cover these pins. A_DIN hold is
+excepted in the SDC, with its reason there.
