@@ -25,7 +25,7 @@ content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).
 all: synthesis ci-flow equivalence layout handoff
 
 .DELETE_ON_ERROR:
-.PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean FORCE
+.PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
 FORCE:
 
 include flow/layout.mk
@@ -41,6 +41,15 @@ equivalence: $(EQUIV_DIR)/passed
 
 early: $(CI_FLOW_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
+
+# the checks of every landing
+model-test:
+	python3 model/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+
+ci: model-test function ci-flow floorplan-check-faults equivalence early
 
 # hand-off views
 $(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) FORCE
