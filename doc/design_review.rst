@@ -26,7 +26,7 @@ Findings
      - serious
      - Pixel bits use word bits 0 to 29 and 32 to 61, and bits 30, 31, 62
        and 63 are zero. Slice bands come from a query of the placed pins.
-     - Slice band report on the routed database (flow/report_slices.tcl)
+     - Slice band report on the routed database (flow/slice_report.tcl)
    * - 2
      - A full-contrast vertical edge gives a Sobel sum of 4092, which wraps
        in 12-bit signed and moves the sector.
@@ -54,20 +54,21 @@ Findings
      - serious
      - Samples step along the major axis, and the width is scaled by the
        sample spacing.
-     - Model test ``test_samples_are_distinct``, bench run ``test=diagonal``
+     - Model test ``test_samples_are_distinct``, bench run ``test=sectors`` (diagonal ramps)
    * - 6
      - Flush lines that stall the input drop back-to-back frames below two
        pixels per clock.
      - serious
      - Flush lines run in the next frame's first lines when it follows at
        once with the same width.
-     - ``test=workload`` (``pixels_per_cycle`` of 2.0), ``test=gaps``
+     - ``test=workload`` (``pixels_per_cycle`` of 2.0), ``test=flush``
    * - 7
      - At a width of 12 pixels the read-ahead reads a word before the
        previous line has written it.
      - serious
      - The width is at least 24 pixels, and a narrower commit is refused.
-     - ``test=widths`` (24, 1920, refused 18)
+     - ``test=workload`` (1920), ``test=stalls`` (24), ``test=commits``
+       (refused 18)
    * - 8
      - A one-cycle status pulse is missed by a ``pclk`` synchronizer.
      - serious
@@ -126,7 +127,7 @@ Second reading
      - serious
      - After ``rst_n`` beats are discarded up to TUSER. An early TUSER waits
        while fill beats complete the old frame.
-     - ``test=pixel_reset``, ``test=errors``
+     - ``test=reset``, ``test=errors``
    * - R4
      - On a thin line the two flanks cancel in signed moments, giving a
        centre far outside the window or a zero moment.
@@ -142,4 +143,4 @@ Second reading
      - Events are levels held until a four-phase acknowledge, and are read
        from the synchronized level.
      - ``test=errors`` (two errors on successive beats), ``test=apb_reset``
-       and ``test=pixel_reset`` (no false flag)
+       and ``test=reset`` (no false flag)
