@@ -55,3 +55,23 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha
 	  || { tail -30 run.log; exit 1; }
 	tail -5 $(EQUIV_DIR)/run.log
 	touch $@
+
+# four-state check of the control outputs after both resets
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_MODELS := $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: xcheck
+xcheck: $(XCHECK_DIR)/passed
+
+$(STAMPS)/xcheck.sha: $(RTL_FILES) tb/xcheck_tb.sv tools/tools.mk FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell poppy --version))
+
+$(XCHECK_DIR)/passed: $(STAMPS)/xcheck.sha
+	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	$(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+	  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(RTL_FILES) tb/xcheck_tb.sv \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -25 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	grep -x 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+	touch $@
