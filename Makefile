@@ -29,6 +29,7 @@ all: synthesis ci-flow equivalence layout handoff
 FORCE:
 
 include flow/layout.mk
+include flow/backend.mk
 include tools/tools.mk
 
 synthesis: $(NETLIST)
@@ -49,7 +50,7 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-ci: model-test function ci-flow floorplan-check-faults equivalence early
+ci: model-test function xcheck ci-flow floorplan-check-faults equivalence early
 
 # hand-off views
 $(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) FORCE

@@ -169,18 +169,23 @@ module window #(
   );
 
   // pair registers, loaded with the step that completes the window
+  // sof and eol reach the output's tuser and tlast while it is idle, so they are reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
+      sof_q <= 1'b0;
+      eol_q <= 1'b0;
     end else begin
       valid_q <= step && pair_complete;
+      if (step) begin
+        sof_q <= pair_sof;
+        eol_q <= pair_eol;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
-      sof_q <= pair_sof;
-      eol_q <= pair_eol;
       load_q <= pair_load;
       row_up_q <= pair_row_up;
       row_down_q <= pair_row_down;

@@ -28,6 +28,10 @@ REG_CONTRAST = 0x020
 REG_RATIO = 0x100
 ID_VALUE = 0x53485000 + m.RADIUS
 
+# bits held by each staged register
+STAGED_MASKS = {REG_WIDTH: 0x7FF, REG_HEIGHT: 0x7FF, REG_MARGIN: 0x3FF, REG_EDGE: 0xFFF, REG_CONTRAST: 0x1FFF}
+STAGED_MASKS.update({REG_RATIO + 4 * n: 0x0FFF0FFF for n in range(32)})
+
 GEOMETRY_REFUSED = 1 << 4
 
 # script commands
@@ -390,16 +394,36 @@ class Case:
         return words
 
     def stage(self, cfg, rng=None, readback=False):
-        masks = {REG_WIDTH: 0x7FF, REG_HEIGHT: 0x7FF, REG_MARGIN: 0x3FF, REG_EDGE: 0xFFF, REG_CONTRAST: 0x1FFF}
         for address, value in self.staged_words(cfg).items():
             if self.staged.get(address) == value:
                 continue
-            mask = masks.get(address, 0x0FFF0FFF)
+            mask = STAGED_MASKS[address]
             junk = rng.randrange(1 << 32) & ~mask if rng else 0
             self.write(address, value | junk)
             self.staged[address] = value
             if readback and address < REG_RATIO + 8:
                 self.read(address, value)
+
+    def register_check(self, rng):
+        """Write distinct values to every staged register and read all of them back.
+
+        A write that also lands in another register shows in the read-back, so
+        the registers are written in both orders, each time with new values.
+        """
+        self.poll(REG_CTRL, 0)
+        addresses = list(STAGED_MASKS)
+        for order in (addresses, addresses[::-1]):
+            values = {}
+            for address in order:
+                mask = STAGED_MASKS[address]
+                value = rng.randrange(1 << 32)
+                while value & mask in values.values():
+                    value = rng.randrange(1 << 32)
+                self.write(address, value)
+                values[address] = value & mask
+            for address in addresses:
+                self.read(address, values[address])
+            self.staged.update(values)
 
     def commit(self, cfg, rng=None, readback=False):
         self.poll(REG_CTRL, 0)
@@ -431,11 +455,12 @@ class Case:
 
     # resets
 
-    def pixel_reset(self, intended=None, cut=0, retake=False, meanwhile=None, apb=None):
+    def pixel_reset(self, intended=None, cut=0, retake=False, meanwhile=None, apb=None, hold=0):
         """Reset the pixel domain while the next beats of the frame are offered.
 
         intended is the whole frame that was started, and cut the number of its
         beats offered after the last one that is accepted before the reset.
+        hold is a number of cycles between that beat and the reset.
         """
         frame = self.current if self.stream.in_frame else None
         accepted = len(self.inputs)
@@ -457,6 +482,8 @@ class Case:
         if meanwhile:
             meanwhile()
         self.wait_sent(accepted)
+        if hold:
+            self.clks(hold)
         if frame is None:
             self.wait_out()
         self.command(OP_RSTN_LOW, len(self.inputs), len(self.expected))
@@ -714,6 +741,10 @@ def case_commits():
         case.write(REG_STATUS, GEOMETRY_REFUSED)
         case.stream.status = 0
         case.read(REG_STATUS, 0)
+
+    # each staged write lands in its own register only. No commit follows, so the
+    # frame below keeps the active configuration
+    case.register_check(rng)
     case.frame(scene(24, 44, rng))
     case.check_status()
     case.finish()
@@ -914,6 +945,22 @@ def case_reset():
     case.stray(2, rng)
     case.send()
     case.wait_sent()
+    case.commit(config(rng, 24, 8, table=random_table(rng)), rng)
+    case.frame(scene(24, 8, rng))
+    case.frame(scene(24, 8, rng))
+    case.check_status()
+
+    # rst_n with a beat in the input's skid entry
+    # the output is held until the credits run out, so the input register is held
+    # and one more beat is accepted into the skid entry before s_axis_tready falls.
+    # the source then restarts with a frame's first beat, so a beat left over from
+    # the reset would set TUSER_MISSING or start a wrong frame
+    case.wait_out()
+    case.mode(backpressure=100)
+    intended = scene(24, 8, rng)
+    case.frame(intended, count=40)
+    case.pixel_reset(intended, 40, hold=60)
+    case.mode(latency=True)
     case.commit(config(rng, 24, 8, table=random_table(rng)), rng)
     case.frame(scene(24, 8, rng))
     case.frame(scene(24, 8, rng))
