@@ -12,7 +12,7 @@ line index in their instance names (``u_linebuf.g_line[k]``), and slice
 registers by their RTL names.
 
 Figures in this document come from one run of ``make place`` on the netlist
-of the RADIUS 2 RTL (31,894 cells, 6,224 flops), with the reports that the run
+of the RADIUS 2 RTL (31,799 cells, 6,224 flops), with the reports that the run
 writes named in each table.
 
 Outline
@@ -27,11 +27,11 @@ and 11.34 um north and south, on the track and row grids.
 ==============================================  ====================
 Quantity (``floorplan.txt``)                    Value
 ==============================================  ====================
-Standard cells, flops as scan flops             636,100 um2
+Standard cells, flops as scan flops             634,700 um2
 SRAMs, 4 x 784.48 x 191.34 um                   600,410 um2
-Core for 52%                                    2,377,900 um2
-Core                                            1950.72 x 1217.16 um
-Die                                             1970.88 x 1239.84 um
+Core for 52%                                    2,375,200 um2
+Core                                            1949.28 x 1217.16 um
+Die                                             1969.44 x 1239.84 um
 Utilization at the floorplan                    52.1%
 Utilization after placement                     52.9%
 ==============================================  ====================
@@ -64,7 +64,7 @@ Origins are from ``macros.txt``. The arrangement follows the data flow:
 
 * Every read register is at its own SRAM's data pins. The read path from the
   SRAM clock to the read register is the block's tightest register path that
-  the layout cannot shorten (0.53 ns of slack after placement).
+  the layout cannot shorten (0.66 ns of slack after placement).
 * Each cascade write runs straight: SRAM 0 to 1 across the channel in the west
   column, SRAM 1 to 2 along the south strip, and SRAM 2 to 3 across the
   channel in the east column. No 60-bit write bus crosses the channel
@@ -93,7 +93,7 @@ leaves room for the clock trunk.
 Dimension (``macros.txt``)              Value
 ======================================  ==============
 Channel between the keep-outs           822.96 um
-East region, from the east keep-out     331.04 um
+East region, from the east keep-out     329.60 um
 West margin                             20.16 um
 Gap between the columns                 20.16 um
 ======================================  ==============
@@ -113,13 +113,13 @@ Pins                   Edge   Span (``9_place.def``)                        Laye
 =====================  =====  ============================================  =========  ========
 ``s_axis_*``           west   y 570.78 to 667.38, centred on the channel    Metal3     4.20 um
 ``m_axis_*``           east   y 571.62 to 668.22, centred on the core       Metal3     4.20 um
-APB, then scan         south  x 1651.20 to 1939.20, under the east region   Metal2     2.88 um
+APB, then scan         south  x 1650.72 to 1938.72, under the east region   Metal2     2.88 um
 ``clk``                south  x 14.88, at the southwest corner              Metal4
 ``rst_n``              south  x 19.68, beside ``clk``                       Metal2
 VDD, VSS               top    on the grid straps                            TopMetal2
 =====================  =====  ============================================  =========  ========
 
-Buses are in bit order. The 101 APB and scan pins share the 331 um under the
+Buses are in bit order. The 101 APB and scan pins share the 330 um under the
 east region, so their pitch is the largest multiple of the site that fits.
 
 Power grid
@@ -232,19 +232,19 @@ in the functional mode, with ideal clocks and placement parasitics.
 =========================================  =========
 Figure (``place_summary.txt``)             Value
 =========================================  =========
-Worst setup slack                          +0.272 ns
+Worst setup slack                          +0.412 ns
 Total negative slack                       0.000 ns
 Setup uncertainty before the tree          0.40 ns
 =========================================  =========
 
-The worst paths are logic depth rather than wire. They are the Sobel
-sector, minimum and maximum, from the row clamp flags of ``stream_in`` (+0.27
-to +0.60 ns), the SRAM read into ``read_word_q`` (+0.53 ns) and the tracer's
-mean and centroid (+0.55 to +0.61 ns). The rows from the east column reach
-``window_q`` with 1.67 ns to spare, and the cascade writes reach A_DIN with
-more than 7 ns.
+The worst paths are logic depth rather than wire. The worst of all runs
+through 45 gates from a row clamp flag of ``stream_in`` (``sobel_down_q``)
+into the Sobel sector. Sector, edge and extreme registers of the Sobel unit
+have +0.41 to +0.75 ns, the SRAM read into ``read_word_q`` +0.66 ns and the
+tracer's mean +0.68 ns. The rows from the east column reach ``window_q`` with
+1.81 ns to spare, and the cascade writes reach A_DIN with more than 7 ns.
 
 With ideal clocks, nine address pins of SRAM 0 miss their hold time at the
-slow corner by up to 0.31 ns. ``write_address_q`` reaches them through the
+slow corner by up to 0.27 ns. ``write_address_q`` reaches them through the
 two gates of the address multiplexer, against a hold time of about 0.76 ns. Hold repair after the clock tree must cover these pins. A_DIN hold is
 excepted in the SDC, with its reason there.

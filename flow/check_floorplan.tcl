@@ -1,0 +1,407 @@
+source [file dirname [info script]]/setup.tcl
+
+read_libraries
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc box_um {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# outline and utilization; placement buffers may add a few points to the floorplan's 52%
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - 1.6) > 0.03} {
+  fail [format "core aspect %.3f, not 1.6 east-west" $aspect]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100 * $cell_area / ($core_width * $core_height)}]
+if {$utilization < 50 || $utilization > 58} {
+  fail [format "utilization %.1f%%, outside 50 to 58%%" $utilization]
+}
+puts [format "core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
+set record [open $reports/floorplan.txt]
+set sized [dict create {*}[read $record]]
+close $record
+if {abs([dict get $sized utilization_pct] - 52.0) > 0.5} {
+  fail "the floorplan was sized for [dict get $sized utilization_pct]%, not 52%"
+}
+
+# SRAMs: column, strip and orientation of the plan, strips facing each other at the west end
+set srams [sram_instances]
+if {[llength $srams] < 2 || [llength $srams] % 2} {
+  fail "[llength $srams] SRAMs, not pairs for two strips"
+}
+set column_x [dict create]
+set strip_y [dict create]
+foreach inst $srams {
+  set k [sram_index $inst]
+  lassign [sram_place $k] column strip orient
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getOrient] ne $orient} {
+    fail "SRAM $k is [$inst getOrient], not $orient"
+  }
+  if {[dict exists $column_x $column] && [dict get $column_x $column] != $x0} {
+    fail "SRAM $k is not in column $column"
+  }
+  dict set column_x $column $x0
+  if {[dict exists $strip_y $strip] && [dict get $strip_y $strip] != $y0} {
+    fail "SRAM $k is not in the $strip strip"
+  }
+  dict set strip_y $strip $y0
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+    fail "SRAM $k lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "SRAM $k is not fixed"
+  }
+}
+if {[dict exists $strip_y north] && [dict exists $strip_y south] &&
+    [dict get $strip_y north] <= [dict get $strip_y south]} {
+  fail "the north strip lies below the south strip"
+}
+set previous {}
+foreach column [lsort -integer [dict keys $column_x]] {
+  set x [dict get $column_x $column]
+  if {$previous eq {} ? $x - $core_x0 > 100 : $x - $previous < 784.48} {
+    fail "SRAM column $column is not in line at the west end"
+  }
+  set previous $x
+}
+
+# keep-outs: a blockage over each SRAM and no cell within it
+set keepout_x 10.0
+set keepout_y 5.0
+foreach inst $srams {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    lassign [box_um [$blockage getBBox]] b0 c0 b1 c1
+    if {$b0 <= $x0 - $keepout_x && $c0 <= $y0 - min($keepout_y, $y0 - $core_y0) &&
+        $b1 >= $x1 + min($keepout_x, $core_x1 - $x1) && $c1 >= $y1 + min($keepout_y, $core_y1 - $y1)} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no keep-out blockage around [$inst getName]"
+  }
+  set keepout($inst) [list [expr {$x0 - $keepout_x}] [expr {$y0 - $keepout_y}] [expr {$x1 + $keepout_x}] [expr {$y1 + $keepout_y}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  foreach sram $srams {
+    lassign $keepout($sram) k0 l0 k1 l1
+    if {$x0 < $k1 && $x1 > $k0 && $y0 < $l1 && $y1 > $l0} {
+      fail "[$inst getName] lies in the keep-out of [$sram getName]"
+    }
+  }
+}
+
+# pin sides and bit order
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set box [$bterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc side {point} {
+  lassign $point x y
+  set edges [list west [expr {$x - $::die_x0}] east [expr {$::die_x1 - $x}] south [expr {$y - $::die_y0}] north [expr {$::die_y1 - $y}]]
+  set nearest {}
+  set distance 1e9
+  foreach {edge gap} $edges {
+    if {$gap < $distance} {
+      set nearest $edge
+      set distance $gap
+    }
+  }
+  return $nearest
+}
+
+set sram_top_mx 0
+set sram_bottom_r0 $die_y1
+set sram_east 0
+foreach inst $srams {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {[$inst getOrient] eq "R0"} {
+    set sram_bottom_r0 [expr {min($sram_bottom_r0, $y0)}]
+  } else {
+    set sram_top_mx [expr {max($sram_top_mx, $y1)}]
+  }
+  set sram_east [expr {max($sram_east, $x1)}]
+}
+set rules [list \
+  {s_axis_*} west $sram_top_mx $sram_bottom_r0 \
+  {m_axis_*} east $core_y0 $core_y1 \
+  {p[aerws]*} south $sram_east $die_x1 \
+  {scan_*} south $sram_east $die_x1 \
+  {test_mode} south $sram_east $die_x1 \
+]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set point [pin_centre $name]
+  foreach box [[lindex [$bterm getBPins] 0] getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+      fail "pin $name is on $layer"
+    }
+  }
+  foreach {pattern edge from to} $rules {
+    if {[string match $pattern $name]} {
+      set along [expr {$edge in {west east} ? [lindex $point 1] : [lindex $point 0]}]
+      if {[side $point] ne $edge || $along < $from || $along > $to} {
+        fail [format "pin %s at (%.1f, %.1f) is not on the %s edge between %.0f and %.0f" $name {*}$point $edge $from $to]
+      }
+      break
+    }
+  }
+}
+lassign [pin_centre clk] clk_x clk_y
+if {[side [list $clk_x $clk_y]] ni {south west} || $clk_x - $die_x0 > 50 || $clk_y - $die_y0 > 50} {
+  fail "clk is not at the southwest corner"
+}
+lassign [pin_centre rst_n] reset_x reset_y
+if {abs($reset_x - $clk_x) + abs($reset_y - $clk_y) > 20} {
+  fail "rst_n is not beside clk"
+}
+foreach {bus width axis} {s_axis_tdata 20 1 m_axis_tdata 20 1 paddr 12 0 pwdata 32 0 prdata 32 0 scan_in 8 0 scan_out 8 0} {
+  for {set bit 1} {$bit < $width} {incr bit} {
+    set here [lindex [pin_centre "$bus\[$bit\]"] $axis]
+    set before [lindex [pin_centre "$bus\[[expr {$bit - 1}]\]"] $axis]
+    if {$here <= $before} {
+      fail "$bus is not in bit order at bit $bit"
+      break
+    }
+  }
+}
+
+# scan chains
+proc scan_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "Q_N"} {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        foreach pin {CLK A} {
+          if {[$inst findITerm $pin] ne "NULL"} {
+            set next [$inst findITerm $pin]
+            break
+          }
+        }
+      }
+    }
+    if {$next eq {}} {
+      return {}
+    }
+    set iterm $next
+  }
+  return {}
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# port behind an input pin, through buffers and an even number of inverters
+proc from_port {iterm} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? {} : [$bterm getName]}]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      return {}
+    }
+    set inverted [expr {$inverted ^ ($kind eq "inv")}]
+    set iterm [$driver findITerm A]
+  }
+  return {}
+}
+
+# the next SCD pin or the output gate, through buffers and inverters that placement added
+proc next_on_chain {net chain} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[scan_flop $inst] && $pin eq "SCD"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          lappend further [output_net $inst]
+        }
+        if {[string match sg13g2_and2_* $master]} {
+          set other [expr {$pin eq "A" ? "B" : "A"}]
+          set output [[$inst findITerm X] getNet]
+          if {[from_port [$inst findITerm $other]] eq "scan_en" && $output ne "NULL" &&
+              "scan_out\[$chain\]" in [lmap bterm [$output getBTerms] {$bterm getName}]} {
+            return [list end $inst]
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return {}
+}
+
+set on_chain [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set domain [expr {$chain == 7 ? "pclk" : "clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last {}
+  set ended 0
+  while {$length < 100000} {
+    lassign [next_on_chain $net $chain] kind inst
+    if {$kind ne "flop"} {
+      set ended [expr {$kind eq "end"}]
+      break
+    }
+    if {[dict exists $on_chain $inst]} {
+      fail "[$inst getName] is on two chains or a loop"
+      break
+    }
+    dict set on_chain $inst $chain
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ne $domain} {
+      fail "chain $chain holds [$inst getName] of domain $root"
+    }
+    set last $inst
+    incr length
+    set net [output_net $inst]
+  }
+  if {!$ended} {
+    fail "scan_in\[$chain\] does not reach scan_out\[$chain\] through an AND with scan_en"
+  } elseif {$last ne {}} {
+    set source [driver_of [$last findITerm D]]
+    if {$source eq {} || [string match sg13g2_tie* [[$source getMaster] getName]] ||
+        ([scan_flop $source] && [clock_root [$source findITerm CLK]] ne $domain)} {
+      fail "chain $chain ends on a first synchronizer stage, [$last getName]"
+    }
+  }
+  puts "chain $chain: $length flops"
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    incr flops
+    if {![dict exists $on_chain $inst]} {
+      fail "[$inst getName] is on no chain"
+    }
+  }
+}
+puts "$flops flops, [dict size $on_chain] on chains"
+
+# routing layers: signal wires and the flow's settings stay on Metal1 to Metal5
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[string match Top* $layer]} {
+        fail "net [$net getName] is routed on $layer"
+        break
+      }
+    }
+  }
+}
+foreach script [glob [file dirname [info script]]/*.tcl] {
+  set text [read [open $script]]
+  foreach {match high} [regexp -all -inline {set_routing_layers[^\n]*-(?:signal|clock) \S+-(\S+)} $text] {
+    if {$high ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+      fail "[file tail $script] routes up to $high"
+    }
+  }
+}
+
+if {[llength $failures]} {
+  error "floorplan check: [llength $failures] failures"
+}
+puts "floorplan check passed"

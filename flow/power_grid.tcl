@@ -1,0 +1,34 @@
+source [file dirname [info script]]/setup.tcl
+
+read_stage 4_pins
+set block [ord::get_db_block]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core: rails, TopMetal1 and TopMetal2 straps, pins on TopMetal2
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 60.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 60.0 -offset 10.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Metal5 across each SRAM's upright Metal4 supply pins; the pitch puts two pairs over the periphery band
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo 1.0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# every supply pin on its net and every net whole
+check_supplies
+
+write_db $results/5_power_grid.odb

@@ -1,0 +1,132 @@
+set_thread_count 8
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set results $::env(LAYOUT_DIR)
+set reports $::env(LAYOUT_DIR)/reports
+file mkdir $reports
+
+# The LEFs are the platform's, with which sign-off reads the DEF. The kit's own technology
+# LEF names the top via rules differently, and a DEF written with it cannot be read there.
+proc read_libraries {} {
+  global kit_dir sram_master
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  read_lef $lef_dir/sg13g2_tech.lef
+  read_lef $lef_dir/sg13g2_stdcell.lef
+  read_lef $lef_dir/$sram_master.lef
+  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::results/$name.odb
+}
+
+proc write_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# SRAM k is the instance of line k, u_linebuf.g_line[k]
+proc sram_index {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {g_line\[(\d+)\]} $name -> index]} {
+    error "cannot tell the line of SRAM $name"
+  }
+  return $index
+}
+
+# SRAMs in line order
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend found [list [sram_index $inst] $inst]
+    }
+  }
+  set found [lsort -integer -index 0 $found]
+  for {set k 0} {$k < [llength $found]} {incr k} {
+    if {[lindex $found $k 0] != $k} {
+      error "SRAM lines are not numbered 0 to [expr {[llength $found] - 1}]"
+    }
+  }
+  return [lmap entry $found {lindex $entry 1}]
+}
+
+# Two SRAMs a column, from the west, with the strips facing each other. The columns
+# snake (0 north, 1 south, 2 south, 3 north, ...), so that every cascade write runs
+# either straight across the channel or along one strip.
+proc sram_place {k} {
+  set column [expr {$k / 2}]
+  set north [expr {$k % 2 == $column % 2}]
+  return [list $column [expr {$north ? "north" : "south"}] [expr {$north ? "R0" : "MX"}]]
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+# A pattern that matches nothing is an error here, not the usual warning, so a stale
+# constraint stops the flow. Queries with -quiet are left alone.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraint matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+proc read_timing {} {
+  read_constraints $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc check_constrained {} {
+  utl::redirectStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set text [utl::redirectStringEnd]
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count] && $count > 0} {
+    puts $text
+    error "$count unconstrained endpoints"
+  }
+}
+
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins unconnected, first [lindex $loose 0]"
+  }
+  check_power_grid -net VDD -floorplanning -error_file $::reports/power_grid_VDD.rpt
+  check_power_grid -net VSS -floorplanning -error_file $::reports/power_grid_VSS.rpt
+}

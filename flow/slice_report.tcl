@@ -1,0 +1,57 @@
+source [file dirname [info script]]/setup.tcl
+
+set database [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "$results/9_place.odb"}]
+read_libraries
+read_db $database
+set block [ord::get_db_block]
+
+# slices as the slice step fixed them
+set record [open $results/slices.tsv]
+gets $record
+set slices [dict create]
+while {[gets $record line] >= 0} {
+  lassign [split $line \t] k i j stack name x y left right centre
+  dict lappend slices "$k $i $j" [list $name $x $y $centre]
+}
+close $record
+
+set report [open $reports/slices.rpt w]
+puts $report "# [file tail $database]"
+puts $report [format "%-4s %-3s %-4s %5s %9s %9s %10s %10s" sram bit lane cells band_um offset_um moved_um missing]
+set widest 0.0
+set farthest 0.0
+set missing_total 0
+dict for {key members} $slices {
+  lassign $key k i j
+  set x0 1e9
+  set x1 -1e9
+  set moved 0.0
+  set missing 0
+  foreach member $members {
+    lassign $member name x y centre
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr missing
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [microns [$box xMin]])}]
+    set x1 [expr {max($x1, [microns [$box xMax]])}]
+    set moved [expr {max($moved, abs([microns [$box xMin]] - $x) + abs([microns [$box yMin]] - $y))}]
+  }
+  set band [expr {$x1 - $x0}]
+  set offset [expr {($x0 + $x1) / 2 - $centre}]
+  set widest [expr {max($widest, $band)}]
+  set farthest [expr {max($farthest, $moved)}]
+  incr missing_total $missing
+  puts $report [format "%-4d %-3d %-4d %5d %9.2f %9.2f %10.2f %10d" $k $i $j [llength $members] $band $offset $moved $missing]
+}
+set summary [format "slices %d, widest band %.2f um, largest displacement %.2f um, missing registers %d" \
+  [dict size $slices] $widest $farthest $missing_total]
+puts $report "# $summary"
+close $report
+puts $summary
+
+if {$widest > 40.0 || $farthest > 0.0 || $missing_total > 0} {
+  error "slices break the 40 um band or moved: $summary"
+}

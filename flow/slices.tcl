@@ -1,0 +1,258 @@
+source [file dirname [info script]]/setup.tcl
+
+read_stage 5_power_grid
+set block [ord::get_db_block]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set site_width 0.48
+set row_height 3.78
+
+# window size from the SRAM count
+set srams [sram_instances]
+set lines [llength $srams]
+set window_rows [expr {$lines + 1}]
+set window_columns [expr {$lines + 2}]
+
+# SRAM word bit of pixel bit i, lane j and phase
+proc word_bit {i j phase} {
+  return [expr {6 * $i + 3 * $j + $phase + ($i >= 5 ? 2 : 0)}]
+}
+
+# pixel bit, lane and phase of a 60-bit packed word bit (SRAM bits without the four zero bits)
+proc packed_bit {bit} {
+  return [list [expr {$bit / 6}] [expr {($bit % 6) / 3}] [expr {$bit % 3}]]
+}
+
+# register groups: each gives {SRAM bit lane stack rank}, and packed arrays come out of
+# synthesis with one flat index
+proc read_word {index} {
+  lassign [packed_bit [expr {$index % 60}]] i j phase
+  return [list [expr {$index / 60}] $i $j pins $phase]
+}
+
+proc write_word {bit} {
+  lassign [packed_bit $bit] i j phase
+  return [list 0 $i $j pins [expr {3 + $phase}]]
+}
+
+proc next_word {index} {
+  lassign [packed_bit [expr {$index % 60}]] i j phase
+  return [list [expr {$index / 60}] $i $j pins [expr {6 + $phase}]]
+}
+
+proc last_pair {index} {
+  set bit [expr {$index % 20}]
+  return [list [expr {$index / 20}] [expr {$bit % 10}] [expr {$bit / 10}] pins 9]
+}
+
+# The live row comes first, next to the write word, then the SRAM rows in line order. With
+# an even radius the window takes a whole pair a step and has no staging column, so the
+# lane of a column depends on the radius.
+proc window_register {index} {
+  set row [expr {$index / ($::window_columns * 10)}]
+  set column [expr {$index / 10 % $::window_columns}]
+  set lane [expr {($column + $::lines / 2) % 2}]
+  set order [expr {$::window_rows - 1 - $row}]
+  return [list 0 [expr {$index % 10}] $lane window [expr {100 * $order + $column}]]
+}
+
+proc staging_register {index} {
+  set order [expr {$::window_rows - 1 - $index / 10}]
+  return [list 0 [expr {$index % 10}] 1 window [expr {100 * $order + $::window_columns}]]
+}
+
+# even pixels of the three Sobel rows one beat ahead, beside their window rows
+proc sobel_ahead {index} {
+  set row [expr {$::lines / 2 - 1 + $index / 10}]
+  set order [expr {$::window_rows - 1 - $row}]
+  return [list 0 [expr {$index % 10}] 0 window [expr {100 * $order + 50}]]
+}
+
+# each sample's row registers, then the sample they are picked into
+proc sample_row {lane sample row bit} {
+  return [list 0 $bit $lane window [expr {10000 + 100 * $sample + $row}]]
+}
+
+proc sample {lane sample bit} {
+  return [list 0 $bit $lane window [expr {10000 + 100 * $sample + 99}]]
+}
+
+proc centre_pixel {lane bit} {
+  return [list 0 $bit $lane window 20000]
+}
+
+proc kept_difference {lane k bit} {
+  return [list 0 $bit $lane window [expr {20001 + $k}]]
+}
+
+# pattern, mapper and whether the RTL must have the group at this radius
+set odd_radius [expr {$lines / 2 % 2}]
+set groups [list \
+  {^u_linebuf\.read_word_q\[(\d+)\]\$}                              read_word        1 \
+  {^u_linebuf\.write_word_q\[(\d+)\]\$}                             write_word       1 \
+  {^u_linebuf\.next_word_q\[(\d+)\]\$}                              next_word        1 \
+  {^u_linebuf\.last_pair_q\[(\d+)\]\$}                              last_pair        1 \
+  {^u_linebuf\.g_ahead\.sobel_ahead_q\[(\d+)\]\$}                  sobel_ahead      [expr {!$odd_radius}] \
+  {^u_window\.window_q\[(\d+)\]\$}                                   window_register  1 \
+  {^u_window\.staging_q\[(\d+)\]\$}                                  staging_register $odd_radius \
+  {^u_tracer\.sample_row_q\[(\d+)\]\[(\d+)\]\[(\d+)\]\[(\d+)\]}  sample_row       1 \
+  {^u_tracer\.sample_q\[(\d+)\]\[(\d+)\]\[(\d+)\]}                sample           1 \
+  {^u_tracer\.pixel_q\[3\]\[(\d+)\]\[(\d+)\]}                     centre_pixel     1 \
+  {^u_tracer\.kept_q\[3\]\[(\d+)\]\[(\d+)\]\[(\d+)\]}            kept_difference  1 \
+]
+
+# slice members; a required group that matches nothing means the register names have changed
+set members [dict create]
+set matched [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern mapper required} $groups {
+    set indices [lrange [regexp -inline $pattern $name] 1 end]
+    if {$indices eq {}} {
+      continue
+    }
+    lassign [$mapper {*}$indices] k i j stack rank
+    if {$k >= $lines} {
+      error "$name maps to SRAM $k of $lines"
+    }
+    dict lappend members "$k $i $j $stack" [list $rank $inst]
+    dict incr matched $mapper
+    break
+  }
+}
+foreach {pattern mapper required} $groups {
+  if {![dict exists $matched $mapper]} {
+    if {$required} {
+      error "no register matches $pattern"
+    }
+    continue
+  }
+  puts [format "slice group %-18s %5d registers" $mapper [dict get $matched $mapper]]
+}
+
+# rows by height, for their orientation
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+proc pin_x {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc keepout_edge {inst} {
+  set box [$inst getBBox]
+  set facing_north [expr {[$inst getOrient] eq "MX"}]
+  set edge [microns [expr {$facing_north ? [$box yMax] : [$box yMin]}]]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax] && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+      set edge [microns [expr {$facing_north ? [$area yMax] : [$area yMin]}]]
+    }
+  }
+  return $edge
+}
+
+# band centres from the data pins of each lane bit, and half the narrowest pitch
+foreach inst $srams {
+  set k [sram_index $inst]
+  set centres [dict create]
+  for {set i 0} {$i < 10} {incr i} {
+    for {set j 0} {$j < 2} {incr j} {
+      set xs {}
+      for {set phase 0} {$phase < 3} {incr phase} {
+        set bit [word_bit $i $j $phase]
+        lappend xs [pin_x $inst "A_DOUT\[$bit\]"] [pin_x $inst "A_DIN\[$bit\]"]
+      }
+      dict set centres "$i $j" [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    }
+  }
+  set sorted [lsort -real [dict values $centres]]
+  set pitch 1e9
+  for {set n 1} {$n < [llength $sorted]} {incr n} {
+    set pitch [expr {min($pitch, [lindex $sorted $n] - [lindex $sorted [expr {$n - 1}]])}]
+  }
+  set band_centres($k) $centres
+  set band_half($k) [expr {min(20.0, $pitch / 2)}]
+}
+
+# A pins stack starts at the first row beyond its keep-out and runs away from the pins.
+# The window stack is centred between SRAMs 0 and 1, whose bands it shares, so that the
+# rows from both strips travel alike.
+set stack_rows 0
+dict for {key entries} $members {
+  if {[lindex $key 3] eq "window"} {
+    set stack_rows [expr {max($stack_rows, [llength $entries])}]
+  }
+}
+set channel_top [keepout_edge [lindex $srams 0]]
+set channel_bottom [keepout_edge [lindex $srams 1]]
+if {[[lindex $srams 0] getOrient] eq "MX"} {
+  lassign [list $channel_top $channel_bottom] channel_bottom channel_top
+}
+set stack_top [expr {($channel_top + $channel_bottom + $stack_rows * $row_height) / 2}]
+set window_first [expr {int(floor(($stack_top - $core_y0) / $row_height + 1e-6)) - 1}]
+
+set record [open $results/slices.tsv w]
+puts $record "sram\tbit\tlane\tstack\tinstance\tx\ty\tband_left\tband_right\tpin_centre"
+set fixed 0
+set occupied [dict create]
+foreach key [lsort [dict keys $members]] {
+  lassign $key k i j stack
+  set inst [lindex $srams $k]
+  if {$stack eq "pins"} {
+    set edge [keepout_edge $inst]
+    if {[$inst getOrient] eq "MX"} {
+      set first [expr {int(ceil(($edge - $core_y0) / $row_height - 1e-6))}]
+      set step 1
+    } else {
+      set first [expr {int(floor(($edge - $core_y0) / $row_height + 1e-6)) - 1}]
+      set step -1
+    }
+  } else {
+    set first $window_first
+    set step -1
+  }
+
+  set centre [dict get $band_centres($k) "$i $j"]
+  set half $band_half($k)
+  set left [expr {$core_x0 + $site_width * ceil(($centre - $half - $core_x0) / $site_width - 1e-6)}]
+  set right [expr {$core_x0 + $site_width * floor(($centre + $half - $core_x0) / $site_width + 1e-6)}]
+  set row 0
+  foreach entry [lsort -integer -index 0 [dict get $members $key]] {
+    set cell [lindex $entry 1]
+    set width [microns [[$cell getMaster] getWidth]]
+    if {$width > $right - $left} {
+      error "[$cell getName] is wider than the band of SRAM $k bit $i lane $j"
+    }
+
+    # alternate rows start at the band's two sides, so half of each row stays free for logic
+    set x [expr {$row % 2 ? $right - $width : $left}]
+    set y [expr {$core_y0 + $row_height * ($first + $step * $row)}]
+    if {$y < $core_y0 || $y + $row_height > $core_y1} {
+      error "$stack stack of SRAM $k bit $i lane $j runs out of the core"
+    }
+    set y_dbu [dbu $y]
+    if {![dict exists $row_orient $y_dbu]} {
+      error "no row at y = $y for the $stack stack of SRAM $k bit $i lane $j"
+    }
+    foreach taken [expr {[dict exists $occupied $y_dbu] ? [dict get $occupied $y_dbu] : {}}] {
+      lassign $taken x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
+        error "stacks meet at y = $y under SRAM $k bit $i lane $j: the channel is too low for them"
+      }
+    }
+    dict lappend occupied $y_dbu [list $x [expr {$x + $width}]]
+    $cell setOrient [dict get $row_orient $y_dbu]
+    $cell setLocation [dbu $x] $y_dbu
+    $cell setPlacementStatus FIRM
+    puts $record [format "%d\t%d\t%d\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $k $i $j $stack [$cell getName] $x $y $left $right $centre]
+    incr fixed
+    incr row
+  }
+}
+close $record
+puts [format "slices: %d registers fixed, window stack of %d rows from y = %.2f" $fixed $stack_rows \
+  [expr {$core_y0 + $row_height * ($window_first + 1)}]]
+
+write_stage 6_slices
