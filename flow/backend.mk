@@ -1,0 +1,82 @@
+BACKEND_COMMON := flow/setup.tcl flow/backend_setup.tcl
+TIMING_INPUTS := $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT ?= klayout
+
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_SPEF := $(LAYOUT_DIR)/final.spef
+VIEWS_DIR := $(LAYOUT_DIR)/views
+HANDOFF_VIEWS := $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib \
+  $(VIEWS_DIR)/$(DESIGN)_fast.lib $(FINAL_NETLIST) $(FINAL_SPEF)
+CLOCK_CHECK := $(LAYOUT_DIR)/clock.passed
+
+.PHONY: route final views clock-report clock-report-fault
+
+# one stage after global placement: its name, its script and the files it reads
+define backend_stage
+$(LAYOUT_STAMPS)/$(1).sha: flow/$(2).tcl $(BACKEND_COMMON) $(3) FORCE
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha
+	@mkdir -p $(LAYOUT_LOGS)
+	$$(PNR) flow/$(2).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || { tail -20 $(LAYOUT_LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_INPUTS)))
+$(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS)))
+$(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
+$(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(TIMING_INPUTS)))
+$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(TIMING_INPUTS) $(EXTRACTION_RULES)))
+$(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/14_eco.odb $(EXTRACTION_RULES)))
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(LAYOUT_DIR)/final.odb ;
+
+route: $(LAYOUT_DIR)/13_route.odb
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(CLOCK_CHECK)
+
+layout: $(CLOCK_CHECK)
+
+# layout with the kit's cell and SRAM layouts
+$(LAYOUT_STAMPS)/gds.sha: $(FINAL_DEF) flow/gds.py FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(FINAL_GDS): $(LAYOUT_STAMPS)/gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(abspath $(FINAL_DEF)) -rd gds_file=$(abspath $@) \
+	  -rd platform=$(PLATFORM_DIR) -rd kit=$(KIT_REFS) -rd sram=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	  > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+
+# timing views, one session a corner, and the abstract
+$(LAYOUT_STAMPS)/views.sha: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(BACKEND_COMMON) $(TIMING_INPUTS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN).lef &: $(LAYOUT_STAMPS)/views.sha
+	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_slow.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/views_slow.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(LAYOUT_STAMPS)/views.sha
+	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_fast.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/views_fast.log; exit 1; }
+
+views: $(HANDOFF_VIEWS)
+
+# clk insertion delay and skew on the extracted layout
+$(LAYOUT_STAMPS)/clock_check.sha: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF) flow/clock_report.tcl $(BACKEND_COMMON) $(TIMING_INPUTS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(CLOCK_CHECK): $(LAYOUT_STAMPS)/clock_check.sha
+	CLOCK_DB=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(FINAL_SPEF) $(PNR) flow/clock_report.tcl \
+	  > $(LAYOUT_LOGS)/clock_report.log 2>&1 || { tail -5 $(LAYOUT_LOGS)/clock_report.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/clock_report.log
+	touch $@
+
+clock-report: $(CLOCK_CHECK)
+
+# the database before the tree must fail the clock check
+clock-report-fault: $(LAYOUT_DIR)/10_repair.odb
+	if CLOCK_DB=$(LAYOUT_DIR)/10_repair.odb $(PNR) flow/clock_report.tcl > $(LAYOUT_LOGS)/clock_report_fault.log 2>&1; then \
+	  echo "the database without a clock tree passed the clock check"; exit 1; \
+	fi
+	grep FAIL $(LAYOUT_LOGS)/clock_report_fault.log

@@ -1,0 +1,140 @@
+source [file dirname [info script]]/backend_setup.tcl
+
+read_backend_stage 10_repair
+read_timing
+set block [ord::get_db_block]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# channel between the SRAM strips
+set channel_bottom $core_y0
+set channel_top $core_y1
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set channel_top [expr {min($channel_top, [microns [$box yMin]])}]
+  } else {
+    set channel_bottom [expr {max($channel_bottom, [microns [$box yMax]])}]
+  }
+}
+set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+
+# clock gates and the nets behind them
+set gated(clk) {}
+set gated(pclk) {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set source [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == CLK"]]]
+  lappend gated($source) [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
+}
+
+# middle of the clk sinks, gated ones included
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach net [concat clk $gated(clk)] {
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+      incr sinks
+    }
+  }
+}
+set sink_x [expr {$sum_x / $sinks}]
+puts [format "clk sinks %d, middle (%.1f, %.1f), channel at y %.1f" $sinks $sink_x [expr {$sum_y / $sinks}] $channel_y]
+
+# clk trunk
+# The trunk runs north in the west margin from the pin at the southwest corner, then east
+# along the channel to the middle of the sinks, where the tree starts. The margin is
+# 10 um wide, so buf_8 stands there and buf_16 in the channel.
+set trunk_step 350.0
+set margin_x $core_x0
+set trunk {}
+set rise [expr {$channel_y - $core_y0}]
+set steps [expr {int(ceil($rise / $trunk_step))}]
+for {set i 0} {$i < $steps} {incr i} {
+  lappend trunk [list $margin_x [expr {$core_y0 + $i * $rise / $steps}] sg13g2_buf_8]
+}
+set run [expr {$sink_x - $margin_x}]
+set steps [expr {max(1, int(ceil($run / $trunk_step)))}]
+for {set i 0} {$i <= $steps} {incr i} {
+  lappend trunk [list [expr {$margin_x + $i * $run / $steps}] $channel_y sg13g2_buf_16]
+}
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_net clk
+set trunk_buffers {}
+foreach point $trunk {
+  lassign $point x y cell
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets $trunk_net] -location [list $x $y] \
+    -buffer_name clk_trunk -net_name clk_trunk]
+  set buffer [get_full_name $buffer]
+  set trunk_net [get_full_name [get_nets -of_objects [get_pins $buffer/X]]]
+  lappend trunk_buffers $buffer
+}
+
+# the chain from the port, as wired
+set trunk_nets {}
+foreach buffer $trunk_buffers {
+  set net [get_full_name [get_nets -of_objects [get_pins $buffer/A]]]
+  lappend trunk_nets $net
+  assign_ndr -ndr clock_trunk -net $net
+  set box [[$block findInst $buffer] getBBox]
+  puts [format "trunk %s %s at (%.1f, %.1f) from net %s" $buffer [get_property [get_cells $buffer] ref_name] \
+    [microns [$box xMin]] [microns [$box yMin]] $net]
+}
+set tap_net [get_full_name [get_nets -of_objects [get_pins [lindex $trunk_buffers end]/X]]]
+puts "tap net $tap_net"
+# clock gates of clk
+# A gate fed from the tap tree would add its own tree below a full branch. Each gate is
+# fed from the last trunk net instead, through a buffer beside the tap, so that its
+# registers come out level with those of the tap tree.
+set feed_net [lindex $trunk_nets end]
+set tap_box [[$block findInst [lindex $trunk_buffers end]] getBBox]
+set tap_x [microns [$tap_box xMin]]
+set tap_y [expr {[microns [$tap_box yMax]] + 4}]
+foreach net $gated(clk) {
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set pin [[$block findInst [get_full_name $gate]] findITerm CLK]
+  $pin disconnect
+  $pin connect [$block findNet $feed_net]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [get_full_name $gate]/CLK] \
+    -location [list $tap_x $tap_y] -buffer_name clk_gate_feed -net_name clk_gate_feed]
+  lappend trunk_buffers [get_full_name $buffer]
+  puts "gate [get_full_name $gate] fed by [get_full_name $buffer] from $feed_net"
+}
+
+detailed_placement
+foreach buffer $trunk_buffers {
+  [$block findInst $buffer] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $trunk_buffers]
+
+# trees below the tap, the clock gates and the pclk port
+# Every gated net is named, or the builder leaves it without a tree. Clusters of eight
+# keep the clock nets within the library's fanout limit.
+clock_tree_synthesis -clk_nets [concat $tap_net $gated(clk) pclk $gated(pclk)] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -max_skew 0.3 -apply_ndr root_only -no_insertion_delay
+detailed_placement
+check_placement -verbose
+
+# timing against the built tree
+clock_timing
+estimate_parasitics -placement
+report_clock_latency > $reports/11_cts_latency.rpt
+timing_summary 11_cts_before_repair
+
+# setup at the slow corner, hold at both; the SRAM address and enable pins need the margin
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+timing_paths 11_cts
+timing_summary 11_cts
+report_design_area
+
+write_stage 11_cts

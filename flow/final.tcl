@@ -1,0 +1,13 @@
+source [file dirname [info script]]/backend_setup.tcl
+
+read_backend_stage 14_eco slow
+check_placement -verbose
+check_supplies
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/final.spef
+report_design_area

@@ -1,0 +1,45 @@
+source [file dirname [info script]]/backend_setup.tcl
+
+read_backend_stage 12_scan_hold
+clock_timing
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# global route
+# Metal2 and Metal3 carry most pin access, so their capacity is cut hardest to keep the
+# detailed router out of crowded gcells.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports/13_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+timing_summary 13_global_route_before_repair
+
+# hold on routed wires
+# Extraction after detailed routing takes a few tens of picoseconds of hold from the fast
+# corner, most of all at the SRAM address pins, so hold is aimed past zero here.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+timing_paths 13_global_route
+timing_summary 13_global_route
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $reports/13_antenna_global.rpt
+
+# detailed route
+detailed_route -output_drc $reports/13_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/13_antenna.rpt
+
+# fill, without decap cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_design_area
+
+write_stage 13_route
