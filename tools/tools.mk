@@ -75,3 +75,34 @@ $(XCHECK_DIR)/passed: $(STAMPS)/xcheck.sha
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -25 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep -x 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 	touch $@
+
+# scan shift through every chain of the routed netlist, or of the placed one before routing
+SCAN_DIR := $(BUILD)/scan_shift
+SCAN_REPORT := $(LAYOUT_DIR)/scan_chains.tsv
+SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CI_FLOW_NETLIST))
+SCAN_SIM := $(SIM) --top scan_shift_tb +define+FUNCTIONAL -nospecify +incdir+$(SCAN_DIR) $(XCHECK_MODELS) \
+  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(SCAN_DIR)/passed
+
+$(STAMPS)/scan_shift.sha: $(SCAN_NETLIST) $(SCAN_REPORT) tb/scan_shift_tb.sv tests/scan_chains.py tools/tools.mk FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell poppy --version))
+
+$(SCAN_DIR)/passed: $(STAMPS)/scan_shift.sha
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 tests/scan_chains.py $(SCAN_REPORT) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
+	$(SCAN_SIM) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/scan_shift.log 2>&1 \
+	  || { tail -25 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	grep '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+	touch $@
+
+# a cut chain and a chain one flop short must both fail the shift check
+scan-shift-fault: $(SCAN_DIR)/passed tests/break_scan_chain.py
+	for fault in cut swap; do \
+	  python3 tests/break_scan_chain.py $(SCAN_REPORT) $(SCAN_NETLIST) $(SCAN_DIR)/$$fault.v $$fault; \
+	  if $(SCAN_SIM) $(SCAN_DIR)/$$fault.v tb/scan_shift_tb.sv > $(SCAN_DIR)/$$fault.log 2>&1; then \
+	    echo "the netlist with a $$fault passed the scan shift check"; exit 1; \
+	  fi; \
+	  grep '^SCAN SHIFT FAIL' $(SCAN_DIR)/$$fault.log || { tail -25 $(SCAN_DIR)/$$fault.log; exit 1; }; \
+	done
