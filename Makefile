@@ -50,7 +50,7 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-ci: model-test function xcheck ci-flow floorplan-check-faults equivalence early
+ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
 
 # hand-off views
 $(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) FORCE

@@ -36,6 +36,7 @@ $(eval $(call layout_stage,9_place,place,$(LAYOUT_DIR)/8_scan_stitch.odb $(SDC_F
 
 $(LAYOUT_DIR)/6_slices.def $(LAYOUT_DIR)/slices.tsv: $(LAYOUT_DIR)/6_slices.odb ;
 $(LAYOUT_DIR)/9_place.def $(LAYOUT_DIR)/9_place.v: $(LAYOUT_DIR)/9_place.odb ;
+$(LAYOUT_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/8_scan_stitch.odb ;
 
 floorplan: $(LAYOUT_DIR)/6_slices.odb
 
