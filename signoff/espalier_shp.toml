@@ -62,3 +62,8 @@ reason = "staged geometry, held while a commit is pending and read in clk only w
 scheme = "qualified"
 from = ["u_regfile.staged_edge_threshold", "u_regfile.staged_contrast_threshold", "u_regfile.staged_margin", "u_regfile.g_ratio[*].ratio_pair"]
 reason = "staged configuration, held while a commit is pending and loaded in clk by the load marker of the frame that took the synchronized request"
+
+# register pairing by name
+[[retimed]]
+registers = ["u_remap.ratio_table_q", "u_remap.ratio_q", "u_remap.valid_q", "u_remap.sof_q", "u_remap.eol_q", "u_remap.load_q", "u_tracer.valid_q", "u_tracer.sof_q", "u_tracer.eol_q", "u_tracer.load_q", "u_recon.margin_q"]
+reason = "synthesis names the ratio table, an unpacked array behind a clock gate, and the sideband pipelines between tracer, remap and recon apart from the RTL reader, so they cannot be paired by name; the equivalence job (make eqcheck) proves the netlist against the RTL"
