@@ -85,11 +85,12 @@ foreach buffer $trunk_buffers {
 }
 set tap_net [get_full_name [get_nets -of_objects [get_pins [lindex $trunk_buffers end]/X]]]
 puts "tap net $tap_net"
+
 # clock gates of clk
 # A gate fed from the tap tree would add its own tree below a full branch. Each gate is
-# fed from the last trunk net instead, through a buffer beside the tap, so that its
-# registers come out level with those of the tap tree.
-set feed_net [lindex $trunk_nets end]
+# fed from the trunk two stages ahead of the tap instead, through a buffer beside the tap,
+# which brings its registers level with those of the tap tree.
+set feed_net [lindex $trunk_nets end-1]
 set tap_box [[$block findInst [lindex $trunk_buffers end]] getBBox]
 set tap_x [microns [$tap_box xMin]]
 set tap_y [expr {[microns [$tap_box yMax]] + 4}]
@@ -110,10 +111,37 @@ foreach buffer $trunk_buffers {
 }
 set_dont_touch [get_cells $trunk_buffers]
 
+# pclk registers without a gate
+# Most pclk registers sit behind the table's clock gates, which add a gate and a tree of
+# their own. The ungated ones are moved behind one buffer, so that both groups reach the
+# mean arrival that the APB port budgets count from.
+set direct_pins {}
+foreach pin [get_pins -of_objects [get_nets pclk] -filter "direction == input"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"} {
+    lappend direct_pins $pin
+  }
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [[$block findNet pclk] getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [microns [$box xMin]]}]
+    set sum_y [expr {$sum_y + [microns [$box yMin]]}]
+  }
+}
+set delay_location [list [expr {$sum_x / [llength $direct_pins]}] [expr {$sum_y / [llength $direct_pins]}]]
+set pclk_delay [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $direct_pins \
+  -location $delay_location -buffer_name pclk_delay -net_name pclk_direct]]
+set pclk_direct [get_full_name [get_nets -of_objects [get_pins $pclk_delay/X]]]
+detailed_placement
+set_dont_touch [get_cells $pclk_delay]
+puts "[llength $direct_pins] ungated pclk pins behind $pclk_delay on $pclk_direct"
+
 # trees below the tap, the clock gates and the pclk port
 # Every gated net is named, or the builder leaves it without a tree. Clusters of eight
 # keep the clock nets within the library's fanout limit.
-clock_tree_synthesis -clk_nets [concat $tap_net $gated(clk) pclk $gated(pclk)] \
+clock_tree_synthesis -clk_nets [concat $tap_net $gated(clk) pclk $pclk_direct $gated(pclk)] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -max_skew 0.3 -apply_ndr root_only -no_insertion_delay
 detailed_placement

@@ -48,6 +48,9 @@ if {[lindex $misses 0] < 0 || [lindex $misses 1] < 0.01 || [lindex $misses 2] > 
   }
   global_route -end_incremental
   detailed_route -output_drc $reports/14_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[file exists $reports/14_eco_drc.rpt] && [file size $reports/14_eco_drc.rpt] > 0} {
+    error "the router left violations, see $reports/14_eco_drc.rpt"
+  }
   check_antennas -report_file $reports/14_eco_antenna.rpt
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

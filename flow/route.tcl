@@ -28,13 +28,26 @@ estimate_parasitics -global_routing
 timing_paths 13_global_route
 timing_summary 13_global_route
 
+# detailed routing only on a design that is close to timing
+set setup_floor -0.1
+set hold_floor -0.05
+if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
+  error [format "global route misses timing (setup %.3f ns, hold %.3f ns): not routed in detail" \
+    [worst_slack -max] [worst_slack -min]]
+}
+
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_antennas -report_file $reports/13_antenna_global.rpt
 
 # detailed route
 detailed_route -output_drc $reports/13_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/13_antenna.rpt
+if {[file exists $reports/13_route_drc.rpt] && [file size $reports/13_route_drc.rpt] > 0} {
+  error "the router left violations, see $reports/13_route_drc.rpt"
+}
+if {[check_antennas -report_file $reports/13_antenna.rpt] > 0} {
+  error "antenna violations remain after routing"
+}
 
 # fill, without decap cells
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
