@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/layout"
+synthesis = "build/synth"
 
 [files]
-synth = "build/synth/espalier_shp.v"
+synth = "$synthesis/espalier_shp.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
