@@ -86,3 +86,14 @@ $(PLACE_PICTURE): $(LAYOUT_STAMPS)/picture.sha
 	test -s $@
 
 place-picture: $(PLACE_PICTURE)
+
+# the README's picture of the routed layout: make layout-picture, then copy it to doc/layout.png
+LAYOUT_PICTURE := $(LAYOUT_DIR)/layout.png
+.PHONY: layout-picture
+
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=720 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_LOGS)/layout_picture.log 2>&1
+	test -s $@
+
+layout-picture: $(LAYOUT_PICTURE)

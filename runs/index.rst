@@ -1,0 +1,90 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in the
+functional mode, hold is the worst over modes and corners, and area is the
+placed standard-cell area unless noted. Each record (``NNN_*.rst``) has the
+reports, the diagnosis and the fix. ``signoff.csv`` is the sign-off command's
+own record of the last whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001a
+     - RADIUS 3, 39,752 cells
+     - synthesis
+     - -1.20 (estimate)
+     - -102.9
+     - not timed
+     - not routed
+     - not run
+     - 1,566,892 um2 with 6 SRAMs
+   * - 001b
+     - RADIUS 2, 31,865 cells
+     - synthesis
+     - -1.01 (estimate)
+     - -57.3
+     - not timed
+     - not routed
+     - not run
+     - 1,146,592 um2 with 4 SRAMs
+   * - 002
+     - RADIUS 2
+     - bench, mutants, four-state check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - place R3
+     - RADIUS 3, 39,607 cells
+     - global placement
+     - -0.178
+     - -0.432
+     - not timed
+     - 1 gcell edge (trial route)
+     - not run
+     - die 2287.20 x 1440.18 um
+   * - place R2
+     - RADIUS 2, 31,799 cells
+     - global placement
+     - +0.412
+     - 0
+     - -0.27 (ideal clocks, SRAM 0 address)
+     - none (trial route)
+     - not run
+     - die 1969.44 x 1239.84 um
+   * - 003
+     - RADIUS 2, first layout
+     - whole sign-off
+     - +0.852
+     - 0
+     - +0.050
+     - none
+     - 0
+     - 684,889 um2
+   * - 004
+     - RADIUS 2, final layout
+     - whole sign-off
+     - FINAL_WNS
+     - 0
+     - FINAL_HOLD
+     - none
+     - FINAL_DRC
+     - FINAL_AREA
+
+The placement runs of RADIUS 3 and 2 are described in the physical plan
+(doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
+flags through the Sobel unit into the window's sector registers, 45 gates
+deep. At RADIUS 2 the same path leads with +0.41 ns, and the SRAM read into
+its read registers follows at +0.66 ns.
