@@ -2,6 +2,8 @@ BACKEND_COMMON := flow/setup.tcl flow/backend_setup.tcl
 TIMING_INPUTS := $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT ?= klayout
+CLOCK_TREE_HOOK ?= tools/clock_tree.tcl
+export CLOCK_TREE_HOOK
 
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
@@ -25,7 +27,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha
 endef
 
 $(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_INPUTS)))
-$(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS)))
+$(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK)))
 $(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(TIMING_INPUTS) $(EXTRACTION_RULES)))

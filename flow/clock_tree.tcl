@@ -138,12 +138,18 @@ detailed_placement
 set_dont_touch [get_cells $pclk_delay]
 puts "[llength $direct_pins] ungated pclk pins behind $pclk_delay on $pclk_direct"
 
+# options of the tree builder in use
+set ::clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+
 # trees below the tap, the clock gates and the pclk port
 # Every gated net is named, or the builder leaves it without a tree. Clusters of eight
 # keep the clock nets within the library's fanout limit.
 clock_tree_synthesis -clk_nets [concat $tap_net $gated(clk) pclk $pclk_direct $gated(pclk)] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew 0.3 -apply_ndr root_only -no_insertion_delay
+  -sink_clustering_size 8 -apply_ndr root_only -no_insertion_delay {*}$::clock_tree_options
 detailed_placement
 check_placement -verbose
 

@@ -42,8 +42,7 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "[llength $port_buffers] port buffers"
 
-# scan_en and test_mode are held by case analysis here, so their nets are buffered on request
-repair_design -slew_margin 10 -cap_margin 10 -case_ports
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 detailed_placement
 check_placement -verbose

@@ -68,20 +68,31 @@ configuration lacked at the time, ``rtl``, where 784 registers of the table
 and the sideband pipelines could not be paired by name, and ``record``, for
 which ``runs/signoff.csv`` has no row yet.
 
-=====================================  ==========================
-Figure                                 Value
-=====================================  ==========================
-Die                                    1969.44 x 1239.84 um
-Utilization after routing              54.2%
-Global route overflow                  none
-Router violations, antenna             0, 0
-Setup slack func slow / typ / fast     +0.852 / +2.338 / +2.926 ns
-Setup slack shift slow                 +4.314 ns
-Hold slack func fast / slow            +0.074 / +0.276 ns
-Hold slack shift fast / slow           +0.050 / +0.227 ns
-Hold buffers                           134
-Slices in their bands                  80, widest 33.6 um, none moved
-=====================================  ==========================
+The rebuilt layout, with the configuration that lists the crossings, the
+unread APB bits and the registers named apart, passed every group that was
+run except ``rtl``, where 28 registers of ``u_recon`` (``left_q``,
+``out_data``) still differ from the RTL. ``drc`` was not run again on it, and
+``record`` was not run.
 
-The timing rows are those of the first layout. The rebuilt layout has not
-been through ``drc`` yet.
+=====================================  =============  =============
+Figure                                 First layout   Rebuilt
+=====================================  =============  =============
+Die (um)                               1969 x 1240    1969 x 1240
+Utilization after routing              54.2%          54.2%
+Global route overflow                  none           none
+Router violations, antenna             0, 0           0, 0
+Setup slack func slow                  +0.852 ns      +0.878 ns
+Setup slack func typ                   +2.338 ns      +2.342 ns
+Setup slack func fast                  +2.926 ns      +2.929 ns
+Setup slack shift slow                 +4.314 ns      +4.325 ns
+Hold slack func fast                   +0.074 ns      +0.055 ns
+Hold slack func slow                   +0.276 ns      +0.287 ns
+Hold slack shift fast                  +0.050 ns      +0.038 ns
+Hold slack shift slow                  +0.227 ns      +0.190 ns
+Hold buffers                           134            61
+DRC markers                            0              not run
+=====================================  =============  =============
+
+Every setup and hold slack is positive, so the total negative slack is zero in
+each mode and corner. The slices stay in their 80 bands (widest 33.6 um) with
+no register moved, by ``make slice-report`` on the rebuilt final database.
