@@ -216,11 +216,16 @@ Route to the farthest sink (northeast corner)  about 3.2 mm
 =============================================  ===========
 
 The estimates are Manhattan route lengths over the placed database, not a
-measurement of a tree. The insertion delay and skew are held to the
+measurement of a tree (the tree as built is described under Clock tree
+below). The insertion delay and skew are held to the
 specification's limits over every ``clk`` sink, the SRAM clock pins included,
 once the tree is built. Before the tree is built the flow's SDC carries 0.15 ns
 more setup uncertainty for the clock derate on unshared latency, and every
-placed slack below includes it.
+placed slack below includes it. A flat derate acts only on propagated clock
+latency that launch and capture do not share, so before the tree it is
+carried as uncertainty and removed once the tree is built (PDVerse STA Mentor
+Guide, "Why is on-chip variation derating only meaningful once clocks are
+propagated?", Short Answer and Technical Explanation).
 
 Placement
 ---------
@@ -248,3 +253,42 @@ With ideal clocks, nine address pins of SRAM 0 miss their hold time at the
 slow corner by up to 0.27 ns. ``write_address_q`` reaches them through the
 two gates of the address multiplexer, against a hold time of about 0.76 ns. Hold repair after the clock tree must cover these pins. A_DIN hold is
 excepted in the SDC, with its reason there.
+
+Clock tree
+----------
+
+The clock tree stage (``flow/clock_tree.tcl``) places the ``clk`` trunk by
+script: six buffers from the pin at the southwest corner, sg13g2_buf_8 north
+in the west margin to the middle of the channel and sg13g2_buf_16 east along
+the channel to the middle of the sinks, on a routing rule of double width and
+spacing. The tree below the tap is built in clusters of at most eight sinks,
+since the Liberty's fanout limit of 8 binds clock nets too. The remap unit's
+clock gate is fed two trunk stages ahead of the tap, and the ungated ``pclk``
+registers hang behind one buffer, so that gated and ungated registers arrive
+together. The flow's own report (``flow/clock_report.tcl``) counts the rising
+edge at every ``clk`` register and SRAM clock pin on the extracted layout at
+the slow corner, without the variation derates.
+
+======================================  =================================
+Figure (``clock_report.log``, run 004)  Value
+======================================  =================================
+``clk`` sinks                           5,331
+Insertion delay, latest sink            1.684 ns (limit 2.7 ns)
+Earliest sink                           1.349 ns, an SRAM clock pin
+Skew over every sink                    0.335 ns (limit 0.6 ns)
+======================================  =================================
+
+The SRAM clock pins are the earliest sinks, about 0.3 ns ahead of the flops,
+which helps the hold of the SRAM inputs.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5. Global routing uses capacity adjustments
+of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and the stage stops on any
+overflow, on setup or hold at global route below -0.1 or -0.05 ns, and on
+router or antenna markers left after detailed routing. Hold is repaired on the
+global routes with a 0.05 ns margin, with 0.1 ns kept on the SRAM inputs at
+the tree stage. Fill cells only, without decap cells, are placed after
+routing. Run 003 records the first routed layout and run 004 the final one.
+
