@@ -76,12 +76,12 @@ own record of the last whole run.
    * - 004
      - RADIUS 2, final layout
      - whole sign-off
-     - FINAL_WNS
+     - +0.878
      - 0
-     - FINAL_HOLD
+     - +0.038
      - none
-     - FINAL_DRC
-     - FINAL_AREA
+     - 0
+     - 685,010 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
