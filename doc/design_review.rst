@@ -134,8 +134,8 @@ Second reading
      - serious
      - Only the run of positive differences next to the pixel takes part,
        and a zero moment passes the pixel unchanged.
-     - Model test ``test_thin_line_uses_rising_run_only``, bench pictures
-       with strokes
+     - Model test ``test_thin_line_uses_rising_run_only``, ``test=sectors``,
+       ``test=stalls`` and ``test=commits`` (thin lines and strokes)
    * - R5
      - A toggle crossing misses two close events and reports a false one
        after a reset of one side.
