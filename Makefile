@@ -31,6 +31,7 @@ FORCE:
 include flow/layout.mk
 include flow/backend.mk
 include tools/tools.mk
+include flow/trial.mk
 
 synthesis: $(NETLIST)
 
