@@ -82,9 +82,20 @@ own record of the last whole run.
      - none
      - 0
      - 685,010 um2
+   * - 006
+     - views of the 004 layout, in a trial top
+     - top routed and timed (func)
+     - +1.248 (ports)
+     - 0
+     - +0.131 (ports, fast)
+     - none
+     - 41 router shorts on TopMetal2
+     - top 2569.44 x 1840.44 um
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
 flags through the Sobel unit into the window's sector registers, 45 gates
 deep. At RADIUS 2 the same path leads with +0.41 ns, and the SRAM read into
-its read registers follows at +0.66 ns.
+its read registers follows at +0.66 ns. Run 006 times only the chip's paths
+to and from the block's ports, on the block's Liberty, and its shift mode was
+not timed for want of a shift model.
