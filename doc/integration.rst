@@ -1,11 +1,12 @@
 Integration notes
 =================
 
-espalier_shp is delivered as a hard block for the chip's top level. This
-document lists what the top must provide and what it receives. The function
-is in the specification (specification.rst), the ports and registers in the
-interface description (interface.rst), and the layout in the physical plan
-(physical.rst).
+espalier_shp is delivered as a hard block for the chip's top level, sized
+1969.44 by 1239.84 um and placed as one abstract. This document lists what
+the top must provide and what it receives. The function is in the
+specification (specification.rst), the ports and registers in the interface
+description (interface.rst), and the layout in the physical plan
+(physical.rst). Figures name the run that produced them.
 
 Hand-off views
 --------------
@@ -31,31 +32,187 @@ Slice placement script                flow/slices.tcl, the bit-slice step
 Placement at the top
 --------------------
 
-The block is placed as delivered (R0). Its pins are on fixed edges: video in
-on the west edge beside the SRAM channel, video out on the east edge, APB and
-scan on the south edge under the east region, and ``clk`` with ``rst_n`` at
-the southwest corner, next to the scaler's clock generator. Signals use
-Metal2 to Metal5 inside the block, and the supply pins VDD and VSS are
-TopMetal2 straps, which the top's grid must reach from above. The static drop
-allowed inside the block is 3% of the supply on each rail, so the top's own
-drop to the block's pins adds to it and must be budgeted separately.
+The block is placed as delivered (R0). The abstract obstructs the whole
+outline on every layer from Metal1 to TopMetal2, so the top places no cell
+and routes no wire over the block. The block's own die keeps 10.08 um (east
+and west) and 11.34 um (north and south) free of cells between its outline and
+its core, so its rules need no keep-out beyond the outline. A placement
+keep-out of 20 um on every side leaves the top's router a clear approach to
+the pin edges, and the trial integration (run 006) routed every pin with it
+and no pin access fault.
 
-Clocks and resets
------------------
+Pins
+----
+
+Coordinates are pin centres from the block's lower left corner, from the LEF
+of the run 004 layout. Every signal pin is 0.20 by 0.72 um and reaches the
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order
+     - Edge
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - ``s_axis_tdata[0]`` to ``[19]``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tready``
+     - west
+     - Metal3
+     - y 570.78 to 667.38
+     - 4.20
+   * - ``m_axis_tdata[0]`` to ``[19]``, ``m_axis_tvalid``, ``m_axis_tuser``,
+       ``m_axis_tlast``, ``m_axis_tready``
+     - east
+     - Metal3
+     - y 571.62 to 668.22
+     - 4.20
+   * - ``clk``
+     - south
+     - Metal4
+     - x 14.88
+     -
+   * - ``rst_n``
+     - south
+     - Metal2
+     - x 19.68
+     -
+   * - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``pready``,
+       ``pslverr``, ``paddr``, ``pwdata``, ``prdata``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - x 1650.72 to 1938.72
+     - 2.88
+   * - VDD, VSS
+     - top
+     - TopMetal2
+     - straps, see Power
+     -
+
+Buses are in bit order. The block's inputs have no antenna diode at their
+pins (the LEF gives gate area only). In the trial top, wires of about 300 um
+into the inputs broke the antenna rule on 77 of the 85 inputs until the
+router added layer jumpers and diodes, so the top must repair antennas on
+every net into the block.
+
+Power
+-----
+
+The supply pins are straps on TopMetal2, the kit's top layer. Nothing lies
+above TopMetal2, so the chip's grid cannot reach them with vias from above.
+The chip joins them by running its own TopMetal2 stripes on the same lines
+and overlapping the strap ends, which start 10.08 um inside the outline on
+the west and east edges.
+
+=======  ======  ===============================  ==========  ======================
+Net      Straps  Centre lines (y, um)             Width (um)  Extent (x, um)
+=======  ======  ===============================  ==========  ======================
+VSS      21      21.34 + 60k, k = 0 to 20         2.2         10.08 to 1959.36
+VDD      20      51.34 + 60k, k = 0 to 19         2.2         10.08 to 1959.36
+=======  ======  ===============================  ==========  ======================
+
+Each net has a 60 um pitch, and the two nets alternate 30 um apart. The chip
+grid of the trial integration has TopMetal2 stripes of 2.2 um on these lines,
+cut 4 um short of the outline, and a TopMetal2 bridge from each cut end 5 um
+onto the strap, at both ends of every strap.
+
+The abstract of the run 004 layout covers the straps with its TopMetal2
+obstruction, so the chip's router reports a short wherever the chip's
+TopMetal2 meets a strap (41 in run 006). The abstract must leave the straps
+open, with the layer's spacing of 2.0 um around them, before a chip can be
+routed clean. With such a copy of the abstract the trial routed with no
+marker.
+
+The specification allows a static drop of 3% of the supply on each rail,
+from the chip's supply to the block's cells. The block's own share was
+computed with its pins as ideal supplies (sign-off of run 004), and the rest
+is left to the chip's grid up to the straps.
+
+======  ==============  =================  ======================
+Rail    Limit           Block (run 004)    Left for the chip
+======  ==============  =================  ======================
+VDD     3%              0.122%             2.878%
+VSS     3%              0.088%             2.912%
+======  ==============  =================  ======================
+
+The block draws 61.2 mW on the sign-off workload (run 004). Every strap
+should be fed at both ends, since the block's share assumes every strap at
+the supply.
+
+Clocks
+------
 
 ``clk`` (118 MHz) and ``pclk`` (50 MHz) are asynchronous to each other and
-enter the block unbalanced. The block's own tree has an insertion delay of at
-most 2.7 ns and a skew of at most 0.6 ns over every ``clk`` sink, so that the
-top can balance it with the upscaler and the blender on the same root.
-``rst_n`` and ``presetn`` may be asserted at any time and are released inside
-the block through its own synchronizers. ``presetn`` must stay asserted for
-at least two ``pclk`` cycles.
+enter the block unbalanced. The table gives the block's insertion delay from
+its clock pins, without variation derates, so that the chip can balance
+``clk`` with the upscaler and the blender on the same root. The figures are
+from the layout of run 004, taken from its hand-off netlist and SPEF by
+``flow/trial/clock_insertion.tcl`` (run 006). At the slow corner they equal
+those of ``flow/clock_report.tcl`` on the final database, which the
+specification's limits (2.7 ns insertion, 0.6 ns skew) are checked with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``clk``, 5,323 registers and 4 SRAM clock pins
+     - slow, 1.08 V, 125 C
+     - 1.349
+     - 1.620
+     - 1.684
+     - 0.335
+   * -
+     - typical, 1.20 V, 25 C
+     - 0.862
+     - 1.032
+     - 1.073
+     - 0.211
+   * -
+     - fast, 1.32 V, -40 C
+     - 0.593
+     - 0.702
+     - 0.729
+     - 0.136
+   * - ``pclk``, 901 registers
+     - slow
+     - 0.847
+     - 0.992
+     - 1.059
+     - 0.212
+   * -
+     - typical
+     - 0.543
+     - 0.636
+     - 0.682
+     - 0.139
+   * -
+     - fast
+     - 0.364
+     - 0.424
+     - 0.457
+     - 0.093
+
+The SRAM clock pins are the earliest ``clk`` sinks, with a mean of 1.386,
+0.885 and 0.608 ns at slow, typical and fast. The mean of the registers alone
+is 1.620, 1.032 and 0.703 ns. The fast corner's SRAM view is at -55 C.
+
+The Liberty views model the insertion with clock tree arcs that give the
+earliest and latest sink only (1.31 and 1.65 ns at slow for an ideal edge),
+so the mean must be taken from this table.
 
 Port budgets
 ------------
 
 The Liberty views carry the block's timing at its ports. The budgets that the
-block was closed to count from the mean clock arrival at its registers:
+block was closed to count from the mean clock arrival at its registers, which
+is the register mean of the clock table:
 
 ==============================  ==============  ===============
 Ports                           Input delay     Output delay
@@ -67,14 +224,112 @@ every port in scan shift        10.0 ns         10.0 ns
 ==============================  ==============  ===============
 
 Inputs were timed as driven by sg13g2_buf_4 and outputs into 10 fF, and
-``m_axis_*`` into 20 fF for the route to the blender.
+``m_axis_*`` into 20 fF for the route to the blender. Clock uncertainty is
+0.25 ns for setup and 0.05 ns for hold. A chip that times the block by its
+Liberty must launch and capture the port paths at that mean arrival: the
+trial does it with virtual clocks whose latency is the register mean plus the
+chip's wire to the clock pin (``flow/trial/func.sdc``). In the functional mode
+the scan outputs are constant and have no arc in the model.
+
+Resets and test mode
+--------------------
+
+``rst_n`` resets the pixel domain and ``presetn`` the APB domain. Both may be
+asserted at any time, without a clock, and each is released through a
+synchronizer in its own domain. ``presetn`` must stay asserted for at least
+two ``pclk`` cycles. The block constrains only the delay of each reset to its
+synchronizer and to the bypass, within one ``clk`` period (8.47 ns). Removal
+is not timed.
+
+While ``rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+After its release ``s_axis_tready`` stays low for a settle time of at most
+seven ``clk`` cycles, so that a commit request still set in ``pclk`` has
+crossed before a beat is accepted.
+
+After ``rst_n`` the pixel domain has no committed configuration, and
+``STATUS.NO_CONFIG`` (bit 5, read-only) reads 1. Until a frame's first beat
+finds a commit request pending, every beat is accepted and discarded with no
+stream-error event, and no frame is output. That frame takes the commit, and
+``NO_CONFIG`` returns to 0. A commit that was taken but not finished is
+abandoned. A request still pending in ``pclk`` is taken at the next frame's
+first beat, and otherwise software must commit again, which it can tell from
+``CTRL.COMMIT`` reading 0 while ``NO_CONFIG`` reads 1. The upscaler may
+therefore keep streaming through a pixel-domain reset, and the blender sees
+no output until software has committed a geometry. The layout of run 004 was
+built from RTL that predates this rule, and under it ``rst_n`` restored the
+default geometry of 1920 by 1080.
+
+While ``presetn`` or its synchronized release is asserted, PREADY is low and
+PRDATA is zero, and a transfer waits in its access phase. The status flags,
+the frame count and the commit request are cleared, and the video path keeps
+running. The staged registers have no reset and must all be written before
+the first commit. The exact read-back of ``NO_CONFIG`` around either reset is
+given in the specification (Resets).
+
+``test_mode`` bypasses both reset synchronizers. It is a static input and
+must be low in the functional mode, together with ``scan_en``. In scan shift
+both are high and both resets must be held released, because the bypass would
+otherwise clear the chains.
 
 Test
 ----
 
-In scan shift ``scan_en`` and ``test_mode`` are high and both clocks run at
-25 MHz. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 6 hold the pixel domain's flip-flops and chain 7 the APB domain's, so each
-chain is clocked by one clock. ``scan_out`` is held low while ``scan_en`` is
-low. ``test_mode`` bypasses the reset synchronizers and must be low in the
-functional mode.
+Every flop is a scan flop on one of eight chains, and each chain is clocked
+by one clock. Chains 0 to 6 hold the pixel domain's flops and chain 7 the APB
+domain's. The lengths are those of the stitch report of the run 004 layout
+(``scan_chains.tsv``, written by ``flow/scan_stitch.tcl``):
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Chain      0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Clock      clk     clk     clk     clk     clk     clk     clk     pclk
+Flops      761     761     761     761     761     761     757     901
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The shift protocol is as follows:
+
+#. Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``presetn`` high.
+#. Run ``clk`` and ``pclk`` at 25 MHz. They need not be in phase.
+#. Drive ``scan_in[i]`` within the port budget of 10 ns after the rising
+   edge of the chain's clock, for the next rising edge.
+#. Read ``scan_out[i]``, which shows the chain's last flop. A bit entered on
+   rising edge k appears after rising edge k + n - 1 of a chain of n flops,
+   so a whole chain of n flops is loaded or unloaded in n cycles.
+
+``scan_out`` is the AND of the chain's last flop with ``scan_en``, so it is
+low whenever ``scan_en`` is low. ``tests/scan_chains.py`` writes the chain
+lengths from the stitch report for the scan shift testbench, and
+``make scan-shift`` shifts a pseudo-random stream through every chain of the
+routed netlist.
+
+Slices on a derivative outline
+------------------------------
+
+The slice step (``flow/slices.tcl``) places and fixes the bit-slice registers
+after the power grid and before global placement. It takes the SRAM
+positions and pins and the core from the database, so it follows a new
+outline without change. For a derivative, the utilization and aspect are set
+in ``flow/floorplan.tcl``. ``make floorplan`` then rebuilds the stages up to
+the slices, ``make place`` places the design, and
+``make slice-report SLICE_DB=build/layout/9_place.odb`` (or any later
+database) reports the widest band and the largest displacement, which must
+stay within 40 um and at zero. The step stops with an error if a band is
+narrower than a register, a stack leaves the core, or the stacks from the two
+strips meet because the channel is too low. The slices need about 210 um of
+the channel's height (physical plan, Channel and keep-outs). The register
+names that it matches come from the RTL, and a required group that matches
+nothing also stops it.
+
+Trial integration
+-----------------
+
+``make trial TRIAL_VIEWS=FOLDER`` places the block from a hand-off folder in a
+chip top that is 300 um larger on every side, joins each pin to a top port on
+the same edge, builds the TopMetal2 grid and its bridges onto the straps,
+routes the top and times it with the block's Liberty in each mode at slow and
+fast. It fails on a pin off its edge, a strap not joined at both ends, a
+router or DRC marker, an antenna or wiring fault, negative slack, an
+unconstrained endpoint or a missing model. The shift models are taken from
+``espalier_shp_shift_slow.lib`` and ``espalier_shp_shift_fast.lib`` in the
+folder. It is not part of CI. Run 006 records its result on the run 004
+views.

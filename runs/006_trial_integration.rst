@@ -43,22 +43,22 @@ a copy of the abstract in which ``flow/trial/open_straps.py`` cuts the TopMetal2
 obstruction back by 2.0 um (the layer's spacing) from every strap. The router
 then left no marker either, and every other figure was unchanged.
 
-=============================================  =============  ===================
-Figure                                         Hand-off LEF   Straps left open
-=============================================  =============  ===================
-Signal pins joined to top ports                151            151
-Block pins without a routed net                0              0
-Global route overflow                          none           none
-Router markers                                 41 shorts      0
-check_drc markers                              41             0
-Pin access messages in the route log           0              0
-Wiring faults (opens, dead ends)               0              0
-Antenna violations after routing               0              0
-VDD straps joined at both ends                 20 of 20       20 of 20
-VSS straps joined at both ends                 21 of 21       21 of 21
-check_power_grid, VDD and VSS                  connected      connected
-Wire length, vias                              45,330 um, 562 45,330 um, 562
-=============================================  =============  ===================
+=============================================  ===============  ===================
+Figure                                         Hand-off LEF     Straps left open
+=============================================  ===============  ===================
+Signal pins joined to top ports                151              151
+Block pins without a routed net                0                0
+Global route overflow                          none             none
+Router markers                                 41 shorts        0
+check_drc markers                              41               0
+Pin access messages in the route log           0                0
+Wiring faults (opens, dead ends)               0                0
+Antenna violations after routing               0                0
+VDD straps joined at both ends                 20 of 20         20 of 20
+VSS straps joined at both ends                 21 of 21         21 of 21
+check_power_grid, VDD and VSS                  connected        connected
+Wire length, vias                              45,330 um, 562   45,330 um, 562
+=============================================  ===============  ===================
 
 The chip's wires run about 300 um from each port to its pin. Of the block's 85
 inputs, 77 broke the antenna rule after global routing, because the LEF shows
