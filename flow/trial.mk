@@ -9,6 +9,7 @@ TRIAL_STRAP_WIDTH ?= 2.2
 TRIAL_STRAP_OVERLAP ?= 5
 TRIAL_MODES ?= func shift
 TRIAL_CORNERS := slow fast
+TRIAL_CLOCK_CORNERS := slow typ fast
 TRIAL_MODEL_func_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_slow.lib
 TRIAL_MODEL_func_fast ?= $(TRIAL_VIEWS)/$(DESIGN)_fast.lib
 TRIAL_MODEL_shift_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_shift_slow.lib
@@ -37,7 +38,7 @@ trial:
 	  step floorplan env_run $(PNR) flow/trial/floorplan.tcl; then \
 	  step grid env_run TRIAL_GRID_DB=$(abspath $(TRIAL_DIR))/1_floorplan.odb $(PNR) flow/trial/check_grid.tcl; \
 	  step route env_run $(PNR) flow/trial/route.tcl; \
-	  for corner in $(TRIAL_CORNERS); do \
+	  for corner in $(TRIAL_CLOCK_CORNERS); do \
 	    step clock_$$corner env_run TRIAL_CORNER=$$corner $(PNR) flow/trial/clock_insertion.tcl; \
 	  done; \
 	  if [ -f $(TRIAL_DIR)/2_route.odb ]; then \
