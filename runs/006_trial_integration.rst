@@ -78,7 +78,11 @@ and 5% derates on the chip's nets. Because the port budgets count from the mean
 arrival of the clock at the block's registers, the chip's registers are
 virtual clocks whose latency is that mean plus the chip's wire to the block's
 clock pin. The mean is measured on the hand-off netlist and SPEF by
-``flow/trial/clock_insertion.tcl`` at each corner.
+``flow/trial/clock_insertion.tcl`` at each corner, and at the typical corner
+as well for the integration notes. At slow its ``clk`` figures (1.684 ns
+latest, 0.335 ns spread over 5,327 sinks) equal those of
+``flow/clock_report.tcl`` on the final database, which counts the four SRAM
+clock pins twice in its 5,331 sinks.
 
 ==========  ======  ================  ===============  =========================
 Mode        Corner  Setup slack (ns)  Hold slack (ns)  Clock at the chip (ns)
