@@ -30,6 +30,7 @@ FORCE:
 
 include flow/layout.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/tools.mk
 
 synthesis: $(NETLIST)
@@ -51,17 +52,6 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
-
-# hand-off views
-$(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^))
-
-$(HANDOFF_DIR)/SHA256SUMS: $(STAMPS)/handoff.sha
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT)) > SHA256SUMS
-
-handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)

@@ -9,12 +9,9 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_SPEF := $(LAYOUT_DIR)/final.spef
-VIEWS_DIR := $(LAYOUT_DIR)/views
-HANDOFF_VIEWS := $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib \
-  $(VIEWS_DIR)/$(DESIGN)_fast.lib $(FINAL_NETLIST) $(FINAL_SPEF)
 CLOCK_CHECK := $(LAYOUT_DIR)/clock.passed
 
-.PHONY: route final views clock-report clock-report-fault
+.PHONY: route final clock-report clock-report-fault
 
 # one stage after global placement: its name, its script and the files it reads
 define backend_stage
@@ -49,20 +46,6 @@ $(FINAL_GDS): $(LAYOUT_STAMPS)/gds.sha
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(abspath $(FINAL_DEF)) -rd gds_file=$(abspath $@) \
 	  -rd platform=$(PLATFORM_DIR) -rd kit=$(KIT_REFS) -rd sram=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	  > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
-
-# timing views, one session a corner, and the abstract
-$(LAYOUT_STAMPS)/views.sha: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(BACKEND_COMMON) $(TIMING_INPUTS) FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^))
-
-$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN).lef &: $(LAYOUT_STAMPS)/views.sha
-	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_slow.log 2>&1 \
-	  || { tail -20 $(LAYOUT_LOGS)/views_slow.log; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(LAYOUT_STAMPS)/views.sha
-	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_fast.log 2>&1 \
-	  || { tail -20 $(LAYOUT_LOGS)/views_fast.log; exit 1; }
-
-views: $(HANDOFF_VIEWS)
 
 # clk insertion delay and skew on the extracted layout
 $(LAYOUT_STAMPS)/clock_check.sha: $(LAYOUT_DIR)/final.odb $(FINAL_SPEF) flow/clock_report.tcl $(BACKEND_COMMON) $(TIMING_INPUTS) FORCE
