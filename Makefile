@@ -22,7 +22,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-all: synthesis ci-flow equivalence layout handoff
+all: synthesis ci-flow equivalence layout views
 
 .DELETE_ON_ERROR:
 .PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE

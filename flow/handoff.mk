@@ -3,6 +3,7 @@ VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 HANDOFF_COMMON := flow/handoff_setup.tcl
+# the SDC check compares with a sign-off run of the same layout, so handoff follows signoff
 SIGNOFF_REPORT ?= $(BUILD)/signoff/final/report.json
 export VIEWS_DIR
 
