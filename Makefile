@@ -22,7 +22,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-all: synthesis ci-flow equivalence layout handoff
+all: synthesis ci-flow equivalence layout views
 
 .DELETE_ON_ERROR:
 .PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
@@ -30,6 +30,7 @@ FORCE:
 
 include flow/layout.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/tools.mk
 include flow/trial.mk
 
@@ -52,17 +53,6 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
-
-# hand-off views
-$(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^))
-
-$(HANDOFF_DIR)/SHA256SUMS: $(STAMPS)/handoff.sha
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(SDC_FILES) $(SLICE_SCRIPT)) > SHA256SUMS
-
-handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)
