@@ -13,7 +13,8 @@ view_lib = $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib
 sdc_check_file = $(VIEWS_DIR)/sdc_check_$(1)_$(2).tsv
 each_view = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call $(1),$(mode),$(corner))))
 
-HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))
+# parasitics also at the typical corner, for the clock insertion that the integration notes give
+HANDOFF_SPEFS := $(foreach corner,slow typ fast,$(call view_spef,$(corner)))
 HANDOFF_SDCS := $(call each_view,view_sdc)
 HANDOFF_LIBS := $(call each_view,view_lib)
 HANDOFF_LEF := $(VIEWS_DIR)/$(DESIGN).lef
@@ -58,7 +59,7 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
 # abstract of the block
-$(LAYOUT_STAMPS)/abstract.sha: $(LAYOUT_DIR)/final.odb flow/abstract.tcl $(HANDOFF_COMMON) FORCE
+$(LAYOUT_STAMPS)/abstract.sha: $(LAYOUT_DIR)/final.odb flow/abstract.tcl flow/open_straps.py $(HANDOFF_COMMON) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^))
 
 $(HANDOFF_LEF): $(LAYOUT_STAMPS)/abstract.sha
@@ -85,7 +86,8 @@ $(VIEWS_DIR)/lef_check.txt: $(HANDOFF_LEF) flow/lef_check.tcl $(FINAL_DEF)
 view-checks: $(HANDOFF_CHECKS)
 
 # each check fails on a broken input: a sign-off figure moved by 2% of the period or left
-# out, a model pin without its capacitance, and an abstract with a pin moved or a layer open
+# out, a model pin without its capacitance, and an abstract with a pin moved, a layer open
+# or its supply straps closed
 view-check-faults: $(HANDOFF_CHECKS)
 	rm -rf $(VIEWS_DIR)/broken && mkdir -p $(VIEWS_DIR)/broken
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
@@ -107,7 +109,8 @@ view-check-faults: $(HANDOFF_CHECKS)
 	  > $(VIEWS_DIR)/broken/pin_layer.lef
 	awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal5/ { skip = 2 } skip { skip--; next } { print }' $(HANDOFF_LEF) \
 	  > $(VIEWS_DIR)/broken/open_metal5.lef
-	for lef in pin_layer open_metal5; do \
+	cp $(VIEWS_DIR)/$(DESIGN)_closed.lef $(VIEWS_DIR)/broken/closed_straps.lef
+	for lef in pin_layer open_metal5 closed_straps; do \
 	  if LEF=$(VIEWS_DIR)/broken/$$lef.lef $(PNR) flow/lef_check.tcl > $(VIEWS_DIR)/broken/$$lef.log 2>&1; then \
 	    echo "the abstract $$lef.lef passed the LEF check"; exit 1; fi; \
 	  grep FAULT $(VIEWS_DIR)/broken/$$lef.log; \

@@ -31,7 +31,8 @@ dict for {name ohms} $cuts {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-# sign-off's extraction corners: capacitance 12% above nominal at slow, 12% below at fast
-set scale [dict get {slow 1.12 fast 0.88} $corner]
+# sign-off's extraction corners: capacitance 12% above nominal at slow, 12% below at fast,
+# and nominal at the typical corner
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 adjust_rc -gndc_factor $scale -cc_factor $scale
 write_spef [corner_spef $corner]

@@ -125,6 +125,53 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 puts "obstructions over the die: [dict keys $covered]"
 
+# TopMetal2 closed everywhere but beside the supply straps, which stay open by the layer's
+# spacing so that the chip can overlap them
+set tm2_spacing 2.0
+set straps {}
+set open_area 0.0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+set tm2_area 0.0
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+    continue
+  }
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set tm2_area [expr {$tm2_area + ($x1 - $x0) * ($y1 - $y0)}]
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$x0 < $sx1 + $tm2_spacing - 0.001 && $x1 > $sx0 - $tm2_spacing + 0.001
+        && $y0 < $sy1 + $tm2_spacing - 0.001 && $y1 > $sy0 - $tm2_spacing + 0.001} {
+      fault [format "TopMetal2 obstruction %.2f %.2f %.2f %.2f within %.1f um of a supply strap" \
+        $x0 $y0 $x1 $y1 $tm2_spacing]
+      break
+    }
+  }
+}
+set strap_area 0.0
+foreach strap $straps {
+  lassign $strap sx0 sy0 sx1 sy1
+  set strap_area [expr {$strap_area + ($sx1 - $sx0 + 2 * $tm2_spacing) * ($sy1 - $sy0 + 2 * $tm2_spacing)}]
+}
+set die_area [expr {$width * $height}]
+if {$tm2_area + $strap_area < 0.98 * $die_area} {
+  fault [format "TopMetal2 obstruction and straps cover %.1f%% of the die" \
+    [expr {100.0 * ($tm2_area + $strap_area) / $die_area}]]
+}
+puts [format "TopMetal2: %d straps open, obstruction %.0f um2 of %.0f um2" [llength $straps] $tm2_area $die_area]
+
 dict for {group count} $counts {
   puts "$group: $count"
 }

@@ -10,8 +10,8 @@ TRIAL_STRAP_OVERLAP ?= 5
 TRIAL_MODES ?= func shift
 TRIAL_CORNERS := slow fast
 TRIAL_CLOCK_CORNERS := slow typ fast
-TRIAL_MODEL_func_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_slow.lib
-TRIAL_MODEL_func_fast ?= $(TRIAL_VIEWS)/$(DESIGN)_fast.lib
+TRIAL_MODEL_func_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_func_slow.lib
+TRIAL_MODEL_func_fast ?= $(TRIAL_VIEWS)/$(DESIGN)_func_fast.lib
 TRIAL_MODEL_shift_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_shift_slow.lib
 TRIAL_MODEL_shift_fast ?= $(TRIAL_VIEWS)/$(DESIGN)_shift_fast.lib
 TRIAL_FUNC_MODELS := $(TRIAL_MODEL_func_slow) $(TRIAL_MODEL_func_fast)
@@ -20,7 +20,7 @@ TRIAL_ENV = TRIAL_VIEWS=$(abspath $(TRIAL_VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR) \
   TRIAL_MARGIN=$(TRIAL_MARGIN) TRIAL_HALO=$(TRIAL_HALO) TRIAL_STRAP_PITCH=$(TRIAL_STRAP_PITCH) \
   TRIAL_STRAP_WIDTH=$(TRIAL_STRAP_WIDTH) TRIAL_STRAP_OVERLAP=$(TRIAL_STRAP_OVERLAP)
 
-.PHONY: trial trial-grid-fault trial-open-straps
+.PHONY: trial trial-grid-fault
 
 # top netlist and floorplan with grid, then each check; every step runs that its inputs allow,
 # and the target fails if any step failed
@@ -34,7 +34,7 @@ trial:
 	    failed="$$failed $$name"; return 1; fi; }; \
 	env_run() { env $(TRIAL_ENV) TRIAL_DIR=$(abspath $(TRIAL_DIR)) "$$@"; }; \
 	if step netlist python3 flow/trial/top_netlist.py $(TRIAL_VIEWS)/$(DESIGN).lef $(TRIAL_FUNC_MODELS) \
-	    $(wildcard $(TRIAL_MODEL_shift_slow) $(TRIAL_MODEL_shift_fast)) $(TRIAL_DIR)/top.v && \
+	    $(TRIAL_MODEL_shift_slow) $(TRIAL_MODEL_shift_fast) $(TRIAL_DIR)/top.v && \
 	  step floorplan env_run $(PNR) flow/trial/floorplan.tcl; then \
 	  step grid env_run TRIAL_GRID_DB=$(abspath $(TRIAL_DIR))/1_floorplan.odb $(PNR) flow/trial/check_grid.tcl; \
 	  step route env_run $(PNR) flow/trial/route.tcl; \
@@ -71,10 +71,3 @@ trial-grid-fault:
 	  echo "bridges $$fault left out: $$(grep -c '^FAIL grid' $$folder/grid.log) faults, first: $$(grep -m1 '^FAIL grid' $$folder/grid.log)"; \
 	done
 
-# the same trial on a copy of the abstract whose TopMetal2 obstruction leaves the straps open
-trial-open-straps:
-	rm -rf $(TRIAL_DIR)_open_straps/views && mkdir -p $(TRIAL_DIR)_open_straps/views
-	for view in $(TRIAL_VIEWS)/*; do ln -s "$$(realpath $$view)" $(TRIAL_DIR)_open_straps/views/; done
-	rm $(TRIAL_DIR)_open_straps/views/$(DESIGN).lef
-	python3 flow/trial/open_straps.py $(TRIAL_VIEWS)/$(DESIGN).lef $(TRIAL_DIR)_open_straps/views/$(DESIGN).lef
-	$(MAKE) --no-print-directory trial TRIAL_VIEWS=$(TRIAL_DIR)_open_straps/views TRIAL_DIR=$(TRIAL_DIR)_open_straps/trial

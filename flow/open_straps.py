@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a block abstract with its TopMetal2 obstruction cut back from the supply straps.
+"""Copies a block abstract with its TopMetal2 obstruction cut back from the supply straps.
 
 usage: open_straps.py BLOCK.lef OUT.lef [SPACING_UM]
 
