@@ -107,11 +107,20 @@ the same cycle
 Back-pressure on the output during flush       flush steps wait for credit like input beats.
 lines                                          ``s_axis_tready`` stays low until the flush
                                                line ends
-A frame's first beat offered during a flush    it waits (``s_axis_tready`` low) until the
-line                                           flush line ends, then its lines carry the
-                                               remaining flush lines if its width is the
-                                               old one. Otherwise the flush lines all run
-                                               alone first
+A frame's first beat offered during a flush    it is accepted in the cycle after the flush
+line                                           line's last step, so with ``m_axis_tready``
+                                               high it waits at most W/2 cycles, W being
+                                               the old width (see below). Its lines carry
+                                               the remaining flush lines if its width is
+                                               the old one. Otherwise the flush lines all
+                                               run alone first
 TUSER inside a frame                           the beat waits while fill beats complete
                                                the old frame, then starts the new one
 =============================================  ==============================================
+
+A first beat of a frame with the old width W, offered while a flush line runs
+alone and ``m_axis_tready`` stays high, is accepted after at most W/2 cycles
+with TVALID high and ``s_axis_tready`` low. At W = 24 that is 12 cycles, and at
+W = 1920 it is 960. The cycle of acceptance is the one after the flush line's
+last step. Each cycle in which a flush step waits for output credit adds one
+cycle to the bound. The frame's later beats are not held by a flush line.

@@ -309,15 +309,30 @@ RADIUS output lines therefore need RADIUS more window lines, the flush lines,
 whose content the border rule removes. A frame's first RADIUS input lines
 produce no output of their own.
 
-When the next frame's first beat is offered (TVALID and TUSER high) at the
-line boundary after the frame's last line, and the next frame has the same
-width, the flush lines run in the slots of the new frame's first RADIUS
-lines. Frames sent back to back therefore keep two pixels per clock.
+A flush line is started at a line boundary after the frame's last line,
+unless the next frame's first beat (TVALID and TUSER high) is in the input
+register or is being accepted in that cycle and the next frame has the same
+width. That frame's first RADIUS lines then carry the flush lines in their
+slots. This holds for a first beat accepted no later than the cycle after
+the step that ends the frame's last line, which without output back-pressure
+is the second cycle after the frame's last beat is accepted. Frames sent back
+to back therefore keep two pixels per clock.
+
 Otherwise each flush line is generated alone, at the old frame's width, with
-``s_axis_tready`` low, and a frame that arrives meanwhile joins at the next
-line boundary if its width is the same. A commit that changes the width
-therefore makes all the flush lines run alone at the old width before the
-new frame's first beat is accepted.
+``s_axis_tready`` low. A first beat offered meanwhile is accepted in the
+cycle after that flush line's last step, and if its width is the same, its
+frame carries the remaining flush lines. It never waits for a second flush
+line. The bound in cycles is given in the interface description
+(interface.rst, Where requests meet). A commit that changes the width makes
+all the flush lines run alone at the old width before the new frame starts.
+Its first beat, and the next one in the skid entry, can be accepted meanwhile
+and wait for the last flush line.
+
+The acceptance of a first beat offered during a flush line was changed after
+the RTL freeze, on a finding of the design review of the RADIUS 2 change.
+Before, such a beat reached the input register one cycle after the flush
+line had ended, when the next flush line had already started alone, so the
+frame waited for a second flush line.
 
 Output flow control
 -------------------

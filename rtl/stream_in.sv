@@ -274,7 +274,10 @@ module stream_in #(
   assign read_address = ahead_q;
 
   // frames and flush lines
-  assign flush_start = !in_frame_q && out_active_q && !flush_busy_q && !(input_valid_q && input_user_q && width_match_q);
+  // a first beat accepted in this cycle reaches the input register only at the next
+  // edge, so it holds off the flush line, which its own frame can then carry
+  assign flush_start = !in_frame_q && out_active_q && !flush_busy_q && !(input_valid_q && input_user_q && width_match_q)
+                     && !(accept && s_axis_tuser);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
