@@ -55,7 +55,8 @@ Address   Name                Access  Content
 0x000     ID                  RO      0x5348_5000 plus RADIUS
 0x004     CTRL                RW      bit 0 COMMIT: write 1 to request a commit,
                                       reads 1 while a commit is pending
-0x008     STATUS              W1C     error flags, see below
+0x008     STATUS              W1C/RO  bits 4:0 error flags (W1C), bit 5
+                                      NO_CONFIG (RO), see below
 0x00C     FRAME_COUNT         RO      bits 15:0, frames started, wraps
 0x010     WIDTH               staged  bits 10:0, line width in pixels
 0x014     HEIGHT              staged  bits 10:0, frame height in lines
@@ -69,7 +70,8 @@ to 0x17C                              of RATIOn (address 0x100 + 4n), Q2.10
 Bits not listed read as zero and are ignored on writes. A write to ID or
 FRAME_COUNT completes with PSLVERR and changes nothing.
 
-STATUS bits are set by events and cleared by writing 1:
+STATUS bits 4:0 are set by events and cleared by writing 1. Bit 5 is a level
+that writes leave unchanged:
 
 ===  ==================  ==========================================================
 Bit  Name                Set when
@@ -80,11 +82,17 @@ Bit  Name                Set when
 3    TLAST_LATE          TLAST was low on the line's last beat
 4    GEOMETRY_REFUSED    a commit was requested with a staged width or height
                          out of range
+5    NO_CONFIG           the pixel domain has taken no commit since ``rst_n``
+                         (a level, read-only, 1 after ``rst_n``)
 ===  ==================  ==========================================================
 
-Reset values: CTRL, STATUS and FRAME_COUNT are zero after ``presetn``. The
-staged registers have no reset and must all be written before the first
-commit.
+Beats discarded while NO_CONFIG is 1 do not set TUSER_MISSING.
+
+Reset values: CTRL, FRAME_COUNT and STATUS bits 4:0 are zero after
+``presetn``. STATUS bit 5 follows the pixel domain, and a read decoded at the
+first or second ``pclk`` edge after the APB domain leaves reset returns it as
+1 (see the specification, Resets). The staged registers have no reset and must
+all be written before the first commit.
 
 Where requests meet
 -------------------
@@ -101,9 +109,19 @@ the same cycle
                                                stay. If the pixel domain has taken the
                                                request it completes its loads, and COMMIT
                                                reads 1 until it has
-``rst_n`` during a pending commit              a taken commit is abandoned and the defaults
-                                               are loaded. A request still set in ``pclk``
-                                               is taken at the next frame's first beat
+``rst_n`` during a pending commit              a taken commit is abandoned. A request
+                                               still set in ``pclk`` is taken at the next
+                                               frame's first beat. Otherwise NO_CONFIG
+                                               stays 1 until software commits again
+``rst_n`` with the stream running              ``s_axis_tready`` is low while ``rst_n`` is
+                                               low and for the settle time after its
+                                               release, at most 7 ``clk`` cycles: it is
+                                               high from the 6th rising edge after the
+                                               release (the 7th if the release misses the
+                                               first). Until a first beat finds a commit
+                                               pending, every beat is then accepted and
+                                               discarded with no event, NO_CONFIG reads 1
+                                               and there is no output
 Back-pressure on the output during flush       flush steps wait for credit like input beats.
 lines                                          ``s_axis_tready`` stays low until the flush
                                                line ends

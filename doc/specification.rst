@@ -41,9 +41,8 @@ Beats are placed by count. Line ends and frame ends follow from the geometry,
 and TUSER and TLAST are only checked against it:
 
 * A beat accepted outside a frame with TUSER low is discarded and sets
-  ``TUSER_MISSING``. After ``rst_n`` the block is outside a frame, so a
-  stream that was interrupted by the reset is discarded up to the next
-  frame's first beat.
+  ``TUSER_MISSING``. Until the pixel domain has taken a commit after
+  ``rst_n``, every beat is discarded instead and sets no event (see Resets).
 * A beat accepted inside a frame with TUSER high, other than the frame's
   first, sets ``TUSER_EARLY``. The beat is held (``s_axis_tready`` low), the
   rest of the old frame is completed with fill beats, and the held beat then
@@ -242,8 +241,7 @@ and limited to the local range widened by the margin, then to 10 bits::
 
     out = sat(sat(acc, mn - MARGIN, mx + MARGIN), 0, 1023)
 
-With every ratio at 1024 the output equals the input, which is the
-configuration after ``rst_n``.
+With every ratio at 1024 the output equals the input.
 
 Line buffers
 ------------
@@ -412,6 +410,12 @@ edge. Events that occur while their handshake is in progress are merged into
 one report. A frame lasts at least 96 cycles and the handshake about 20, so
 frames are never merged.
 
+``STATUS.NO_CONFIG`` is not an event. It is the level of the pixel domain's
+configuration state, 1 from ``rst_n`` until the pixel domain has taken a
+commit and 0 afterwards, read through a two-stage synchronizer in ``pclk``
+whose reset value is 1. Writes to it are ignored, and it has no part in
+``FRAME_COUNT``.
+
 Resets
 ------
 
@@ -421,25 +425,60 @@ domain. ``test_mode`` bypasses both synchronizers. ``presetn`` must be held
 for at least two ``pclk`` cycles.
 
 While ``rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-and the output FIFO and pipeline are emptied. Afterwards the block is outside
-a frame and discards beats up to the next TUSER. The active configuration
-returns to its defaults (width 1920, height 1080, margin 0, both thresholds
-0, every ratio 1024), so the output equals the input until the next commit.
+and the output FIFO and pipeline are emptied. After the release of ``rst_n``,
+``s_axis_tready`` stays low for a settle time, so that a commit request still
+set in ``pclk`` has crossed before the first beat is accepted. It is high from
+the sixth rising edge of ``clk`` after the release, or from the seventh when
+the release is too close to the first edge to be captured by the
+synchronizer. The settle time of at most seven ``clk`` cycles is the longest
+stretch for which ``s_axis_tready`` is low after ``rst_n`` until a frame has
+started.
+
+After ``rst_n`` the pixel domain has no committed configuration, and
+``STATUS.NO_CONFIG`` reads 1. The pixel domain stays outside a frame and
+accepts every beat and discards it, with ``s_axis_tready`` high, until a
+frame's first beat (TUSER high) finds a commit request pending. That frame
+takes the commit exactly as at any other frame start, ``NO_CONFIG`` returns
+to 0, and frames run normally from then on. The beats discarded while
+``NO_CONFIG`` is 1 set no stream-error event, in particular not
+``TUSER_MISSING``. A first beat that finds no request pending is discarded
+like any other beat, starts no frame and is not counted in ``FRAME_COUNT``.
+The registers of the active configuration still take their defaults at reset
+(width 1920, height 1080, margin 0, both thresholds 0, every ratio 1024), but
+no frame runs with them. The stream is therefore never framed with a geometry
+that software did not commit.
+
 A commit that was taken but not finished is abandoned. A request that is
-still pending in ``pclk`` is taken again at the next frame's first beat.
-Pending status events are dropped. The APB side keeps running and sees
-nothing but the events that follow.
+still pending in ``pclk`` is taken at the next frame's first beat. Otherwise
+software must commit again, which it can tell from ``CTRL.COMMIT`` reading 0
+while ``NO_CONFIG`` reads 1. Pending status events are dropped. The APB side
+keeps running and sees nothing but ``NO_CONFIG`` and the events that follow.
+A read decoded at the third rising edge of ``pclk`` after the assertion of
+``rst_n``, or at a later one before the pixel domain has taken a commit,
+returns ``NO_CONFIG`` as 1. The third edge becomes the fourth when the first
+edge comes too close to the assertion to capture it.
+
+This behaviour was changed after the RTL freeze, on a finding of the design
+review of the RADIUS 2 change. Before, ``rst_n`` put the active
+configuration back to 1920 by 1080 and framed the stream with it. A 1280 by
+1024 stream then raised ``TLAST_EARLY`` on every line, and each early TUSER
+held ``s_axis_tready`` low for 381,440 fill beats (3.23 ms), in every frame
+until software committed again.
 
 While ``presetn`` or its synchronized release is asserted the APB slave
 accepts no transfer: PREADY is low and PRDATA is zero. A transfer that starts
 then waits in its access phase and completes normally once the domain is out
-of reset. The status bits, the frame
-count and the commit request are cleared. The staged registers have no reset
-and keep their values. After ``presetn`` the commit reads as pending until
-the pixel domain's state has crossed, so a commit that the pixel domain is
-still loading cannot be followed by staged writes. The video path keeps
-running and sees nothing. A status event whose handshake was cut by the reset
-may be reported once more afterwards.
+of reset. The status flags (bits 4:0), the frame count and the commit request
+are cleared. The staged registers have no reset and keep their values.
+``STATUS.NO_CONFIG`` reads 1 after ``presetn`` until the pixel domain's level
+has crossed. A read decoded at the first or the second ``pclk`` edge after
+the domain leaves reset (the edge at which PREADY rises, and the next)
+returns it as 1 whatever the pixel domain's state, and a read decoded at a
+later edge returns the pixel domain's level. After ``presetn`` the commit
+reads as pending until the pixel domain's state has crossed, so a commit that
+the pixel domain is still loading cannot be followed by staged writes. The
+video path keeps running and sees nothing. A status event whose handshake was
+cut by the reset may be reported once more afterwards.
 
 Modes
 -----

@@ -49,6 +49,7 @@ module espalier_shp #(
   logic [4:0]             event_pulse;
   logic [4:0]             event_req;
   logic [4:0]             event_ack;
+  logic                   no_config;
   logic [10:0]            staged_width;
   logic [10:0]            staged_height;
   logic [9:0]             staged_margin;
@@ -139,6 +140,7 @@ module espalier_shp #(
     .commit_busy               (commit_busy),
     .event_req                 (event_req),
     .event_ack                 (event_ack),
+    .no_config                 (no_config),
     .staged_width              (staged_width),
     .staged_height             (staged_height),
     .staged_margin             (staged_margin),
@@ -177,6 +179,7 @@ module espalier_shp #(
     .staged_height   (staged_height),
     .event_pulse     (event_pulse),
     .credit_return   (credit_return),
+    .no_config       (no_config),
     .step            (step),
     .beat_step       (beat_step),
     .phase           (phase),

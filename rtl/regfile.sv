@@ -18,6 +18,7 @@ module regfile #(
   output logic commit_req,
   input  logic commit_busy,
   input  logic [4:0] event_req,
+  input  logic no_config,
   output logic [4:0] event_ack,
   output logic [10:0] staged_width,
   output logic [10:0] staged_height,
@@ -64,6 +65,7 @@ module regfile #(
   logic geometry_refused;
 
   logic [4:0] event_synced;
+  logic no_config_synced;
   logic [4:0] status;
   logic [4:0] status_clear;
   logic [15:0] frame_count;
@@ -101,7 +103,7 @@ module regfile #(
     case (address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value[0] = pending;
-      ADDR_STATUS: read_value[4:0] = status;
+      ADDR_STATUS: read_value[5:0] = {no_config_synced, status};
       ADDR_FRAME_COUNT: read_value[15:0] = frame_count;
       ADDR_WIDTH: read_value[10:0] = staged_width;
       ADDR_HEIGHT: read_value[10:0] = staged_height;
@@ -262,6 +264,17 @@ module regfile #(
       .q(event_synced[i])
     );
   end
+
+  // the pixel domain's configuration level
+  // it resets to 1, so after presetn NO_CONFIG reads set until the level has crossed
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_no_config_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(no_config),
+    .q(no_config_synced)
+  );
 
   assign status_clear = (write_accepted && select_status) ? pwdata[4:0] : '0;
 

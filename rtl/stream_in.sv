@@ -17,6 +17,7 @@ module stream_in #(
   input  logic [10:0]   staged_height,
   output logic [4:0]    event_pulse,
   input  logic          credit_return,
+  output logic          no_config,
 
   output logic          step,
   output logic          beat_step,
@@ -119,6 +120,7 @@ module stream_in #(
   logic [4:0]    event_pulse_q;
   logic          commit_take_q;
 
+  logic          no_config_q;
   logic          pending_q;
   logic          width_match_q;
   logic [10:0]   next_width;
@@ -169,16 +171,18 @@ module stream_in #(
   // geometry of the next frame
   // the pending flag, the width match and the start condition are registered
   // together to keep the compare out of the step path, and they are used only
-  // between frames, where the active width is settled
+  // between frames, where the active width is settled. until a frame has taken
+  // a commit after rst_n, only a frame that takes one may start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
       width_match_q <= 1'b1;
-      start_allowed_q <= 1'b1;
+      start_allowed_q <= 1'b0;
     end else begin
       pending_q <= commit_pending;
       width_match_q <= !commit_pending || (staged_width == active_width_q);
-      start_allowed_q <= !in_frame_next && !flush_busy_next && (!out_active_next || !commit_pending || (staged_width == active_width_q));
+      start_allowed_q <= !in_frame_next && !flush_busy_next && (!out_active_next || !commit_pending || (staged_width == active_width_q))
+                         && (!no_config_q || commit_pending);
     end
   end
 
@@ -189,7 +193,7 @@ module stream_in #(
   assign fill = in_frame_q && input_valid_q && input_user_q;
   assign frame_beat = in_frame_q && input_valid_q;
   assign start_beat = input_valid_q && input_user_q && start_allowed_q;
-  assign discard = input_valid_q && !input_user_q && !in_frame_q;
+  assign discard = input_valid_q && !in_frame_q && (!input_user_q || (no_config_q && !start_allowed_q));
 
   // window steps, each with a credit in hand
   assign beat_ready = frame_beat || start_beat || flush_busy_q;
@@ -290,8 +294,10 @@ module stream_in #(
       frame_line_q <= '0;
       frame_commit_q <= 1'b0;
       flush_busy_q <= 1'b0;
+      no_config_q <= 1'b1;
     end else begin
       if (frame_start) begin
+        no_config_q <= 1'b0;
         active_width_q <= next_width;
         active_height_q <= next_height;
         line_last_beat_q <= next_width[10:1] - 10'd1;
@@ -506,7 +512,7 @@ module stream_in #(
       event_pulse_q <= '0;
       commit_take_q <= 1'b0;
     end else begin
-      event_pulse_q[0] <= discard;
+      event_pulse_q[0] <= discard && !no_config_q;
       event_pulse_q[1] <= input_fresh_q && fill;
       event_pulse_q[2] <= take_input && input_last_q && !last_beat;
       event_pulse_q[3] <= take_input && !input_last_q && last_beat;
@@ -516,6 +522,7 @@ module stream_in #(
   end
 
   assign event_pulse = event_pulse_q;
+  assign no_config = no_config_q;
   assign commit_take = commit_take_q;
 
 endmodule

@@ -55,6 +55,11 @@ from = ["u_regfile.commit_req", "u_cfg_bridge.commit_busy", "u_cfg_bridge.event_
 reason = "four-phase commit and status handshakes, each level through sync_bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.no_config_q"]
+reason = "STATUS.NO_CONFIG, a level of the pixel domain that changes only at rst_n and at the frame start that takes a commit, read in pclk through sync_bit"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regfile.staged_width", "u_regfile.staged_height"]
 reason = "staged geometry, held while a commit is pending and read in clk only with the synchronized request"
