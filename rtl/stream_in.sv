@@ -177,7 +177,7 @@ module stream_in #(
     if (!rst_n) begin
       pending_q <= 1'b0;
       width_match_q <= 1'b1;
-      start_allowed_q <= 1'b0;
+      start_allowed_q <= 1'b1;
     end else begin
       pending_q <= commit_pending;
       width_match_q <= !commit_pending || (staged_width == active_width_q);
