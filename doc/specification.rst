@@ -443,6 +443,9 @@ to 0, and frames run normally from then on. The beats discarded while
 ``NO_CONFIG`` is 1 set no stream-error event, in particular not
 ``TUSER_MISSING``. A first beat that finds no request pending is discarded
 like any other beat, starts no frame and is not counted in ``FRAME_COUNT``.
+A request is found pending by a first beat accepted at the third rising edge
+of ``clk`` after the ``pclk`` edge that ends the write of ``CTRL.COMMIT``, or
+at a later edge (the fourth when the first edge misses the request).
 The registers of the active configuration still take their defaults at reset
 (width 1920, height 1080, margin 0, both thresholds 0, every ratio 1024), but
 no frame runs with them. The stream is therefore never framed with a geometry
