@@ -25,30 +25,22 @@ module recon #(
   localparam int AW = DW + 2;
 
   // sideband
-  logic                    valid_q [1:3];
-  logic                    sof_q [1:3];
-  logic                    eol_q [1:3];
-  logic                    load_q [1:3];
+  logic [3:1]              valid_q;
+  logic [3:1]              sof_q;
+  logic [3:1]              eol_q;
+  logic [3:1]              load_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 3; stage++) begin
-        valid_q[stage] <= 1'b0;
-        sof_q[stage] <= 1'b0;
-        eol_q[stage] <= 1'b0;
-        load_q[stage] <= 1'b0;
-      end
+      valid_q <= '0;
+      sof_q <= '0;
+      eol_q <= '0;
+      load_q <= '0;
     end else begin
-      valid_q[1] <= in_valid;
-      sof_q[1] <= in_sof;
-      eol_q[1] <= in_eol;
-      load_q[1] <= in_valid && in_load;
-      for (int stage = 2; stage <= 3; stage++) begin
-        valid_q[stage] <= valid_q[stage - 1];
-        sof_q[stage] <= sof_q[stage - 1];
-        eol_q[stage] <= eol_q[stage - 1];
-        load_q[stage] <= load_q[stage - 1];
-      end
+      valid_q <= {valid_q[2:1], in_valid};
+      sof_q <= {sof_q[2:1], in_sof};
+      eol_q <= {eol_q[2:1], in_eol};
+      load_q <= {load_q[2:1], in_valid && in_load};
     end
   end
 
@@ -67,7 +59,7 @@ module recon #(
   logic signed [DW-1:0]    change [2];
   logic signed [DW-1:0]    change_q [2];
   logic                    left_q [2];
-  logic                    bypass_q [1:2][2];
+  logic [2:1][1:0]         bypass_q;
   logic [9:0]              pixel_q [1:2][2];
   logic [9:0]              min_q [2];
   logic [9:0]              max_q [2];

@@ -144,30 +144,22 @@ module tracer #(
   assign lane_max[1]    = in_max_odd;
 
   // sideband
-  logic                    valid_q [1:9];
-  logic                    sof_q [1:9];
-  logic                    eol_q [1:9];
-  logic                    load_q [1:9];
+  logic [9:1]              valid_q;
+  logic [9:1]              sof_q;
+  logic [9:1]              eol_q;
+  logic [9:1]              load_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 9; stage++) begin
-        valid_q[stage] <= 1'b0;
-        sof_q[stage] <= 1'b0;
-        eol_q[stage] <= 1'b0;
-        load_q[stage] <= 1'b0;
-      end
+      valid_q <= '0;
+      sof_q <= '0;
+      eol_q <= '0;
+      load_q <= '0;
     end else begin
-      valid_q[1] <= in_valid;
-      sof_q[1] <= in_sof;
-      eol_q[1] <= in_eol;
-      load_q[1] <= in_valid && in_load;
-      for (int stage = 2; stage <= 9; stage++) begin
-        valid_q[stage] <= valid_q[stage - 1];
-        sof_q[stage] <= sof_q[stage - 1];
-        eol_q[stage] <= eol_q[stage - 1];
-        load_q[stage] <= load_q[stage - 1];
-      end
+      valid_q <= {valid_q[8:1], in_valid};
+      sof_q <= {sof_q[8:1], in_sof};
+      eol_q <= {eol_q[8:1], in_eol};
+      load_q <= {load_q[8:1], in_valid && in_load};
     end
   end
 
@@ -249,7 +241,7 @@ module tracer #(
   assign edge_threshold = in_load ? staged_edge_threshold : edge_threshold_q;
 
   // stage 1
-  logic                    bypass_q [1:9][2];
+  logic [9:1][1:0]         bypass_q;
   logic [9:0]              sample_row_q [2][NR][NR];
   logic signed [CW-1:0]    sample_dr_q [2][NR];
   logic [1:0]              spacing_q [1:8][2];
@@ -383,7 +375,7 @@ module tracer #(
   // Only the differences between the centre sample and the pixel are integrated. They lie on the
   // side given by the sign of m1, so from here on a lane carries that side alone, nearest first.
   logic                    left [2];
-  logic                    left_q [5:9][2];
+  logic [9:5][1:0]         left_q;
   logic [9:0]              run_q [5:9][2][RADIUS];
   logic [ZW-1:0]           zeroth [2];
   logic [ZW-1:0]           zeroth_q [2];
