@@ -63,8 +63,3 @@ reason = "staged geometry, held while a commit is pending and read in clk only w
 scheme = "qualified"
 from = ["u_regfile.staged_edge_threshold", "u_regfile.staged_contrast_threshold", "u_regfile.staged_margin", "u_regfile.g_ratio[*].ratio_pair"]
 reason = "staged configuration, held while a commit is pending and loaded in clk by the load marker of the frame that took the synchronized request"
-
-# register pairing by name
-[[retimed]]
-registers = ["u_tracer.valid_q", "u_tracer.sof_q", "u_tracer.eol_q", "u_tracer.load_q", "u_tracer.bypass_q", "u_tracer.left_q", "u_remap.valid_q", "u_remap.sof_q", "u_remap.eol_q", "u_remap.load_q", "u_remap.bypass_q", "u_remap.left_q", "u_recon.valid_q", "u_recon.sof_q", "u_recon.eol_q", "u_recon.load_q", "u_recon.bypass_q"]
-reason = "the RTL reader packs these arrays of single bits with the first element highest, so each bit name that the netlist shares with it stands for another stage or lane; synthesis moved none of them, and make equivalence proves the netlist without pairing by name"
