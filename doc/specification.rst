@@ -213,10 +213,26 @@ s mod 4        Angle from major axis      S
 ::
 
     vs  = (v8 S) >> 8
-    idx = min(63, vs >> 7)
+    idx = min(63, vs >> W)
+    W   = ceil(log2(4 (2 RADIUS - 1)^2))       (6, 7 and 8 at RADIUS = 2, 3 and 4)
 
-One step of ``idx`` is 1/8 of a square pixel of variance. The centre, rounded
-half up to the nearest sample, is::
+The kept differences lie at doubled positions up to 2 RADIUS - 1 from the
+centre, so the variance stays below (2 RADIUS - 1)^2 doubled units, which is
+256 (2 RADIUS - 1)^2 in v8. W is the smallest shift that keeps this bound
+within the table, with room to spare for the reciprocal's rounding. The widest
+profile of the axis sectors then lands in the upper half of the table, that of
+the 22.5 degree sectors below entry 63, and the diagonal sectors reach entry
+63, at every ``RADIUS``. At ``RADIUS`` = 2 the widest kept profiles give
+entries 35 on the axis sectors, 42 at 22.5 degrees and 63 on the diagonals
+(model test ``test_width_index_spans_table``), and one step of ``idx`` is 1/16
+of a square pixel of variance (1/8 at ``RADIUS`` = 3, 1/4 at 4).
+
+The shift was a fixed 7 until it was changed after the RTL freeze, on a
+finding of the design review of the ``RADIUS`` = 2 change. At ``RADIUS`` = 2
+that shift left the index at 35 or below, so entries 36 to 63 of the table
+were never read.
+
+The centre, rounded half up to the nearest sample, is::
 
     ci = sat((c8 + 256) >> 9, -RADIUS, RADIUS)
 

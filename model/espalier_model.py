@@ -77,6 +77,13 @@ RECIP_TABLE = [recip_entry(i) for i in range(128)]
 SPACING = [256, 300, 512, 300]
 
 
+# width index scale
+
+def width_shift(radius=RADIUS):
+    # smallest shift that keeps the axis variance bound, 256 (2 radius - 1)^2 in v8, within the table
+    return (4 * (2 * radius - 1) ** 2 - 1).bit_length()
+
+
 # sobel and sector
 
 def sector_of(gx, gy):
@@ -151,16 +158,10 @@ def pixel_trace(window, cfg, radius=RADIUS):
         trace['out'] = samples[0]
         return trace
 
-    top = m0.bit_length() - 1
-    shift = 12 - top
-    normal = m0 << shift
-    index = (normal >> 5) & 127
-    recip = RECIP_TABLE[index]
-    c8 = (m1 * recip * (1 << shift)) >> 16
-    e8 = (m2 * recip * (1 << shift)) >> 16
-    v8 = max(0, e8 - ((c8 * c8) >> 8))
-    vs = (v8 * SPACING[sector % 4]) >> 8
-    idx = min(63, vs >> 7)
+    width = profile_width(m0, m1, m2, sector, radius)
+    trace.update(width)
+    c8 = width['c8']
+    idx = width['idx']
     ci = sat((c8 + 256) >> 9, -radius, radius)
     ratio = cfg.ratio[idx]
 
@@ -176,9 +177,22 @@ def pixel_trace(window, cfg, radius=RADIUS):
         acc = samples[ci] - sum(gs[k] for k in range(0, ci))
     out = sat(sat(acc, mn - cfg.margin, mx + cfg.margin), 0, 1023)
 
-    trace.update(recip=recip, shift=shift, c8=c8, e8=e8, v8=v8, vs=vs, idx=idx,
-                 ci=ci, ratio=ratio, gs=gs, acc=acc, out=out)
+    trace.update(ci=ci, ratio=ratio, gs=gs, acc=acc, out=out)
     return trace
+
+
+def profile_width(m0, m1, m2, sector, radius=RADIUS):
+    top = m0.bit_length() - 1
+    shift = 12 - top
+    normal = m0 << shift
+    index = (normal >> 5) & 127
+    recip = RECIP_TABLE[index]
+    c8 = (m1 * recip * (1 << shift)) >> 16
+    e8 = (m2 * recip * (1 << shift)) >> 16
+    v8 = max(0, e8 - ((c8 * c8) >> 8))
+    vs = (v8 * SPACING[sector % 4]) >> 8
+    idx = min(63, vs >> width_shift(radius))
+    return dict(recip=recip, shift=shift, c8=c8, e8=e8, v8=v8, vs=vs, idx=idx)
 
 
 def sharpen_frame(frame, cfg, radius=RADIUS):

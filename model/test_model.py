@@ -98,6 +98,80 @@ def test_early_tuser_completes_frame():
     assert stream.frame_count == 2
 
 
+
+# width index range
+
+SECTOR_CLASSES = {'axis': 0, '22.5 degrees': 1, 'diagonal': 2}
+
+
+def widest_profile(radius):
+    # ones between the two outer differences, which are tried within 48 of each other because
+    # the widest profiles balance them
+    total = 1023 - 2 * (radius - 1)
+    best = None
+    for first in range(1, total):
+        for last in range(max(1, first - 48), min(total - first, first + 48) + 1):
+            h = {k: 1 for k in range(-radius, radius)}
+            h[-radius] = first
+            h[radius - 1] = last
+            m0 = sum(h.values())
+            m1 = sum(value * (2 * k + 1) for k, value in h.items())
+            m2 = sum(value * (2 * k + 1) ** 2 for k, value in h.items())
+            v8 = m.profile_width(m0, m1, m2, 0, radius)['v8']
+            if best is None or v8 > best[0]:
+                best = (v8, h)
+    return best[1]
+
+
+def profile_frame(h, sector, radius):
+    """A frame whose samples along the sector's normal through its centre give h."""
+    samples = {-radius: 0}
+    for d in range(-radius, radius):
+        samples[d + 1] = samples[d] + h[d]
+    projection = {0: lambda r, c: c, 1: lambda r, c: 2 * c + r, 2: lambda r, c: r + c}[sector]
+    offsets = m.sector_offsets(sector, radius)
+    position = {0: 0}
+    for d, (dr, dc) in enumerate(offsets, start=1):
+        position[d] = projection(dr, dc)
+        position[-d] = projection(-dr, -dc)
+    frame = []
+    for r in range(-radius, radius + 1):
+        row = []
+        for c in range(-radius, radius + 1):
+            t = projection(r, c)
+            nearest = min(position, key=lambda d: (abs(position[d] - t), abs(d)))
+            row.append(samples[nearest])
+        frame.append(row)
+    return frame, samples
+
+
+def largest_indices(radius):
+    h = widest_profile(radius)
+    indices = {}
+    for name, sector in SECTOR_CLASSES.items():
+        frame, samples = profile_frame(h, sector, radius)
+        size = 2 * radius + 1
+        trace = m.pixel_trace(m.Window(frame, radius, radius, size, size, radius), m.Config(), radius)
+        assert trace['sector'] == sector, (name, trace['sector'])
+        assert trace['samples'] == samples, name
+        assert all(trace['keep'].values()), name
+        indices[name] = trace['idx']
+    return indices
+
+
+def test_width_index_spans_table():
+    indices = largest_indices(m.RADIUS)
+    assert indices['diagonal'] == 63, indices
+    assert 32 <= indices['axis'] < indices['22.5 degrees'] < 63, indices
+
+
+def test_width_shift_at_every_radius():
+    assert [m.width_shift(radius) for radius in (2, 3, 4)] == [6, 7, 8]
+    for radius in (3, 4):
+        indices = largest_indices(radius)
+        assert indices['diagonal'] == 63, (radius, indices)
+        assert 32 <= indices['axis'] < indices['22.5 degrees'] < 63, (radius, indices)
+
 if __name__ == '__main__':
     failed = 0
     tests = [(name, fn) for name, fn in sorted(globals().items()) if name.startswith('test_')]

@@ -493,6 +493,9 @@ module tracer #(
   end
 
   // stage 9: spacing scale and width index
+  // the shift keeps the axis variance bound, 256 (2 RADIUS - 1)^2, within the 64 entries
+  localparam int WIDTH_SHIFT = $clog2(4*(2*RADIUS - 1)*(2*RADIUS - 1));
+
   logic [E8W+1:0]          spread [2];
   logic [5:0]              index_q [2];
 
@@ -508,10 +511,10 @@ module tracer #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if ((spread[lane] >> 7) > (E8W+2)'(63)) begin
+      if ((spread[lane] >> WIDTH_SHIFT) > (E8W+2)'(63)) begin
         index_q[lane] <= 6'd63;
       end else begin
-        index_q[lane] <= 6'(spread[lane] >> 7);
+        index_q[lane] <= 6'(spread[lane] >> WIDTH_SHIFT);
       end
       left_q[9][lane] <= left_q[8][lane];
       run_q[9][lane] <= run_q[8][lane];
