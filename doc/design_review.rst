@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault that a case showed is listed
 below with the change it caused and the test or run that covers it. A second
-reading of the plan added cases R1 to R5. Bench runs are named by their
+reading of the plan added cases R1 to R5, and the review of the RADIUS 2
+change cases C1 to C4. Bench runs are named by their
 plusargs (tb/espalier_shp_tb.sv).
 
 Findings
@@ -144,3 +145,65 @@ Second reading
        from the synchronized level.
      - ``test=errors`` (two errors on successive beats), ``test=apb_reset``
        and ``test=reset`` (no false flag)
+
+RADIUS 2 change
+---------------
+
+Setting ``RADIUS`` to 2, with two SRAM strips in place of three, changed the
+architecture, so the requirements and the as-built documents were read again
+in the same way. These cases were changed after the RTL freeze, with this
+review as the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The width index kept the shift of 7 chosen at ``RADIUS`` 3. With the
+       kept differences at doubled positions -3 to 3, the widest profiles
+       reach index 17 on the axis sectors, 21 at 22.5 degrees and 35 on the
+       diagonals, so entries 36 to 63 of the ratio table are never read and
+       their registers drive no output.
+     - serious
+     - The shift follows ``RADIUS`` (6, 7 and 8 at ``RADIUS`` 2, 3 and 4).
+       The widest profiles now reach 35, 42 and 63. The review's estimate
+       of 36 on the axis came from the variance bound; the largest variance
+       that a kept profile reaches is 2302 in v8, one step short of it.
+     - Model test ``test_width_index_spans_table`` (fails with the old
+       shift), ``test=sectors`` (a frame that reads both ends of the table)
+   * - C2
+     - A reset of the pixel domain alone restores 1920 x 1080. With another
+       geometry committed and the stream running, every line raises
+       TLAST_EARLY and each early TUSER holds ``s_axis_tready`` low for up
+       to 3.23 ms of fill beats, in every frame until the next commit.
+     - serious
+     - After ``rst_n`` the pixel domain frames nothing until a frame's first
+       beat finds a commit pending. Beats are accepted and discarded without
+       error, and ``STATUS.NO_CONFIG`` tells software. ``s_axis_tready`` is
+       low for at most seven cycles after the release.
+     - ``test=reset`` (96-pixel geometry, stream kept running without a
+       commit, longest low stretch of ``s_axis_tready``)
+   * - C3
+     - A same-width frame's first beat offered three or more cycles after the
+       previous frame's last beat waits for both flush lines, about 1,918
+       cycles at 1920 pixels against the 960 that the interface promises.
+     - minor
+     - A first beat being accepted holds off the next flush line, which its
+       own frame then carries. The wait is at most W/2 cycles.
+     - ``test=flush`` (width 24, first beat offered 0 to 28 and 40 cycles
+       after the last beat, acceptance within 12 cycles)
+   * - C4
+     - The supply pins are TopMetal2 straps, the kit's top layer, so nothing
+       can reach them from above, and the abstract's TopMetal2 obstruction
+       covered them.
+     - minor
+     - The chip overlaps the straps with its own TopMetal2. The abstract
+       leaves each strap open by the layer's spacing, and the integration
+       notes give their positions and pitch.
+     - LEF check (``make view-checks``), trial integration (``make trial``,
+       runs/006)
