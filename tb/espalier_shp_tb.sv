@@ -28,6 +28,10 @@ module espalier_shp_tb;
   localparam logic [7:0] OP_PRESETN_LOW = 8'h22;
   localparam logic [7:0] OP_PRESETN_HIGH = 8'h23;
   localparam logic [7:0] OP_STEP = 8'h30;
+  localparam logic [7:0] OP_IDLE_AFTER = 8'h31;
+  localparam logic [7:0] OP_ACCEPT_WITHIN = 8'h32;
+  localparam logic [7:0] OP_QUIET = 8'h33;
+  localparam logic [7:0] OP_READY_WATCH = 8'h34;
 
   // ports
   logic clk;
@@ -91,6 +95,10 @@ module espalier_shp_tb;
   logic [23:0] inputs [0:INPUT_DEPTH-1];
   logic [63:0] outputs [0:OUTPUT_DEPTH-1];
   int accepted_at [0:INPUT_DEPTH-1];
+  int offered_at [0:INPUT_DEPTH-1];
+  int idle_after [int];
+  int accept_bound [int];
+  int accept_from [int];
   string test_name;
   int seed;
   real period_ns;
@@ -129,6 +137,12 @@ module espalier_shp_tb;
   bit apb_reset_acted;
   bit output_held;
   logic [21:0] output_held_word;
+  bit quiet;
+  bit release_offer;
+  bit ready_watch;
+  int ready_bound;
+  int ready_low;
+  int ready_low_max;
   bit scan_known;
   logic [7:0] scan_first;
   logic [31:0] random_in;
@@ -214,6 +228,7 @@ module espalier_shp_tb;
         starved = 1'b1;
       else if (below(random_in, 100) >= gap_percent) begin
         offering = 1'b1;
+        offered_at[in_index] = cycle + 1;
         s_axis_tvalid = 1'b1;
         {s_axis_tuser, s_axis_tlast, s_axis_tdata} = inputs[in_index][21:0];
       end
@@ -304,9 +319,31 @@ module espalier_shp_tb;
         fail("output beat changed or was withdrawn before it was taken");
       output_held = m_axis_tvalid && !m_axis_tready;
       output_held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      if (release_offer && !s_axis_tvalid)
+        fail("no input beat offered in the first cycle after rst_n rose");
+      release_offer = 1'b0;
+      if (quiet && m_axis_tvalid) begin
+        fail("output beat valid while the pixel domain has no configuration");
+        quiet = 1'b0;
+      end
+      if (ready_watch) begin
+        ready_low = s_axis_tready ? 0 : ready_low + 1;
+        if (ready_low > ready_low_max)
+          ready_low_max = ready_low;
+      end
       if (s_axis_tvalid && s_axis_tready) begin
         accepted_at[in_index] = cycle;
-        if (inputs[in_index][20] && line_idle_percent > 0 && below(random_in, 100) < line_idle_percent)
+        if (accept_bound.exists(in_index)) begin
+          $display("input beat %0d accepted %0d cycles after beat %0d was offered, bound %0d",
+                   in_index, cycle - offered_at[accept_from[in_index]], accept_from[in_index], accept_bound[in_index]);
+          if (cycle - offered_at[accept_from[in_index]] > accept_bound[in_index])
+            fail($sformatf("input beat %0d accepted %0d cycles after beat %0d was offered, bound %0d",
+                           in_index, cycle - offered_at[accept_from[in_index]], accept_from[in_index],
+                           accept_bound[in_index]));
+        end
+        if (idle_after.exists(in_index))
+          idle_left = idle_after[in_index];
+        else if (inputs[in_index][20] && line_idle_percent > 0 && below(random_in, 100) < line_idle_percent)
           idle_left = 1 + below(random_in, idle_max);
         in_index = in_index + 1;
         offering = 1'b0;
@@ -421,6 +458,26 @@ module espalier_shp_tb;
         end
         OP_LIMIT: cycle_limit = int'(b);
         OP_STEP: step = a;
+        OP_IDLE_AFTER: idle_after[a] = int'(b);
+        OP_ACCEPT_WITHIN: begin
+          accept_bound[a] = int'(b[15:0]);
+          accept_from[a] = a - int'(b[31:16]);
+        end
+        OP_QUIET: quiet = a[0];
+        OP_READY_WATCH: begin
+          if (a[0]) begin
+            ready_watch = 1'b1;
+            ready_bound = int'(b);
+            ready_low = 0;
+            ready_low_max = 0;
+          end
+          else begin
+            ready_watch = 1'b0;
+            $display("s_axis_tready low for at most %0d cycles in a row after rst_n, bound %0d", ready_low_max, ready_bound);
+            if (ready_low_max > ready_bound)
+              fail($sformatf("s_axis_tready low for %0d cycles in a row after rst_n, bound %0d", ready_low_max, ready_bound));
+          end
+        end
         OP_SEND: begin
           if (b[0] && starved)
             fail($sformatf("the input ran dry before beat %0d, so the frames were not back to back", send_limit));
@@ -500,6 +557,7 @@ module espalier_shp_tb;
           @(posedge clk);
           #1;
           rst_n = 1'b1;
+          release_offer = b[0];
           apb_aligned = 1'b0;
         end
         OP_PRESETN_LOW: presetn = 1'b0;
@@ -560,6 +618,12 @@ module espalier_shp_tb;
     output_held_word = 22'h0;
     scan_known = 1'b0;
     scan_first = 8'h0;
+    quiet = 1'b0;
+    release_offer = 1'b0;
+    ready_watch = 1'b0;
+    ready_bound = 0;
+    ready_low = 0;
+    ready_low_max = 0;
     input_count = 0;
     output_count = 0;
     cycle_limit = 200000;
