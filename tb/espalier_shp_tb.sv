@@ -99,6 +99,7 @@ module espalier_shp_tb;
   int idle_after [int];
   int accept_bound [int];
   int accept_from [int];
+  int accept_wait;
   string test_name;
   int seed;
   real period_ns;
@@ -334,12 +335,11 @@ module espalier_shp_tb;
       if (s_axis_tvalid && s_axis_tready) begin
         accepted_at[in_index] = cycle;
         if (accept_bound.exists(in_index)) begin
+          accept_wait = cycle - offered_at[accept_from[in_index]];
           $display("input beat %0d accepted %0d cycles after beat %0d was offered, bound %0d",
-                   in_index, cycle - offered_at[accept_from[in_index]], accept_from[in_index], accept_bound[in_index]);
-          if (cycle - offered_at[accept_from[in_index]] > accept_bound[in_index])
-            fail($sformatf("input beat %0d accepted %0d cycles after beat %0d was offered, bound %0d",
-                           in_index, cycle - offered_at[accept_from[in_index]], accept_from[in_index],
-                           accept_bound[in_index]));
+                   in_index, accept_wait, accept_from[in_index], accept_bound[in_index]);
+          if (accept_wait > accept_bound[in_index])
+            fail($sformatf("input beat %0d accepted too late", in_index));
         end
         if (idle_after.exists(in_index))
           idle_left = idle_after[in_index];
