@@ -235,6 +235,48 @@ def diagonal_ramps(width, height, rng):
     return tiles(width, height, 16, 16, make)
 
 
+def split_edge(width, height, signs, low, first, gentle, second):
+    """Two steps along a diagonal, two samples apart, joined by a gentle ramp.
+
+    Sampled along the normal at RADIUS 2, a pixel on the ramp sees the two
+    steps at the outermost differences, which gives the widest profile. A
+    second step a little over twice the first moves the centre one sample off
+    the pixel, so that the ratio still shapes the output.
+    """
+    sx, sy = signs
+    centre = sx * (width // 2) + sy * (height // 2)
+
+    def level(t):
+        d = t - centre
+        if d <= -4:
+            return 0
+        if d == -3:
+            return first / 2
+        if d <= 2:
+            return first + gentle * (max(-2, d) + 2) / 2
+        if d == 3:
+            return first + 2 * gentle + second / 2
+        return first + 2 * gentle + second
+
+    return [[clip(low + level(sx * x + sy * y)) for x in range(width)] for y in range(height)]
+
+
+def table_ends(width, height, rng):
+    # split edges for the top of the table, sharp or slightly soft steps for the bottom
+    def make(index, w, h):
+        if index % 4 == 3:
+            return step_edge(w, h, rng.uniform(0, 360), rng.randint(0, 200), rng.randint(700, 1023),
+                             rng.choice((0, 0.5, 1, 1.5, 2)))
+        signs = rng.choice(((1, 1), (-1, 1), (1, -1), (-1, -1)))
+        first = rng.randint(80, 260)
+        gentle = rng.randint(1, 2) if index % 4 == 0 else rng.randint(1, max(1, first // 8))
+        second = 2 * first + gentle + rng.randint(0, first // 20 if index % 4 == 0 else first // 4)
+        if rng.random() < 0.5:
+            first, second = second, first
+        return split_edge(w, h, signs, rng.randint(0, 100), first, gentle, second)
+    return tiles(width, height, 12, 16, make)
+
+
 def scene(width, height, rng):
     frame = upscaled(width, height, rng, rng.choice((2, 3, 4)))
     overlay = strokes(width, height, rng, width * height // 150)
@@ -258,6 +300,11 @@ def sharpen_table(rng):
 
 def random_table(rng):
     return [rng.randrange(4096) for _ in range(64)]
+
+
+def spread_table():
+    # a permutation of 64 levels in which neighbouring entries differ by 1472 or more
+    return [64 * (23 * index % 64) + 32 for index in range(64)]
 
 
 def extreme_table(rng):
@@ -285,6 +332,28 @@ def sectors_sharpened(frame, cfg, full_contrast):
             if full_contrast and trace['mx'] - trace['mn'] != 1023:
                 continue
             found.add(trace['sector'])
+    return found
+
+
+def table_reads(frame, cfg):
+    """Ratio entries and lanes at which reading a neighbouring entry changes the output."""
+    height = len(frame)
+    width = len(frame[0])
+    found = set()
+    for y in range(height):
+        for x in range(width):
+            window = m.Window(frame, x, y, width, height)
+            trace = m.pixel_trace(window, cfg)
+            if trace['bypass']:
+                continue
+            index = trace['idx']
+            for other in (index - 1, index + 1):
+                if 0 <= other < 64:
+                    wrong = cfg.copy()
+                    wrong.ratio = list(cfg.ratio)
+                    wrong.ratio[index] = cfg.ratio[other]
+                    if m.pixel_trace(window, wrong)['out'] != trace['out']:
+                        found.add((index, x % 2))
     return found
 
 
@@ -704,6 +773,18 @@ def case_sectors():
     cfg = case.frames[0].cfg
     assert sectors_sharpened(pictures[0], cfg, True) == set(range(16))
     assert {2, 6, 10, 14} <= sectors_sharpened(pictures[1], case.frames[1].cfg, False)
+
+    # both ends of the ratio table, read by pixels of both lanes whose output
+    # changes when a neighbouring entry is read instead
+    case.wait_sent(len(case.inputs) - per_frame + 20)
+    ends = config(rng, width, height, table=spread_table(), margin=1023, edge=0, contrast=0)
+    case.commit(ends, rng)
+    picture = table_ends(width, height, rng)
+    case.frame(picture)
+    case.send(contiguous=True)
+    wanted = {(index, lane) for index in (0, 1, 2, 3, 60, 61, 62, 63) for lane in (0, 1)}
+    missing = wanted - table_reads(picture, ends)
+    assert not missing, f'ratio entries not shown by the table-ends frame: {sorted(missing)}'
 
     # the minimum width, full contrast
     case.wait_sent(len(case.inputs) - per_frame + 20)
