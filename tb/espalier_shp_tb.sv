@@ -23,6 +23,7 @@ module espalier_shp_tb;
   localparam logic [7:0] OP_READ_ERROR = 8'h13;
   localparam logic [7:0] OP_READ_RANGE = 8'h14;
   localparam logic [7:0] OP_POLL = 8'h15;
+  localparam logic [7:0] OP_CLEAR = 8'h16;
   localparam logic [7:0] OP_RSTN_LOW = 8'h20;
   localparam logic [7:0] OP_RSTN_HIGH = 8'h21;
   localparam logic [7:0] OP_PRESETN_LOW = 8'h22;
@@ -142,6 +143,8 @@ module espalier_shp_tb;
   bit release_offer;
   bit ready_watch;
   int ready_bound;
+  int ready_settle;
+  int ready_first;
   int ready_low;
   int ready_low_max;
   bit scan_known;
@@ -328,6 +331,8 @@ module espalier_shp_tb;
         quiet = 1'b0;
       end
       if (ready_watch) begin
+        if (s_axis_tready && ready_first < 0)
+          ready_first = ready_low;
         ready_low = s_axis_tready ? 0 : ready_low + 1;
         if (ready_low > ready_low_max)
           ready_low_max = ready_low;
@@ -467,15 +472,20 @@ module espalier_shp_tb;
         OP_READY_WATCH: begin
           if (a[0]) begin
             ready_watch = 1'b1;
-            ready_bound = int'(b);
+            ready_bound = int'(b[15:0]);
+            ready_settle = int'(b[31:16]);
+            ready_first = -1;
             ready_low = 0;
             ready_low_max = 0;
           end
           else begin
             ready_watch = 1'b0;
-            $display("s_axis_tready low for at most %0d cycles in a row after rst_n, bound %0d", ready_low_max, ready_bound);
+            $display("s_axis_tready rose after %0d cycles of settle (expected %0d), then low for at most %0d cycles in a row (bound %0d)",
+                     ready_first, ready_settle, ready_low_max, ready_bound);
+            if (ready_first != ready_settle)
+              fail("s_axis_tready settle time after rst_n differs from the specification");
             if (ready_low_max > ready_bound)
-              fail($sformatf("s_axis_tready low for %0d cycles in a row after rst_n, bound %0d", ready_low_max, ready_bound));
+              fail("s_axis_tready low for longer than the settle time after rst_n");
           end
         end
         OP_SEND: begin
@@ -540,6 +550,16 @@ module espalier_shp_tb;
           end while (data !== b && tries < POLL_LIMIT);
           if (data !== b)
             fail($sformatf("poll %03x: still %08x, expected %08x", a[11:0], data, b));
+        end
+        OP_CLEAR: begin
+          tries = 0;
+          do begin
+            apb_transfer(1'b1, a[11:0], b, data, error);
+            apb_transfer(1'b0, a[11:0], 32'h0, data, error);
+            tries = tries + 1;
+          end while ((data & b) != 0 && tries < POLL_LIMIT);
+          if ((data & b) != 0)
+            fail($sformatf("clear %03x: still %08x after writing %08x", a[11:0], data, b));
         end
         OP_RSTN_LOW: begin
           rst_n = 1'b0;
@@ -622,6 +642,8 @@ module espalier_shp_tb;
     release_offer = 1'b0;
     ready_watch = 1'b0;
     ready_bound = 0;
+    ready_settle = 0;
+    ready_first = -1;
     ready_low = 0;
     ready_low_max = 0;
     input_count = 0;

@@ -52,6 +52,7 @@ OP_READ = 0x12
 OP_READ_ERROR = 0x13
 OP_READ_RANGE = 0x14
 OP_POLL = 0x15
+OP_CLEAR = 0x16
 OP_RSTN_LOW = 0x20
 OP_RSTN_HIGH = 0x21
 OP_PRESETN_LOW = 0x22
@@ -65,8 +66,10 @@ OP_READY_WATCH = 0x34
 # time for a status or frame event to reach STATUS and FRAME_COUNT
 SETTLE_CYCLES = 64
 
-# longest low stretch of s_axis_tready after rst_n, before a frame has started
-# (interface description, Where requests meet)
+# s_axis_tready after rst_n (specification, Resets): low until the sixth rising
+# edge of clk after the release, so the first handshake is at the seventh, and
+# never low for longer than seven cycles before a frame has started
+READY_SETTLE_CYCLES = 6
 READY_SETTLE_BOUND = 7
 
 # cycles from the offer of a frame's first beat to its acceptance while a flush
@@ -275,6 +278,20 @@ def table_ends(width, height, rng):
             first, second = second, first
         return split_edge(w, h, signs, rng.randint(0, 100), first, gentle, second)
     return tiles(width, height, 12, 16, make)
+
+
+def border_ramps(width, height, rng):
+    # every tile touches the top or the bottom of the frame, and each row of
+    # tiles holds all sixteen sectors, so that the border clamp folds samples
+    # of every sector onto the first and last rows
+    def make(index, w, h):
+        angle = (index % (width // 12)) * 22.5 + rng.uniform(-3, 3)
+        slope = rng.uniform(8, 40)
+        c = math.cos(math.radians(angle))
+        s = math.sin(math.radians(angle))
+        offset = 512 - slope * ((w - 1) / 2 * c + (h - 1) / 2 * s)
+        return ramp(w, h, angle, slope, offset)
+    return tiles(width, height, 12, height // 2, make)
 
 
 def scene(width, height, rng):
@@ -586,7 +603,7 @@ class Case:
         self.clks(4)
         if follow:
             self.command(OP_QUIET, 1)
-            self.command(OP_READY_WATCH, 1, READY_SETTLE_BOUND)
+            self.command(OP_READY_WATCH, 1, READY_SETTLE_BOUND | READY_SETTLE_CYCLES << 16)
         self.command(OP_RSTN_HIGH, 0, 1 if follow else 0)
         pending = self.stream.pending
         self.stream.reset()
@@ -785,6 +802,12 @@ def case_sectors():
     wanted = {(index, lane) for index in (0, 1, 2, 3, 60, 61, 62, 63) for lane in (0, 1)}
     missing = wanted - table_reads(picture, ends)
     assert not missing, f'ratio entries not shown by the table-ends frame: {sorted(missing)}'
+
+    # ramps of every sector across the top and bottom rows
+    case.wait_sent(len(case.inputs) - per_frame + 20)
+    case.commit(config(rng, 192, 16, table=random_table(rng), margin=1023, edge=0, contrast=0), rng)
+    case.frame(border_ramps(192, 16, rng))
+    case.send()
 
     # the minimum width, full contrast
     case.wait_sent(len(case.inputs) - per_frame + 20)
@@ -996,6 +1019,20 @@ def case_errors():
     case.step()
     case.check_status()
     feed(case.frame_beats(scene(width, height, rng)))
+
+    # one TUSER_EARLY gives one report. The flag is written clear until it reads
+    # clear, which is as soon as the handshake has dropped its level, and must
+    # then stay clear. Repeated at several phases of pclk against clk
+    for k in range(6):
+        feed(case.frame_beats(scene(width, height, rng))[:2 * per_line + 3 + k])
+        early = len(case.inputs)
+        feed(case.frame_beats(scene(width, height, rng)))
+        case.send()
+        case.wait_sent(early + 1)
+        case.poll(REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
+        case.command(OP_CLEAR, REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
+        case.stream.status &= ~(1 << m.EVENT_TUSER_EARLY)
+        case.check_status()
 
     # TUSER missing on consecutive beats gives one report, and a partial clear
     case.stray(2, rng)
