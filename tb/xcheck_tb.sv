@@ -13,6 +13,7 @@ module xcheck_tb;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [31:0] NO_CONFIG = 32'h20;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h00C;
   localparam logic [11:0] REG_WIDTH = 12'h010;
   localparam logic [11:0] REG_HEIGHT = 12'h014;
@@ -263,7 +264,7 @@ module xcheck_tb;
     // idle after reset, then two frames
     clk_cycles(100);
     apb_expect(REG_ID, 32'h5348_5002);
-    apb_expect(REG_STATUS, 32'h0);
+    apb_expect(REG_STATUS, NO_CONFIG);
     commit();
     send_frame(FRAME_BEATS);
     send_frame(FRAME_BEATS);
@@ -294,9 +295,11 @@ module xcheck_tb;
     repeat (3) @(posedge pclk);
     #1;
     presetn = 1'b1;
-    apb_expect(REG_STATUS, 32'h0);
+    // decoded at the edge that ends the reset, so NO_CONFIG has not crossed yet
+    apb_expect(REG_STATUS, NO_CONFIG);
     send_frame(FRAME_BEATS);
     clk_cycles(300);
+    apb_expect(REG_STATUS, 32'h0);
 
     if (output_beats == 0)
       fail("no output beat was seen");
