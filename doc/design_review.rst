@@ -126,8 +126,9 @@ Second reading
      - After ``rst_n`` in mid-frame the block counts frame position from an
        arbitrary beat. An early TUSER leaves the old frame open.
      - serious
-     - After ``rst_n`` beats are discarded up to TUSER. An early TUSER waits
-       while fill beats complete the old frame.
+     - After ``rst_n`` beats are discarded up to TUSER (since C2, up to a
+       TUSER that finds a commit pending). An early TUSER waits while fill
+       beats complete the old frame.
      - ``test=reset``, ``test=errors``
    * - R4
      - On a thin line the two flanks cancel in signed moments, giving a
