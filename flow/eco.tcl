@@ -23,7 +23,13 @@ puts [format "routed: setup %.3f ns, hold %.3f ns, %d limit violations" {*}$miss
 if {[lindex $misses 0] < 0 || [lindex $misses 1] < 0.01 || [lindex $misses 2] > 0} {
   # repair in place; cells that keep their size are locked around legalization, so only
   # new and resized cells move
-  remove_fillers
+  # take out the fill only, since the decap cells of the route stage cannot go back in
+  # after routing
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
   set standing {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -40,6 +40,47 @@ if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_antennas -report_file $reports/13_antenna_global.rpt
 
+# decap
+# Decap cells go in before detailed routing, because their Metal1 beside routed pins breaks
+# rule M1.b when they are put in as fill afterwards.
+# The block switches about 0.36 nF a cycle (61 mW at 1.2 V and 118 MHz). The target of
+# 1.5 nF, four times that, takes about half of the free sites, and the rest stays free for
+# the ECO stage and for fill.
+# cell capacitances in pF at 1.2 V, typical, from flow/decap_capacitance.sp
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target_pf 1500
+
+# the drops only steer where the cells go; the block's supply pins cover its TopMetal2
+# straps, so every strap is taken as a source
+set_pdnsim_net_voltage -net VDD -voltage 1.08 -corner slow
+analyze_power_grid -net VDD -corner slow -source_type FULL
+insert_decap -target_cap $decap_target_pf -cells $decap_cells -net VDD
+check_placement -verbose
+
+set decap_count {sg13g2_decap_8 0 sg13g2_decap_4 0}
+set decap_area 0.0
+set decap_pf 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $decap_cells $name]} {
+    dict incr decap_count $name
+    set decap_area [expr {$decap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set decap_pf [expr {$decap_pf + [dict get $decap_cells $name]}]
+  }
+}
+set file [open $reports/13_decap.txt w]
+dict for {name count} $decap_count {
+  puts $file "$name $count"
+}
+puts $file [format "decap_area_um2 %.0f" $decap_area]
+puts $file [format "decap_pf %.1f" $decap_pf]
+close $file
+puts [read [open $reports/13_decap.txt]]
+if {$decap_pf < 0.95 * $decap_target_pf} {
+  error [format "%.0f pF of decap placed, short of the %d pF target" $decap_pf $decap_target_pf]
+}
+
 # detailed route
 detailed_route -output_drc $reports/13_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[file exists $reports/13_route_drc.rpt] && [file size $reports/13_route_drc.rpt] > 0} {
@@ -49,7 +90,7 @@ if {[check_antennas -report_file $reports/13_antenna.rpt] > 0} {
   error "antenna violations remain after routing"
 }
 
-# fill, without decap cells
+# fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
