@@ -27,6 +27,9 @@ if {abs($aspect - 1.6) > 0.03} {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $cell_area / ($core_width * $core_height)}]
@@ -297,6 +300,25 @@ proc from_port {iterm} {
   return {}
 }
 
+# ports behind an output net, through the port buffer that repair adds
+proc to_ports {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    if {[llength $ports]} {
+      return $ports
+    }
+    set next "NULL"
+    foreach iterm [loads $net] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[$iterm getInst] findITerm X]
+        set next [$next getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
 # the next SCD pin or the output gate, through buffers and inverters that placement added
 proc next_on_chain {net chain} {
   set nets [list $net]
@@ -317,7 +339,7 @@ proc next_on_chain {net chain} {
           set other [expr {$pin eq "A" ? "B" : "A"}]
           set output [[$inst findITerm X] getNet]
           if {[from_port [$inst findITerm $other]] eq "scan_en" && $output ne "NULL" &&
-              "scan_out\[$chain\]" in [lmap bterm [$output getBTerms] {$bterm getName}]} {
+              "scan_out\[$chain\]" in [to_ports $output]} {
             return [list end $inst]
           }
         }
@@ -382,13 +404,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {[string match Top* $layer]} {
-        fail "net [$net getName] is routed on $layer"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [string match Top* [$layer getName]]} {
+      fail "net [$net getName] is routed on [$layer getName]"
+      break
     }
   }
 }
