@@ -76,6 +76,35 @@ $(XCHECK_DIR)/passed: $(STAMPS)/xcheck.sha
 	grep -x 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 	touch $@
 
+# the same check on the routed netlist, with the kit's cell models
+XCHECK_NETLIST_DIR := $(BUILD)/xcheck_netlist
+XCHECK_NETLIST_SIM := $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: xcheck-netlist xcheck-netlist-fault
+xcheck-netlist: $(XCHECK_NETLIST_DIR)/passed
+
+$(STAMPS)/xcheck_netlist.sha: $(FINAL_NETLIST) tb/xcheck_tb.sv tools/tools.mk FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell poppy --version))
+
+$(XCHECK_NETLIST_DIR)/passed: $(STAMPS)/xcheck_netlist.sha
+	rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)
+	$(XCHECK_NETLIST_SIM) $(FINAL_NETLIST) tb/xcheck_tb.sv > $(XCHECK_NETLIST_DIR)/xcheck.log 2>&1 \
+	  || { tail -25 $(XCHECK_NETLIST_DIR)/xcheck.log; exit 1; }
+	grep -x 'XCHECK PASS' $(XCHECK_NETLIST_DIR)/xcheck.log
+	touch $@
+
+# a copy of the routed netlist whose registers never see reset must fail it
+xcheck-netlist-fault: $(FINAL_NETLIST)
+	mkdir -p $(XCHECK_NETLIST_DIR)/fault
+	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" $(FINAL_NETLIST) > $(XCHECK_NETLIST_DIR)/fault/no_reset.v
+	grep -q "RESET_B(1'b1)" $(XCHECK_NETLIST_DIR)/fault/no_reset.v
+	if $(XCHECK_NETLIST_SIM) $(XCHECK_NETLIST_DIR)/fault/no_reset.v tb/xcheck_tb.sv \
+	  > $(XCHECK_NETLIST_DIR)/fault/no_reset.log 2>&1; then \
+	  echo "the netlist without resets passed the four-state check"; exit 1; \
+	fi
+	grep -m1 'XCHECK FAIL' $(XCHECK_NETLIST_DIR)/fault/no_reset.log
+
 # scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_REPORT := $(LAYOUT_DIR)/scan_chains.tsv
