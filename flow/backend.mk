@@ -14,7 +14,8 @@ HANDOFF_VIEWS := $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_
   $(VIEWS_DIR)/$(DESIGN)_fast.lib $(FINAL_NETLIST) $(FINAL_SPEF)
 CLOCK_CHECK := $(LAYOUT_DIR)/clock.passed
 
-.PHONY: route final views clock-report clock-report-fault
+.PHONY: route final views clock-report clock-report-fault floorplan-check-final slice-report-final \
+  slice-report-fault
 
 # one stage after global placement: its name, its script and the files it reads
 define backend_stage
@@ -82,3 +83,38 @@ clock-report-fault: $(LAYOUT_DIR)/10_repair.odb
 	  echo "the database without a clock tree passed the clock check"; exit 1; \
 	fi
 	grep FAIL $(LAYOUT_LOGS)/clock_report_fault.log
+
+# floorplan and scan check, and band and displacement of every slice, on the routed design
+FINAL_CHECKS := $(LAYOUT_DIR)/final_floorplan_check.passed $(LAYOUT_DIR)/final_slices.passed
+
+$(LAYOUT_STAMPS)/final_floorplan_check.sha: $(FINAL_DEF) flow/check_floorplan.tcl $(LAYOUT_COMMON) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/final_floorplan_check.passed: $(LAYOUT_STAMPS)/final_floorplan_check.sha
+	CHECK_DEF=$(FINAL_DEF) $(PNR) flow/check_floorplan.tcl > $(LAYOUT_LOGS)/final_floorplan_check.log 2>&1 \
+	  || { grep -E 'FAIL|Error' $(LAYOUT_LOGS)/final_floorplan_check.log | head -40; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/final_floorplan_check.log
+	touch $@
+
+$(LAYOUT_STAMPS)/final_slices.sha: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/slices.tsv flow/slice_report.tcl $(LAYOUT_COMMON) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/final_slices.passed: $(LAYOUT_STAMPS)/final_slices.sha
+	SLICE_DB=$(LAYOUT_DIR)/final.odb $(PNR) flow/slice_report.tcl > $(LAYOUT_LOGS)/final_slices.log 2>&1 \
+	  || { tail -5 $(LAYOUT_LOGS)/final_slices.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/final_slices.log
+	touch $@
+
+floorplan-check-final: $(LAYOUT_DIR)/final_floorplan_check.passed
+
+slice-report-final: $(LAYOUT_DIR)/final_slices.passed
+
+# the final DEF with one slice register moved by a site must fail the slice report
+slice-report-fault: $(FINAL_DEF) $(LAYOUT_DIR)/slices.tsv
+	python3 flow/move_slice.py $(LAYOUT_DIR)/slices.tsv $(FINAL_DEF) $(LAYOUT_DIR)/faults/moved_slice.def
+	if SLICE_DEF=$(LAYOUT_DIR)/faults/moved_slice.def $(PNR) flow/slice_report.tcl \
+	  > $(LAYOUT_DIR)/faults/moved_slice.log 2>&1; then \
+	  echo "the DEF with a moved slice register passed the slice report"; exit 1; \
+	fi
+	grep -m1 'slices break' $(LAYOUT_DIR)/faults/moved_slice.log
+

@@ -67,9 +67,10 @@ slice-report: $(LAYOUT_DIR)/slices.tsv
 	  || { tail -5 $(LAYOUT_LOGS)/slice_report.log; exit 1; }
 	tail -1 $(LAYOUT_LOGS)/slice_report.log
 
-# every broken copy of the placed DEF must fail the floorplan check
-floorplan-check-faults: $(CI_FLOW_DEF)
-	python3 flow/break_def.py $(CI_FLOW_DEF) $(LAYOUT_DIR)/faults > $(LAYOUT_DIR)/faults.list
+# every broken copy of the placed DEF, or of another (FAULT_DEF=...), must fail the floorplan check
+FAULT_DEF ?= $(CI_FLOW_DEF)
+floorplan-check-faults: $(FAULT_DEF)
+	python3 flow/break_def.py $(FAULT_DEF) $(LAYOUT_DIR)/faults > $(LAYOUT_DIR)/faults.list
 	for broken in $$(cat $(LAYOUT_DIR)/faults.list); do \
 	  if CHECK_DEF=$$broken $(PNR) flow/check_floorplan.tcl > $$broken.log 2>&1; then \
 	    echo "$$broken passed the floorplan check"; exit 1; \

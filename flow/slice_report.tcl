@@ -1,8 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 
-set database [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "$results/9_place.odb"}]
 read_libraries
-read_db $database
+if {[info exists ::env(SLICE_DEF)]} {
+  set database $::env(SLICE_DEF)
+  read_def $database
+} else {
+  set database [expr {[info exists ::env(SLICE_DB)] ? $::env(SLICE_DB) : "$results/9_place.odb"}]
+  read_db $database
+}
 set block [ord::get_db_block]
 
 # slices as the slice step fixed them
@@ -15,7 +20,8 @@ while {[gets $record line] >= 0} {
 }
 close $record
 
-set report [open $reports/slices.rpt w]
+set stage [file rootname [file tail $database]]
+set report [open $reports/[expr {$stage eq "9_place" ? "slices" : "slices_$stage"}].rpt w]
 puts $report "# [file tail $database]"
 puts $report [format "%-4s %-3s %-4s %5s %9s %9s %10s %10s" sram bit lane cells band_um offset_um moved_um missing]
 set widest 0.0
