@@ -429,4 +429,5 @@ foreach script [glob [file dirname [info script]]/*.tcl] {
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] failures"
 }
-puts "floorplan check passed"
+puts [format "floorplan check passed: utilization %.1f%%, %d SRAMs, %d of %d flops on 8 chains" \
+  $utilization [llength $srams] [dict size $on_chain] $flops]

@@ -53,7 +53,7 @@ if {$skew > $skew_limit} {
   lappend failed [format "skew %.3f ns over %.1f ns" $skew $skew_limit]
 }
 if {[llength $failed]} {
-  puts "FAIL clk: [join $failed {, }]"
+  puts "FAIL clk: [join $failed {, }], over [llength $sinks] sinks"
   exit 1
 }
-puts "PASS clk"
+puts [format "PASS clk: insertion %.3f ns, skew %.3f ns over %d sinks" $insertion $skew [llength $sinks]]
