@@ -64,7 +64,23 @@ $(HANDOFF_DIR)/SHA256SUMS: $(STAMPS)/handoff.sha
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	check() { \
+	  name=$$1; result=$$2; shift 2; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS  $$name: $$(tail -1 $$result)"; \
+	  else echo "FAIL  $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
+	}; \
+	check scan-shift $(SCAN_DIR)/scan_shift.log $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
+	check xcheck $(XCHECK_DIR)/xcheck.log $(MAKE) xcheck; \
+	check xcheck-netlist $(XCHECK_NETLIST_DIR)/xcheck.log $(MAKE) xcheck-netlist; \
+	check clock-report $(LAYOUT_LOGS)/clock_report.log $(MAKE) clock-report; \
+	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
+	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
+	echo "running the sign-off command into $(SIGNOFF_OUT)"; \
+	if signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/signoff.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+	echo "$$result  signoff: $$(tail -1 $(SIGNOFF_LOGS)/signoff.log)"; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)/*

@@ -118,3 +118,10 @@ slice-report-fault: $(FINAL_DEF) $(LAYOUT_DIR)/slices.tsv
 	fi
 	grep -m1 'slices break' $(LAYOUT_DIR)/faults/moved_slice.log
 
+# sign-off of the final layout: the command, with its own folder and any extra arguments
+# (SIGNOFF_ARGS=--record), and the project's own checks; SIGNOFF_ONLY narrows the command
+# to some groups while working, and is empty for a sign-off
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
+SIGNOFF_ONLY ?=
+SIGNOFF_LOGS := $(BUILD)/own_checks
