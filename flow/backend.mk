@@ -85,8 +85,6 @@ clock-report-fault: $(LAYOUT_DIR)/10_repair.odb
 	grep FAIL $(LAYOUT_LOGS)/clock_report_fault.log
 
 # floorplan and scan check, and band and displacement of every slice, on the routed design
-FINAL_CHECKS := $(LAYOUT_DIR)/final_floorplan_check.passed $(LAYOUT_DIR)/final_slices.passed
-
 $(LAYOUT_STAMPS)/final_floorplan_check.sha: $(FINAL_DEF) flow/check_floorplan.tcl $(LAYOUT_COMMON) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^))
 

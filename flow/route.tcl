@@ -43,9 +43,9 @@ check_antennas -report_file $reports/13_antenna_global.rpt
 # decap
 # Decap cells go in before detailed routing, because their Metal1 beside routed pins breaks
 # rule M1.b when they are put in as fill afterwards.
-# The block switches about 0.36 nF a cycle (61 mW at 1.2 V and 118 MHz). The target of
-# 1.5 nF, four times that, takes about half of the free sites, and the rest stays free for
-# the ECO stage and for fill.
+# The block switches about 0.36 nF a cycle (61 mW at 1.2 V and 118 MHz), and the free
+# sites hold about 2.8 nF of decap. The target of 1.5 nF, four times the switched amount,
+# takes half of those sites and leaves the rest for the ECO stage's buffers and for fill.
 # cell capacitances in pF at 1.2 V, typical, from flow/decap_capacitance.sp
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set decap_target_pf 1500
