@@ -4,7 +4,7 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 HANDOFF_COMMON := flow/handoff_setup.tcl
 # the SDC check compares with a sign-off run of the same layout, so handoff follows signoff
-SIGNOFF_REPORT ?= $(BUILD)/signoff/final/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 export VIEWS_DIR
 
 view_spef = $(VIEWS_DIR)/$(DESIGN)_$(1).spef
