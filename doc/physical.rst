@@ -289,6 +289,16 @@ of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and the stage stops on any
 overflow, on setup or hold at global route below -0.1 or -0.05 ns, and on
 router or antenna markers left after detailed routing. Hold is repaired on the
 global routes with a 0.05 ns margin, with 0.1 ns kept on the SRAM inputs at
-the tree stage. Fill cells only, without decap cells, are placed after
-routing. Run 003 records the first routed layout and run 004 the final one.
+the tree stage.
+
+Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed after
+the global-route repairs and before detailed routing, so that the router sees
+them. The block switches about 0.36 nF a cycle (61 mW at 1.2 V and 118 MHz),
+and the free sites hold about 2.8 nF. The target of 1.5 nF, four times the
+switched charge, takes about half of the free sites and leaves the rest for
+ECO buffers. The cell values (35.5 fF and 17.9 fF at the typical corner) come
+from an AC run of the kit's cell netlists (``flow/decap_capacitance.sp``), and
+the stage stops if less than 95% of the target is placed. Fill cells go into
+the remaining gaps after routing. Run 003 records the first routed layout,
+run 004 the last one without decap cells, and run 005 the closure layout.
 
