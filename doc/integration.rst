@@ -12,29 +12,52 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository into
-``build/handoff/``, with a SHA256SUMS file. None of them is committed.
+``build/handoff/``, with a SHA256SUMS file, after the sign-off run of the
+same layout, since the SDC check compares with it. None of them is committed.
 
-====================================  ==========================================
-View                                  Use
-====================================  ==========================================
-GDS                                   the block's layout with the kit's cells
-                                      and SRAMs merged
-LEF abstract                          placement and routing at the top
-Liberty at slow and fast              timing of the block at the top, one view
-                                      per corner, written from the SDC without
-                                      the driving cells
-Scan netlist                          the routed netlist with the scan chains
-SPEF                                  parasitics of the routed block
-SDC (func, shift, common)             the block's constraints by mode
-Slice placement script                flow/slices.tcl, the bit-slice step
-====================================  ==========================================
+=====================================  =========================================
+View                                   Use
+=====================================  =========================================
+``final.gds``                          the block's layout with the kit's cells
+                                       and SRAMs merged
+``espalier_shp.lef``                   the abstract, for placement and routing
+                                       at the top
+``final.v``                            the routed netlist with the scan chains
+``espalier_shp_{slow,typ,fast}.spef``  parasitics of the routed block, with
+                                       the sign-off's capacitance scaling
+                                       (+12% at slow, -12% at fast)
+``espalier_shp_MODE_CORNER.sdc``       constraints of the routed block for
+                                       ``func`` and ``shift`` at ``slow`` and
+                                       ``fast``
+``espalier_shp_MODE_CORNER.lib``       timing models for the same four cases
+``slices.tcl``                         the bit-slice placement step
+=====================================  =========================================
+
+The SDCs are plain SDC with propagated clocks, and need neither the sign-off
+command's helper nor the flow's variables. Port delays are numbers counted
+from the clock ports: each one is the budget plus the clock arrival at the
+registers of that corner, so each SDC holds for its own corner only. Every
+exception keeps its reason as a comment. With ``final.v`` and the SPEF of the
+corner, each SDC gives the sign-off's worst setup and hold of its mode and
+corner within 1% of the period (``make view-checks``).
+
+The functional models have no scan arcs, because ``scan_en`` is held low and
+the scan outputs are gated by it. The shift models give ``scan_in`` setup and
+hold against ``clk`` (chains 0 to 6) and ``pclk`` (chain 7), and ``clk`` and
+``pclk`` to ``scan_out``. Each model is written in a session of its own, one
+mode and one corner, from its SDC without driving cells, and read back without
+a warning on its arcs. They time with the cell libraries of the OpenROAD
+platform, as the sign-off does. The models leave out the one ``-to`` exception
+of the block (the hold false path at the SRAM data inputs), which only makes
+them tighter.
 
 Placement at the top
 --------------------
 
 The block is placed as delivered (R0). The abstract obstructs the whole
-outline on every layer from Metal1 to TopMetal2, so the top places no cell
-and routes no wire over the block. The block's own die keeps 10.08 um (east
+outline on every layer from Metal1 to TopMetal1, and TopMetal2 everywhere
+except 2 um (the layer's spacing) around each supply strap, so the top places
+no cell over the block and reaches it on TopMetal2 only at the straps. The block's own die keeps 10.08 um (east
 and west) and 11.34 um (north and south) free of cells between its outline and
 its core, so its rules need no keep-out beyond the outline. A placement
 keep-out of 20 um on every side leaves the top's router a clear approach to
