@@ -319,7 +319,8 @@ proc to_ports {net} {
   return {}
 }
 
-# the next SCD pin or the output gate, through buffers and inverters that placement added
+# the next SCD pin or the output gate, through the buffers and inverters that placement added
+# and the delay cells that hold repair puts on the shift paths
 proc next_on_chain {net chain} {
   set nets [list $net]
   for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
@@ -332,7 +333,7 @@ proc next_on_chain {net chain} {
         if {[scan_flop $inst] && $pin eq "SCD"} {
           return [list flop $inst]
         }
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} {
           lappend further [output_net $inst]
         }
         if {[string match sg13g2_and2_* $master]} {
