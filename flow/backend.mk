@@ -28,8 +28,9 @@ $(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_
 $(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK)))
 $(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(TIMING_INPUTS)))
-$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(TIMING_INPUTS) $(EXTRACTION_RULES)))
-$(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/14_eco.odb $(EXTRACTION_RULES)))
+$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb flow/eco_round.tcl $(TIMING_INPUTS) $(EXTRACTION_RULES)))
+$(eval $(call backend_stage,15_eco_shift,eco_shift,$(LAYOUT_DIR)/14_eco.odb flow/eco_round.tcl $(TIMING_INPUTS) $(EXTRACTION_RULES)))
+$(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/15_eco_shift.odb $(EXTRACTION_RULES)))
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(LAYOUT_DIR)/final.odb ;
 

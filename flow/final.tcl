@@ -1,6 +1,6 @@
 source [file dirname [info script]]/backend_setup.tcl
 
-read_backend_stage 14_eco slow
+read_backend_stage 15_eco_shift slow
 check_placement -verbose
 check_supplies
 
