@@ -47,7 +47,7 @@ puts [format "clk sinks %d, middle (%.1f, %.1f), channel at y %.1f" $sinks $sink
 # The trunk runs north in the west margin from the pin at the southwest corner, then east
 # along the channel to the middle of the sinks, where the tree starts. The margin is
 # 10 um wide, so buf_8 stands there and buf_16 in the channel.
-set trunk_step 350.0
+set trunk_step 650.0
 set margin_x $core_x0
 set trunk {}
 set rise [expr {$channel_y - $core_y0}]
