@@ -258,10 +258,14 @@ Clock tree
 ----------
 
 The clock tree stage (``flow/clock_tree.tcl``) places the ``clk`` trunk by
-script: six buffers from the pin at the southwest corner, sg13g2_buf_8 north
-in the west margin to the middle of the channel and sg13g2_buf_16 east along
-the channel to the middle of the sinks, on a routing rule of double width and
-spacing. The tree below the tap is built in clusters of at most eight sinks,
+script: four buffers from the pin at the southwest corner, an sg13g2_buf_8
+that drives the run north in the west margin to the middle of the channel and
+sg13g2_buf_16 east along the channel to the middle of the sinks, on a routing
+rule of double width and spacing. The buffers stand at most 650 um apart. A
+trunk stage takes about 0.12 ns, nearly all of it the buffer's own delay,
+since a 650 um wire of double width adds only some 10 ps, so each stage saved
+comes off the insertion delay. With buffers every 350 um (six stages) the
+closure layout's insertion was 1.771 ns, and 1.547 ns with four (run 005). The tree below the tap is built in clusters of at most eight sinks,
 since the Liberty's fanout limit of 8 binds clock nets too. The remap unit's
 clock gate is fed two trunk stages ahead of the tap, and the ungated ``pclk``
 registers hang behind one buffer, so that gated and ungated registers arrive
@@ -269,14 +273,14 @@ together. The flow's own report (``flow/clock_report.tcl``) counts the rising
 edge at every ``clk`` register and SRAM clock pin on the extracted layout at
 the slow corner, without the variation derates.
 
-======================================  =================================
-Figure (``clock_report.log``, run 004)  Value
-======================================  =================================
-``clk`` sinks                           5,331
-Insertion delay, latest sink            1.684 ns (limit 2.7 ns)
-Earliest sink                           1.349 ns, an SRAM clock pin
-Skew over every sink                    0.335 ns (limit 0.6 ns)
-======================================  =================================
+==========================================  =================================
+Figure (``clock_report.log``, run 005b)     Value
+==========================================  =================================
+``clk`` sinks                               5,332
+Insertion delay, latest sink                1.547 ns (limit 2.7 ns)
+Earliest sink                               1.228 ns, an SRAM clock pin
+Skew over every sink                        0.319 ns (limit 0.6 ns)
+==========================================  =================================
 
 The SRAM clock pins are the earliest sinks, about 0.3 ns ahead of the flops,
 which helps the hold of the SRAM inputs.
@@ -290,6 +294,17 @@ overflow, on setup or hold at global route below -0.1 or -0.05 ns, and on
 router or antenna markers left after detailed routing. Hold is repaired on the
 global routes with a 0.05 ns margin, with 0.1 ns kept on the SRAM inputs at
 the tree stage.
+
+Two ECO stages then time the routed database on its extracted wires, the
+functional mode (``flow/eco.tcl``) and the shift mode (``flow/eco_shift.tcl``),
+each in a session of its own. Where hold is below 0.07 ns, setup negative or
+a slew, capacitance or fanout limit broken, the round (``flow/eco_round.tcl``)
+repairs in place: hold to 0.08 ns, with only new and resized cells moved,
+then incremental global and detailed routing. The flow times with the kit's
+Liberty, and the sign-off extracts again and times with the platform's copy,
+which read the fast-corner hold up to 15 ps lower on the closure layout,
+hence the margin. On the closure layout the rounds added 113 hold buffers in
+the functional mode and 19 in the shift mode.
 
 Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed after
 the global-route repairs and before detailed routing, so that the router sees
