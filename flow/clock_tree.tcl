@@ -102,6 +102,7 @@ foreach net $gated(clk) {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [get_full_name $gate]/CLK] \
     -location [list $tap_x $tap_y] -buffer_name clk_gate_feed -net_name clk_gate_feed]
   lappend trunk_buffers [get_full_name $buffer]
+  set feed_buffer($net) [get_full_name $buffer]
   puts "gate [get_full_name $gate] fed by [get_full_name $buffer] from $feed_net"
 }
 
@@ -155,6 +156,74 @@ check_placement -verbose
 
 # timing against the built tree
 clock_timing
+estimate_parasitics -placement
+
+# gated branches against the tap tree
+# The builder does not balance the tree behind a clock gate against the tap's, and the
+# remap table's tree moved by 0.18 ns between two placements of the same netlist, which
+# took the skew over every clk sink from 0.32 to 0.43 ns. Each gate's feed buffer is
+# therefore hung on the trunk stage that gives the least skew over the tap tree's sinks
+# and the gate's, and of two such stages on the one that brings the means nearest.
+proc tree_sinks {net_name} {
+  set sinks {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc arrivals {pins} {
+  return [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set tap_arrivals [arrivals [tree_sinks $tap_net]]
+set tap_low [tcl::mathfunc::min {*}$tap_arrivals]
+set tap_high [tcl::mathfunc::max {*}$tap_arrivals]
+set tap_mean [mean $tap_arrivals]
+foreach net $gated(clk) {
+  set buffer $feed_buffer($net)
+  set gated_arrivals [arrivals [tree_sinks $net]]
+  set feed_arrival [get_property [get_pins $buffer/A] arrival_max_rise]
+  set best {}
+  foreach stage [lrange $trunk_buffers 0 [llength $trunk]-1] {
+    set shift [expr {[get_property [get_pins $stage/X] arrival_max_rise] - $feed_arrival}]
+    set low [expr {min($tap_low, [tcl::mathfunc::min {*}$gated_arrivals] + $shift)}]
+    set high [expr {max($tap_high, [tcl::mathfunc::max {*}$gated_arrivals] + $shift)}]
+    set skew [expr {round(1000 * ($high - $low))}]
+    set gap [expr {abs([mean $gated_arrivals] + $shift - $tap_mean)}]
+    puts [format "  %s: skew %d ps, gated mean %.3f ns" $stage $skew [expr {[mean $gated_arrivals] + $shift}]]
+    if {$best eq {} || $skew < [lindex $best 0] || ($skew == [lindex $best 0] && $gap < [lindex $best 1])} {
+      set best [list $skew $gap $stage]
+    }
+  }
+  set stage [lindex $best 2]
+  set pin [[$block findInst $buffer] findITerm A]
+  set stage_net [[[$block findInst $stage] findITerm X] getNet]
+  unset_dont_touch [get_cells $buffer]
+  $pin disconnect
+  $pin connect $stage_net
+  set_dont_touch [get_cells $buffer]
+  puts [format "gate branch %s: tap tree %.3f to %.3f ns, fed from %s" $net $tap_low $tap_high $stage]
+}
 estimate_parasitics -placement
 report_clock_latency > $reports/11_cts_latency.rpt
 timing_summary 11_cts_before_repair
