@@ -61,14 +61,15 @@ no cell over the block and reaches it on TopMetal2 only at the straps. The block
 and west) and 11.34 um (north and south) free of cells between its outline and
 its core, so its rules need no keep-out beyond the outline. A placement
 keep-out of 20 um on every side leaves the top's router a clear approach to
-the pin edges, and the trial integration (run 006) routed every pin with it
+the pin edges, and the trial integration (run 006b) routed every pin with it
 and no pin access fault.
 
 Pins
 ----
 
 Coordinates are pin centres from the block's lower left corner, from the LEF
-of the run 004 layout. Every signal pin is 0.20 by 0.72 um and reaches the
+of the run 005d layout, which has the frozen outline and the same pins as
+run 004. Every signal pin is 0.20 by 0.72 um and reaches the
 outline.
 
 .. list-table::
@@ -141,26 +142,25 @@ grid of the trial integration has TopMetal2 stripes of 2.2 um on these lines,
 cut 4 um short of the outline, and a TopMetal2 bridge from each cut end 5 um
 onto the strap, at both ends of every strap.
 
-The abstract of the run 004 layout covers the straps with its TopMetal2
-obstruction, so the chip's router reports a short wherever the chip's
-TopMetal2 meets a strap (41 in run 006). The abstract must leave the straps
-open, with the layer's spacing of 2.0 um around them, before a chip can be
-routed clean. With such a copy of the abstract the trial routed with no
-marker.
+The abstract leaves each strap open by the layer's spacing of 2.0 um, so the
+chip's TopMetal2 can overlap the strap ends. With an abstract that covered the
+straps the chip's router reported a short at every strap (41 in run 006); with
+the open straps the trial routed with no marker (run 006b).
 
 The specification allows a static drop of 3% of the supply on each rail,
 from the chip's supply to the block's cells. The block's own share was
-computed with its pins as ideal supplies (sign-off of run 004), and the rest
+computed with its pins as ideal supplies (sign-off of run 005d), and the rest
 is left to the chip's grid up to the straps.
 
 ======  ==============  =================  ======================
-Rail    Limit           Block (run 004)    Left for the chip
+Rail    Limit           Block (run 005d)   Left for the chip
 ======  ==============  =================  ======================
-VDD     3%              0.122%             2.878%
-VSS     3%              0.088%             2.912%
+VDD     3%              0.121%             2.879%
+VSS     3%              0.093%             2.907%
 ======  ==============  =================  ======================
 
-The block draws 61.2 mW on the sign-off workload (run 004). Every strap
+The block draws 61.1 mW on the sign-off workload (run 005d), and carries
+1.5 nF of decoupling cells. Every strap
 should be fed at both ends, since the block's share assumes every strap at
 the supply.
 
@@ -171,10 +171,12 @@ Clocks
 enter the block unbalanced. The table gives the block's insertion delay from
 its clock pins, without variation derates, so that the chip can balance
 ``clk`` with the upscaler and the blender on the same root. The figures are
-from the layout of run 004, taken from its hand-off netlist and SPEF by
-``flow/trial/clock_insertion.tcl`` (run 006). At the slow corner they equal
-those of ``flow/clock_report.tcl`` on the final database, which the
-specification's limits (2.7 ns insertion, 0.6 ns skew) are checked with.
+from the layout of run 005d, taken from its hand-off netlist and the SPEF of
+each corner by ``flow/trial/clock_insertion.tcl`` (run 006b), so the slow and
+fast figures carry the sign-off's capacitance scaling. The project's own
+clock report (``flow/clock_report.tcl``), which the specification's limits
+(2.7 ns insertion, 0.6 ns skew) are checked with, reads the router's nominal
+extraction at the slow corner and gives 1.627 ns and 0.319 ns.
 
 .. list-table::
    :header-rows: 1
@@ -185,49 +187,49 @@ specification's limits (2.7 ns insertion, 0.6 ns skew) are checked with.
      - Mean (ns)
      - Latest (ns)
      - Spread (ns)
-   * - ``clk``, 5,323 registers and 4 SRAM clock pins
+   * - ``clk``, 5,324 registers and 4 SRAM clock pins
      - slow, 1.08 V, 125 C
-     - 1.349
-     - 1.620
-     - 1.684
-     - 0.335
+     - 1.380
+     - 1.654
+     - 1.736
+     - 0.355
    * -
      - typical, 1.20 V, 25 C
-     - 0.862
-     - 1.032
-     - 1.073
-     - 0.211
+     - 0.889
+     - 1.062
+     - 1.117
+     - 0.229
    * -
      - fast, 1.32 V, -40 C
-     - 0.593
-     - 0.702
+     - 0.614
      - 0.729
-     - 0.136
-   * - ``pclk``, 901 registers
+     - 0.770
+     - 0.156
+   * - ``pclk``, 903 registers
      - slow
-     - 0.847
-     - 0.992
-     - 1.059
-     - 0.212
+     - 0.899
+     - 0.968
+     - 1.040
+     - 0.141
    * -
      - typical
-     - 0.543
-     - 0.636
-     - 0.682
-     - 0.139
+     - 0.567
+     - 0.613
+     - 0.662
+     - 0.095
    * -
      - fast
-     - 0.364
-     - 0.424
-     - 0.457
-     - 0.093
+     - 0.374
+     - 0.407
+     - 0.450
+     - 0.075
 
-The SRAM clock pins are the earliest ``clk`` sinks, with a mean of 1.386,
-0.885 and 0.608 ns at slow, typical and fast. The mean of the registers alone
-is 1.620, 1.032 and 0.703 ns. The fast corner's SRAM view is at -55 C.
+The SRAM clock pins are the earliest ``clk`` sinks, with a mean of 1.408,
+0.910 and 0.633 ns at slow, typical and fast. The mean of the registers alone
+is 1.655, 1.062 and 0.729 ns. The fast corner's SRAM view is at -55 C.
 
 The Liberty views model the insertion with clock tree arcs that give the
-earliest and latest sink only (1.31 and 1.65 ns at slow for an ideal edge),
+earliest and latest sink only (1.36 and 1.68 ns at slow for an ideal edge),
 so the mean must be taken from this table.
 
 Port budgets
@@ -278,9 +280,7 @@ abandoned. A request still pending in ``pclk`` is taken at the next frame's
 first beat, and otherwise software must commit again, which it can tell from
 ``CTRL.COMMIT`` reading 0 while ``NO_CONFIG`` reads 1. The upscaler may
 therefore keep streaming through a pixel-domain reset, and the blender sees
-no output until software has committed a geometry. The layout of run 004 was
-built from RTL that predates this rule, and under it ``rst_n`` restored the
-default geometry of 1920 by 1080.
+no output until software has committed a geometry.
 
 While ``presetn`` or its synchronized release is asserted, PREADY is low and
 PRDATA is zero, and a transfer waits in its access phase. The status flags,
@@ -299,14 +299,14 @@ Test
 
 Every flop is a scan flop on one of eight chains, and each chain is clocked
 by one clock. Chains 0 to 6 hold the pixel domain's flops and chain 7 the APB
-domain's. The lengths are those of the stitch report of the run 004 layout
+domain's. The lengths are those of the stitch report of the run 005d layout
 (``scan_chains.tsv``, written by ``flow/scan_stitch.tcl``):
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Chain      0       1       2       3       4       5       6       7
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Clock      clk     clk     clk     clk     clk     clk     clk     pclk
-Flops      761     761     761     761     761     761     757     901
+Flops      761     761     761     761     761     761     758     903
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
 The shift protocol is as follows:
@@ -355,4 +355,4 @@ router or DRC marker, an antenna or wiring fault, negative slack, an
 unconstrained endpoint or a missing model. The shift models are taken from
 ``espalier_shp_shift_slow.lib`` and ``espalier_shp_shift_fast.lib`` in the
 folder. It is not part of CI. Run 006 records its result on the run 004
-views.
+views, and run 006b on those of run 005d.

@@ -150,3 +150,36 @@ ends. The views also need a shift model at slow and fast, which the trial
 picks up under the names ``espalier_shp_shift_slow.lib`` and
 ``espalier_shp_shift_fast.lib`` (make variables ``TRIAL_MODEL_shift_slow`` and
 ``TRIAL_MODEL_shift_fast``).
+
+Run 006b: the views of the closure layout
+-----------------------------------------
+
+The views were then fixed in the flow that writes them: the abstract leaves
+every supply strap open by the layer's 2.0 um spacing (``flow/open_straps.py``,
+checked by ``flow/lef_check.tcl``), and the hand-off holds a Liberty model and
+an SDC for each of ``func`` and ``shift`` at slow and fast, and SPEF at slow,
+typical and fast. ``make trial`` ran on the hand-off folder of run 005d's
+release clone (commit 4959340), unchanged but for the model names:
+
+=============================================  =====================
+Figure                                         Run 006b
+=============================================  =====================
+Router markers, check_drc markers              0, 0
+Pin access messages, wiring faults             0, 0
+Global route overflow                          none
+Antenna violations after routing               0
+VDD / VSS straps joined at both ends           20 of 20 / 21 of 21
+check_power_grid, VDD and VSS                  connected
+func slow: setup, hold (ns)                    +1.113, +0.507
+func fast: setup, hold (ns)                    +2.850, +0.164
+shift slow: setup, hold (ns)                   +24.937, +0.507
+shift fast: setup, hold (ns)                   +27.980, +0.164
+Unconstrained endpoints                        0
+=============================================  =====================
+
+The chip's registers were taken at the block's mean ``clk`` arrival plus the
+chip's wire to the clock pin (1.700 ns at slow, 0.750 ns at fast), measured on
+the hand-off netlist and SPEF. The shift models gave arcs from ``scan_in`` and
+to ``scan_out`` at both corners, so the shift mode was timed. The other
+limits of the first trial stand: no DRC of the chip's bridges, one extraction
+model for the chip's wires, and no IR analysis of the chip.

@@ -82,6 +82,42 @@ own record of the last whole run.
      - none
      - 0
      - 685,010 um2
+   * - 005a
+     - closure RTL, decap cells
+     - whole sign-off (pass); floorplan check failed
+     - +0.882
+     - 0
+     - +0.016
+     - none
+     - 0
+     - 685,232 um2
+   * - 005b
+     - ECO in both modes, four-stage trunk
+     - release run (pass); die one site narrow
+     - +0.976
+     - 0
+     - +0.118
+     - none
+     - 0
+     - 686,120 um2
+   * - 005c
+     - frozen outline
+     - own checks; clk skew 0.430 ns
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not run
+   * - 005d
+     - gate feed by least skew
+     - whole sign-off, recorded
+     - +1.016
+     - 0
+     - +0.113
+     - none
+     - 0
+     - 685,520 um2
    * - 006
      - views of the 004 layout, in a trial top
      - top routed and timed (func)
@@ -91,6 +127,15 @@ own record of the last whole run.
      - none
      - 41 router shorts on TopMetal2
      - top 2569.44 x 1840.44 um
+   * - 006b
+     - views of the 005d layout, in a trial top
+     - top routed and timed, both modes
+     - +1.113 (ports)
+     - 0
+     - +0.164 (ports, fast)
+     - none
+     - 0
+     - top 2569.44 x 1840.44 um
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -98,4 +143,6 @@ flags through the Sobel unit into the window's sector registers, 45 gates
 deep. At RADIUS 2 the same path leads with +0.41 ns, and the SRAM read into
 its read registers follows at +0.66 ns. Run 006 times only the chip's paths
 to and from the block's ports, on the block's Liberty, and its shift mode was
-not timed for want of a shift model.
+not timed for want of a shift model; run 006b times both modes. Run 005 has
+four parts: 005a to 005c were stopped or not accepted for the reasons in
+their record, and 005d is the closure.

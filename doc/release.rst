@@ -1,0 +1,56 @@
+Release 1.0
+===========
+
+Release 1.0 of espalier_shp is the block at ``RADIUS`` = 2 as closed in run
+005d (runs/005_closure_signoff.rst), tagged ``v1.0``. It builds from its own
+checkout with ``make signoff``, which synthesizes the RTL, builds the layout,
+runs the project's own checks on it and the sign-off command, writes the
+hand-off views and checks them, and fails if any of these fails.
+
+Contents
+--------
+
+* The RTL (``rtl/``), the reference model (``model/``), the testbench and its
+  generated cases (``tb/``, ``tests/``).
+* The constraints by mode (``constraints/``) and the layout flow (``flow/``),
+  with the bit-slice placement step ``flow/slices.tcl``.
+* The hand-off views that ``make signoff`` writes into ``build/handoff/``
+  with their checksums: GDS, the LEF abstract with open supply straps on
+  TopMetal2, the routed scan netlist, SPEF at slow, typical and fast, and an
+  SDC and a Liberty model for each of ``func`` and ``shift`` at slow and fast
+  (doc/integration.rst, Hand-off views).
+* The specification, interface description, physical plan, integration
+  notes and design review (``doc/``), and the run records (``runs/``).
+
+Changes since the layout of run 004
+-----------------------------------
+
+* The width index spans the whole ratio table at ``RADIUS`` = 2 (design
+  review C1), a pixel-domain reset frames nothing until software commits,
+  with ``STATUS.NO_CONFIG`` (C2), and a same-width frame's first beat waits
+  for at most one flush line (C3).
+* 1.5 nF of decap cells, an ECO repair round in each mode on the routed
+  wires, a four-stage clock trunk, clock gates fed from the trunk stage of
+  least skew, and the core held to the outline frozen with the RTL.
+* Per-mode, per-corner SDC and Liberty views, an abstract that the chip can
+  join at the straps, and the checks of these views.
+
+Sign-off
+--------
+
+Run 005d is ``make signoff SIGNOFF_ARGS=--record`` at commit 4959340 in a
+fresh clone with an empty build folder and an empty HOME. The command gave
+``SIGNOFF PASS`` and every own check passed. The release run is
+``make signoff SIGNOFF_ARGS=--release`` at the tagged commit, also in a fresh
+clone; runs/007_release.rst records it. The figures are in the README's
+table of targets.
+
+Known limits
+------------
+
+The known limits are those listed in the README: the IR drop with ideal
+supplies at the block's pins and no dynamic droop analysis, the sharpening
+anchored at the nearest sample, the compare points of the ``rtl`` check that
+rest on random cycles, the surviving mutants argued in runs/005, and the
+flow's timing view, which differs from the sign-off's by the Liberty copy and
+the extraction.
