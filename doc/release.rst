@@ -41,8 +41,10 @@ Sign-off
 Run 005d is ``make signoff SIGNOFF_ARGS=--record`` at commit 4959340 in a
 fresh clone with an empty build folder and an empty HOME. The command gave
 ``SIGNOFF PASS`` and every own check passed. The release run is
-``make signoff SIGNOFF_ARGS=--release`` at the tagged commit, also in a fresh
-clone; runs/007_release.rst records it. The figures are in the README's
+``make signoff SIGNOFF_ARGS=--release`` at commit 7d6ba9b, tagged ``v1.0``,
+also in a fresh clone (runs/007_release.rst). It gave ``SIGNOFF PASS`` at the
+release bars with nothing open, built the same DEF as run 005d, and passed
+every own check. The figures are in the README's
 table of targets.
 
 Known limits

@@ -136,6 +136,15 @@ own record of the last whole run.
      - none
      - 0
      - top 2569.44 x 1840.44 um
+   * - 007
+     - release 1.0, v1.0
+     - whole sign-off at release bars
+     - +1.016
+     - 0
+     - +0.113
+     - none
+     - 0
+     - 685,520 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
