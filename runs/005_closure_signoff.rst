@@ -228,6 +228,7 @@ What was not checked
   over 10,000 cells.
 * Dynamic voltage droop, which the decap cells are for, is not analysed.
 * The IR drop takes the block's TopMetal2 pins as ideal supplies.
+
 Mutant survivors
 ----------------
 
