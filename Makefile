@@ -32,6 +32,9 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
+include flow/eco1.mk
+include tools/eco1.mk
+include tools/eco1_sim.mk
 include flow/trial.mk
 
 synthesis: $(NETLIST)
