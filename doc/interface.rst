@@ -56,22 +56,29 @@ Address   Name                Access  Content
 0x004     CTRL                RW      bit 0 COMMIT: write 1 to request a commit,
                                       reads 1 while a commit is pending
 0x008     STATUS              W1C/RO  bits 4:0 error flags (W1C), bit 5
-                                      NO_CONFIG (RO), see below
+                                      NO_CONFIG and bit 6 BYPASS_ACTIVE (RO),
+                                      see below
 0x00C     FRAME_COUNT         RO      bits 15:0, frames started, wraps
 0x010     WIDTH               staged  bits 10:0, line width in pixels
 0x014     HEIGHT              staged  bits 10:0, frame height in lines
 0x018     MARGIN              staged  bits 9:0, clamp margin
 0x01C     EDGE_THRESHOLD      staged  bits 11:0, least edge strength sharpened
 0x020     CONTRAST_THRESHOLD  staged  bits 12:0, least zeroth moment sharpened
+0x024     MODE                staged  bit 0 BYPASS: 1 for pass-through, reset
+                                      to 0 by ``presetn``
 0x100     RATIO0 to RATIO31   staged  entry 2n in bits 11:0 and 2n+1 in bits 27:16
 to 0x17C                              of RATIOn (address 0x100 + 4n), Q2.10
 ========  ==================  ======  ===========================================
 
+The map is that of release 1.1. Release 1.0 has neither MODE nor STATUS
+bit 6 and is otherwise the same, so in release 1.0 an access to 0x024
+completes with PSLVERR. ID is the same in both releases.
+
 Bits not listed read as zero and are ignored on writes. A write to ID or
 FRAME_COUNT completes with PSLVERR and changes nothing.
 
-STATUS bits 4:0 are set by events and cleared by writing 1. Bit 5 is a level
-that writes leave unchanged:
+STATUS bits 4:0 are set by events and cleared by writing 1. Bits 5 and 6 are
+levels that writes leave unchanged:
 
 ===  ==================  ==========================================================
 Bit  Name                Set when
@@ -84,15 +91,21 @@ Bit  Name                Set when
                          out of range
 5    NO_CONFIG           the pixel domain has taken no commit since ``rst_n``
                          (a level, read-only, 1 after ``rst_n``)
+6    BYPASS_ACTIVE       the mode in use is pass-through (the tracer's active copy
+                         of BYPASS, a level, read-only, 0 after ``rst_n``)
 ===  ==================  ==========================================================
 
 Beats discarded while NO_CONFIG is 1 do not set TUSER_MISSING.
 
-Reset values: CTRL, FRAME_COUNT and STATUS bits 4:0 are zero after
-``presetn``. STATUS bit 5 follows the pixel domain, and a read decoded at the
-first or second ``pclk`` edge after the APB domain leaves reset returns it as
-1 (see the specification, Resets). The staged registers have no reset and must
-all be written before the first commit.
+Reset values: CTRL, FRAME_COUNT, STATUS bits 4:0 and MODE are zero after
+``presetn``. STATUS bits 5 and 6 follow the pixel domain, and a read decoded at
+the first or second ``pclk`` edge after the APB domain leaves reset returns
+bit 5 as 1 and bit 6 as 0 (see the specification, Resets). ``presetn`` leaves
+the active copy of BYPASS as it is, so afterwards the mode in use is read from
+BYPASS_ACTIVE and not from MODE. ``rst_n`` resets the active copy to 0 and
+leaves MODE as it is. The other staged registers have no reset and must all
+be written before the first commit. Software that never writes MODE gets
+sharpened frames.
 
 Where requests meet
 -------------------
@@ -109,6 +122,20 @@ the same cycle
                                                stay. If the pixel domain has taken the
                                                request it completes its loads, and COMMIT
                                                reads 1 until it has
+Write to MODE while a commit is pending        PSLVERR, MODE keeps its value, and the
+                                               pending commit loads the earlier bit
+``presetn`` during a taken commit that         the frame is wholly in the mode that the
+changes BYPASS                                 active copy loaded, the bit staged before
+                                               the reset or 0
+                                               (see the specification, Resets). MODE reads
+                                               0, and BYPASS_ACTIVE still shows the mode
+                                               in use
+``presetn`` while a commit that changes        the request is cleared. If a frame start
+BYPASS waits to be taken                       still takes it, the active copy loads either
+                                               the old staged bit or 0 when that frame's
+                                               marker reaches the tracer, never a mix
+                                               inside a frame. Otherwise the mode in use
+                                               stays
 ``rst_n`` during a pending commit              a taken commit is abandoned. A request
                                                still set in ``pclk`` is taken at the next
                                                frame's first beat. Otherwise NO_CONFIG

@@ -179,7 +179,8 @@ Bypass
 
 The pixel passes unchanged (output ``p[0]``) when ``e`` is below
 ``EDGE_THRESHOLD``, when m0 is zero, or when m0 is below
-``CONTRAST_THRESHOLD``.
+``CONTRAST_THRESHOLD``. In a frame in pass-through mode every pixel passes
+unchanged (see Pass-through mode).
 
 Reciprocal, centre and width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,18 +403,44 @@ a level that crosses into ``clk`` through a synchronizer.
 The pixel domain takes a pending request at the first beat of the next frame.
 The geometry applies from that beat. A start-of-frame marker travels with the
 frame's first pixel pair, marked as taking the commit. The tracer loads its
-thresholds, the remap unit its table and the reconstruction unit its margin,
-each from the staged registers, when the marker reaches it. The whole of
-that frame's output therefore uses the new values, and the frames before it
-the old ones. After the last load the pixel domain raises its acknowledge,
-and the request and acknowledge return to zero in a four-phase handshake.
+thresholds and the pass-through bit, the remap unit its table and the
+reconstruction unit its margin, each from the staged registers, when the
+marker reaches it. The whole of that frame's output therefore uses the new
+values, and the frames before it the old ones. After the last load the pixel
+domain raises its acknowledge, and the request and acknowledge return to zero
+in a four-phase handshake.
 
 ``CTRL.COMMIT`` reads as pending from the request until the handshake is
 complete, including the time in which the pixel domain is loading. While it
 is pending, writes to staged registers and new commit requests complete with
 PSLVERR and change nothing. The staged values are therefore constant while
-the pixel domain copies them, and every crossing of staged data is held
-stable by this rule.
+the pixel domain copies them, and every crossing of staged data but one is
+held stable by this rule. The exception is ``MODE.BYPASS``, which ``presetn``
+clears (see Resets), so it crosses into ``clk`` through a two-stage
+synchronizer.
+
+Pass-through mode
+-----------------
+
+A frame that takes a commit with ``MODE.BYPASS`` at 1 runs in pass-through
+mode. Every output pixel of such a frame equals its input pixel, the centre
+of its window (``p[0]``). The output has the same latency, rate, TUSER and
+TLAST as a sharpened frame, and flush lines, fill beats and back-pressure are
+handled in the same way. The ratio table, the thresholds and the margin keep
+their values and have no effect. A commit with ``BYPASS`` at 0 returns to
+sharpening. The mode was added in release 1.1.
+
+``MODE`` is staged and committed like the other staged registers, and the
+mode applies to the whole of the frame that takes the commit. The tracer
+holds the mode in use, the active copy, and loads it with its thresholds when
+the start-of-frame marker reaches it. The marker's own pair takes the
+incoming synchronized bit in that cycle, as it takes the staged edge
+threshold, so the first pixel pair of the frame is already in the new mode.
+``rst_n`` resets the active copy to 0.
+
+A frame is never partly in one mode and partly in the other, whatever the
+timing of ``presetn``. The active copy is one bit and changes only when a marker
+reaches the tracer, and the marker's pair uses the value that the copy loads.
 
 Status
 ------
@@ -431,6 +458,12 @@ configuration state, 1 from ``rst_n`` until the pixel domain has taken a
 commit and 0 afterwards, read through a two-stage synchronizer in ``pclk``
 whose reset value is 1. Writes to it are ignored, and it has no part in
 ``FRAME_COUNT``.
+
+``STATUS.BYPASS_ACTIVE`` is the level of the active copy of ``BYPASS``, read
+in the same way through a two-stage synchronizer in ``pclk`` whose reset value
+is 0. It changes once the first pixel pair of a frame that takes a commit has
+reached the tracer and the level has crossed. It is the mode in use, which
+can differ from the staged ``MODE`` after ``presetn`` (see Resets).
 
 Resets
 ------
@@ -463,19 +496,22 @@ A request is found pending by a first beat accepted at the third rising edge
 of ``clk`` after the ``pclk`` edge that ends the write of ``CTRL.COMMIT``, or
 at a later edge (the fourth when the first edge misses the request).
 The registers of the active configuration still take their defaults at reset
-(width 1920, height 1080, margin 0, both thresholds 0, every ratio 1024), but
-no frame runs with them. The stream is therefore never framed with a geometry
-that software did not commit.
+(width 1920, height 1080, margin 0, both thresholds 0, every ratio 1024,
+pass-through off), but no frame runs with them. The stream is therefore never
+framed with a geometry that software did not commit.
 
 A commit that was taken but not finished is abandoned. A request that is
 still pending in ``pclk`` is taken at the next frame's first beat. Otherwise
 software must commit again, which it can tell from ``CTRL.COMMIT`` reading 0
 while ``NO_CONFIG`` reads 1. Pending status events are dropped. The APB side
-keeps running and sees nothing but ``NO_CONFIG`` and the events that follow.
-A read decoded at the third rising edge of ``pclk`` after the assertion of
-``rst_n``, or at a later one before the pixel domain has taken a commit,
-returns ``NO_CONFIG`` as 1. The third edge becomes the fourth when the first
-edge comes too close to the assertion to capture it.
+keeps running and sees nothing but ``NO_CONFIG``, ``BYPASS_ACTIVE`` and the
+events that follow. A read decoded at the third rising edge of ``pclk`` after
+the assertion of ``rst_n``, or at a later one before the pixel domain has taken
+a commit, returns ``NO_CONFIG`` as 1. The third edge becomes the fourth when
+the first edge comes too close to the assertion to capture it.
+``BYPASS_ACTIVE`` reads 0 from the same edge on, until a commit with
+``BYPASS`` at 1 is loaded. ``rst_n`` leaves ``MODE`` as it is, and the commit
+that ends ``NO_CONFIG`` loads it as staged.
 
 This behaviour was changed after the RTL freeze, on a finding of the design
 review of the RADIUS 2 change. Before, ``rst_n`` put the active
@@ -488,7 +524,9 @@ While ``presetn`` or its synchronized release is asserted the APB slave
 accepts no transfer: PREADY is low and PRDATA is zero. A transfer that starts
 then waits in its access phase and completes normally once the domain is out
 of reset. The status flags (bits 4:0), the frame count and the commit request
-are cleared. The staged registers have no reset and keep their values.
+are cleared. The staged registers have no reset and keep their values,
+except ``MODE``, which is cleared to 0. Software written for release 1.0 never
+writes ``MODE``, and the reset makes its commits sharpen.
 ``STATUS.NO_CONFIG`` reads 1 after ``presetn`` until the pixel domain's level
 has crossed. A read decoded at the first or the second ``pclk`` edge after
 the domain leaves reset (the edge at which PREADY rises, and the next)
@@ -496,8 +534,25 @@ returns it as 1 whatever the pixel domain's state, and a read decoded at a
 later edge returns the pixel domain's level. After ``presetn`` the commit
 reads as pending until the pixel domain's state has crossed, so a commit that
 the pixel domain is still loading cannot be followed by staged writes. The
-video path keeps running and sees nothing. A status event whose handshake was
-cut by the reset may be reported once more afterwards.
+video path keeps running and sees nothing of it, apart from the effect on
+``MODE`` given below. A status event whose handshake was cut by the reset may
+be reported once more afterwards.
+
+``presetn`` alone does not change the active copy. Frames go on in the mode in
+use while ``MODE`` reads 0, and the next commit loads 0 unless ``MODE`` is
+written again. A read decoded at the first or the second ``pclk`` edge after
+the domain leaves reset returns ``STATUS.BYPASS_ACTIVE`` as 0, and a read
+decoded at a later edge returns the active copy, so the bit shows the mode in
+use. A display that must show the unprocessed image confirms the mode there.
+
+When ``presetn`` meets a commit that changes ``BYPASS``, the active copy loads
+either the old staged bit or 0. It loads the old bit when the commit's marker
+reaches the tracer before ``presetn`` is asserted, and 0 when the marker comes
+a few ``clk`` cycles after it. Both values are possible in between. The frame
+is wholly in the mode that was loaded, ``MODE`` reads 0, and ``BYPASS_ACTIVE``
+shows the mode that was loaded. A request that no frame has taken is cleared
+as usual. If a frame start still takes it while the cleared request crosses,
+the active copy loads in the same way.
 
 Modes
 -----
