@@ -4,6 +4,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_JSON := eco/espalier_shp_eco1.json
 ECO_CONFIG := signoff/espalier_shp_eco1.toml
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco1
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))')
 ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) tests/gen_cases.py
@@ -138,3 +139,14 @@ $(ECO_LAYOUT)/floorplan_check.passed: $(ECO_STAMPS)/floorplan_check.sha
 floorplan-check-eco1: $(ECO_LAYOUT)/floorplan_check.passed
 
 eco1-checks: scan-shift-eco1 xcheck-eco1 xcheck-netlist-eco1 clock-report-eco1 slice-report-eco1 floorplan-check-eco1 eco1-equivalence
+
+# the README's picture of the ECO's routed layout: make layout-picture-eco1, then copy it to doc/layout.png
+ECO_PICTURE := $(ECO_LAYOUT)/layout.png
+.PHONY: layout-picture-eco1
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=720 \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_LOGS)/layout_picture.log 2>&1
+	test -s $@
+
+layout-picture-eco1: $(ECO_PICTURE)
