@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault that a case showed is listed
 below with the change it caused and the test or run that covers it. A second
-reading of the plan added cases R1 to R5, and the review of the RADIUS 2
-change cases C1 to C4. Bench runs are named by their
-plusargs (tb/espalier_shp_tb.sv).
+reading of the plan added cases R1 to R5, the review of the RADIUS 2 change
+cases C1 to C4, and the review of the release 1.1 ECO plan cases 16 to 20.
+Bench runs are named by their plusargs (tb/espalier_shp_tb.sv).
 
 Findings
 --------
@@ -208,3 +208,86 @@ review as the reason.
        notes give their positions and pitch.
      - LEF check (``make view-checks``), trial integration (``make trial``,
        runs/006)
+
+Release 1.1 ECO plan
+--------------------
+
+Release 1.1 adds the pass-through mode (specification, Pass-through mode) as
+an ECO on the routed database of release 1.0, with the RTL change in
+``eco/rtl.patch``. The plan for the ECO was read in the same way. Its cases
+are numbered 16 to 20, following the earlier sections. Bench runs named here
+belong to the release 1.1 testbench, the locked one with the ECO's patches
+applied.
+
+``MODE`` departs from the fix of case 10. It resets with ``presetn``,
+because software written for release 1.0 never writes it, and for that reason
+its bit crosses into ``clk`` through a synchronizer and not as qualified
+staged data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - In a frame that switches mode, the first output pair comes out in
+       the old mode. Stage 1 of the tracer samples the active copy on the
+       same edge on which the copy loads at the marker. The first frame after
+       ``rst_n`` is hit in the same way.
+     - serious
+     - In the marker's cycle stage 1 takes the incoming synchronized bit,
+       as it already does for the edge threshold.
+     - ``test=bypass_switch`` (BYPASS switched on and off between
+       back-to-back frames at full rate and under stalls, each frame with a
+       vertical step over columns 0 to 3 that sharpening changes at both
+       pixels of the first pair). On RTL with the old stage 1 it fails at the first
+       beat of each of the 14 switched frames. The sign-off fault
+       ``bypass_first_pair_old_mode`` plants that RTL (runs/008)
+   * - 17
+     - The ``frozen`` check fails as first planned. The start database is
+       filled, so every new cell removes fill, and the new flip-flops add
+       clock sinks.
+     - serious
+     - Ports, pins, pin order, outline, placement and clock tree are kept.
+       The six new flip-flops and the two new clock leaf buffers are listed
+       as exceptions with their reason. The check counts no fill cells, so
+       the fill removed at the new sites needs no entry (an entry for it
+       fails as matching no change), and the ECO's own report lists it.
+     - Sign-off of the ECO level, check ``frozen`` (runs/008)
+   * - 18
+     - After ``presetn`` alone ``MODE`` reads 0 while frames still pass
+       through, and no register shows the mode in use.
+     - minor
+     - ``STATUS`` bit 6, ``BYPASS_ACTIVE``, reads the active copy through
+       ``sync_bit``. The specification states what ``presetn`` alone does
+       (Resets).
+     - ``test=bypass_reset``
+   * - 19
+     - The scan bookkeeping rejects the change. The chain tools need every
+       scan flip-flop in the stitch report, and a chain that ends on the
+       first stage of a synchronizer fails the crossing check.
+     - minor
+     - The ECO writes its own chain report and places each new flip-flop
+       inside a chain of its own clock, with the stages of a synchronizer
+       in order.
+     - Scan shift check, and the floorplan and scan check, on the ECO's
+       routed netlist, and the sign-off ``crossings`` check (runs/008)
+   * - 20
+     - The router also moves wires next to the changed nets, so a bound on
+       rerouted nets derived from the number of changed nets fails.
+     - minor
+     - The bound is set from a trial ECO and given with its reason. The
+       trial touched 77 nets and the router rerouted 89; the bound is 120.
+     - Goals of the ECO level (runs/008)
+
+The plan was also worked through for the following, and no case showed a
+fault: the pass-through path to the output (the unclamped centre sample
+reaches the reconstruction), latency and rate, flush lines across a change of
+mode, the commit timing of ``MODE`` against the request, PSLVERR on writes
+while a commit is pending, ``rst_n`` alone, the case analysis of scan shift,
+the crossing constraints, the room for the roughly 15 cells that the plan
+expects, and equivalence against the resynthesized patched RTL.

@@ -356,3 +356,155 @@ unconstrained endpoint or a missing model. The shift models are taken from
 ``espalier_shp_shift_slow.lib`` and ``espalier_shp_shift_fast.lib`` in the
 folder. It is not part of CI. Run 006 records its result on the run 004
 views, and run 006b on those of run 005d.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a pass-through mode (specification, Pass-through mode). It
+was made as an ECO on the routed database of release 1.0. The outline, the
+pins, the supply straps and every logic cell of release 1.0 stay as they
+were, and 35 cells were added with their nets routed. ``make handoff`` writes
+the views of release 1.1 into ``build/eco1/handoff/`` beside those of release
+1.0, with the same checks. Its SDC check compares with the sign-off run of the
+ECO level in ``build/signoff/eco1`` (make variable ``ECO_SIGNOFF_OUT``). On
+the whole sign-off run of the ECO level, every hand-off SDC gave the
+sign-off's worst setup and hold of its mode and corner within 1.3 ps.
+
+Two register bits are new:
+
+========  ===================  ==============================  ===============================
+Address   Register, bit        Release 1.0                     Release 1.1
+========  ===================  ==============================  ===============================
+0x024     MODE, bit 0 BYPASS   not decoded, an access          staged, 1 for pass-through
+                               completes with PSLVERR          from the frame that takes the
+                                                               next commit, 0 after
+                                                               ``presetn``
+0x008     STATUS, bit 6        reads 0                         read-only, the mode in use,
+          BYPASS_ACTIVE                                        0 after ``rst_n``
+========  ===================  ==============================  ===============================
+
+Software that never writes MODE gets sharpened frames as in release 1.0. The
+register rules are in the interface description (interface.rst, Registers).
+
+The views change as follows:
+
+=====================================  ==============================================
+View                                   Release 1.1 against release 1.0
+=====================================  ==============================================
+``final.gds``                          35 cells more, their nets and the neighbours
+                                       that the router moved
+``espalier_shp.lef``                   equal, antenna figures included
+``final.v``                            35 cells more, chains 4 and 7 three flops
+                                       longer
+``espalier_shp_{slow,typ,fast}.spef``  the rerouted nets
+``espalier_shp_MODE_CORNER.sdc``       the same commands, with port delays moved
+                                       by at most 1.2 ps with the clock arrival
+``espalier_shp_MODE_CORNER.lib``       the same pins and arcs, with new values
+``slices.tcl``                         unchanged
+=====================================  ==============================================
+
+``make lef-compare`` compares the outline, every pin (direction, use, layers
+and rectangles) and the obstructions of the two abstracts, and found them
+equal: 153 pins with 192 shapes and 48 obstructions. The two files are the
+same byte for byte. Each APB input drives one input buffer in both releases
+and the new logic hangs behind it, so the antenna gate area at the pins is
+unchanged.
+
+The scan chains keep the flops of release 1.0 in their order. The new flops
+are inserted at positions 369 to 371 of chain 4 (the tracer's active copy of
+BYPASS and the ``clk`` synchronizer of BYPASS) and at positions 778 to 780 of
+chain 7 (MODE and the ``pclk`` synchronizer of BYPASS_ACTIVE), counted from 0
+at ``scan_in``:
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Chain      0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Flops      761     761     761     761     764     761     758     906
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The timing models keep their 250 arcs (``func``) and 280 arcs (``shift``).
+The clock trees gained a leaf buffer each and some nets were routed again,
+so every arc differs in some entry, most by less than 1 ps. The larger
+changes are at the APB inputs that now also feed the MODE decode
+(``paddr[11:2]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[0]``) and at the
+read data. The table gives the largest change of any entry, as
+``make liberty-compare`` gives it for the hand-off folders ``build/handoff``
+and ``build/eco1/handoff``:
+
+============  ============  ======================  ======================  ======================
+Model         Arcs changed  Largest delay change    Largest setup change    Largest hold change
+              by > 1 ps
+              (> 10 ps)
+============  ============  ======================  ======================  ======================
+func slow     85 (34)       +28.5 ps, ``pclk`` to   +521.5 ps,              +385.7 ps,
+                            ``prdata[19]``          ``pwdata[0]``           ``paddr[2]``
+func fast     47 (30)       +12.4 ps, ``pclk`` to   +176.1 ps,              +167.5 ps,
+                            ``pready``              ``pwdata[0]``           ``paddr[5]``
+shift slow    93 (34)       +28.5 ps, ``pclk`` to   +521.5 ps,              +385.7 ps,
+                            ``prdata[19]``          ``pwdata[0]``           ``paddr[2]``
+shift fast    49 (30)       +12.4 ps, ``pclk`` to   +176.1 ps,              +167.5 ps,
+                            ``pready``              ``pwdata[0]``           ``paddr[5]``
+============  ============  ======================  ======================  ======================
+
+At zero input slew the setup of ``pwdata[0]`` at slow rises from 2.41 to
+2.93 ns, well inside what the APB budget of 9.0 ns leaves of the 20 ns
+period. The hold of ``paddr[2]`` at slow rises from -0.63 to -0.25 ns, and of
+``paddr[5]`` at fast from -0.20 to -0.03 ns. The hold of ``pwrite``, the
+worst port of the release 1.0 trial, falls from 0.15 to 0.07 ns at fast. The
+trial below meets hold at every APB input.
+
+The input capacitance changes by 0.19 fF at most (``paddr[11]`` and ``pclk``
+at slow). The other changes are 0.05 fF or less, on ``paddr[4]`` to
+``paddr[8]``, ``paddr[10]``, ``psel``, ``penable``, ``pwdata[0]`` and
+``presetn``. The new loads hang behind the input buffers, and only the wire
+from a pin to its buffer was routed again, so ``pwrite``, ``paddr[2]``,
+``paddr[3]``, ``paddr[9]`` and every other pin keep their capacitance.
+
+The trial integration on the release 1.1 views (``make trial-eco1``) passed.
+The same trial on the release 1.0 views, run beside it, gave every figure of
+run 006b again, and its own figures stand in the release 1.0 column:
+
+==========================================  ====================  ====================
+Figure                                      Release 1.0           Release 1.1
+==========================================  ====================  ====================
+Router and check_drc markers, antennas      0, 0, 0               0, 0, 0
+VDD / VSS straps joined at both ends        20 of 20 / 21 of 21   20 of 20 / 21 of 21
+func slow: setup, hold (ns)                 +1.113, +0.507        +1.114, +0.520
+func fast: setup, hold (ns)                 +2.850, +0.164        +2.850, +0.186
+shift slow: setup, hold (ns)                +24.937, +0.507       +24.824, +0.508
+shift fast: setup, hold (ns)                +27.980, +0.164       +27.929, +0.179
+APB setup at slow, ``paddr[5]`` (ns)        +5.937                +5.824
+``pclk`` registers, mean at slow (ns)       903, 0.968            906, 0.970
+``clk`` registers, mean at slow (ns)        5,324, 1.655          5,327, 1.655
+==========================================  ====================  ====================
+
+The ``paddr[5]`` path to the MODE decode is 0.11 ns longer. The worst hold at
+fast moved from ``pwrite`` to ``pwdata[11]``. Against the clock table above,
+every mean of release 1.1 is within 2 ps. The latest ``pclk`` sink moves from
+1.040 to 1.047 ns at slow (spread 0.147 ns), from 0.662 to 0.667 ns at
+typical and from 0.450 to 0.454 ns at fast.
+
+Release 1.0 has no spare cells, so it allows no metal-only ECO. The 35 new
+cells (704.0 um2) were set into sites that 68 fill cells took, and the route
+stage filled the rest of those runs again with 50 fill cells. The base layers
+therefore changed at the sites of the new cells and of that fill, in three
+areas. The table gives the sites of the new cells, which
+``build/eco1/layout/reports/1_insert.txt`` lists with cell, master, x and y:
+
+=============================================  =====  ==================  ==================
+Group                                          Cells  x (um)              y (um)
+=============================================  =====  ==================  ==================
+Register file: address decode, read data,      20     1572.00 to 1689.12  34.02 to 408.24
+PSLVERR and PREADY
+MODE, the synchronizers of BYPASS (``clk``)    8      1260.00 to 1380.96  514.08 to 631.26
+and of BYPASS_ACTIVE (``pclk``), the two
+clock leaf buffers
+Tracer: active copy of BYPASS, pixel select    7      865.92 to 1153.92   627.48 to 691.74
+=============================================  =====  ==================  ==================
+
+Together they lie within 865.92 to 1689.12 um in x and 34.02 to 691.74 um in
+y. ``make gds-compare`` compares the cells placed in the two GDS files and
+found all 153 changes (35 cells and 50 fill cells added, 68 fill cells
+removed) within 3 um of these areas, with the same layers drawn in the top
+cell. Release 1.1 therefore needs new masks for the base layers as well as
+for the metal and via layers.
