@@ -367,7 +367,7 @@ were, and 35 cells were added with their nets routed. ``make handoff`` writes
 the views of release 1.1 into ``build/eco1/handoff/`` beside those of release
 1.0, with the same checks. Its SDC check compares with the sign-off run of the
 ECO level in ``build/signoff/eco1`` (make variable ``ECO_SIGNOFF_OUT``). On
-the whole sign-off run of the ECO level, every hand-off SDC gave the
+the whole sign-off run of the ECO level (run 008d), every hand-off SDC gave the
 sign-off's worst setup and hold of its mode and corner within 1.3 ps.
 
 Two register bits are new:
@@ -460,7 +460,8 @@ at slow). The other changes are 0.05 fF or less, on ``paddr[4]`` to
 from a pin to its buffer was routed again, so ``pwrite``, ``paddr[2]``,
 ``paddr[3]``, ``paddr[9]`` and every other pin keep their capacitance.
 
-The trial integration on the release 1.1 views (``make trial-eco1``) passed.
+The trial integration on the release 1.1 views of run 008d (``make trial-eco1``)
+passed.
 The same trial on the release 1.0 views, run beside it, gave every figure of
 run 006b again, and its own figures stand in the release 1.0 column:
 
@@ -495,7 +496,7 @@ areas. The table gives the sites of the new cells, which
 Group                                          Cells  x (um)              y (um)
 =============================================  =====  ==================  ==================
 Register file: address decode, read data,      20     1572.00 to 1689.12  34.02 to 408.24
-PSLVERR and PREADY
+PSLVERR and write acceptance
 MODE, the synchronizers of BYPASS (``clk``)    8      1260.00 to 1380.96  514.08 to 631.26
 and of BYPASS_ACTIVE (``pclk``), the two
 clock leaf buffers

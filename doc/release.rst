@@ -1,14 +1,48 @@
+Release notes
+=============
+
+Each release is named by its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a pass-through mode. ``MODE`` at 0x024, bit 0 ``BYPASS``,
+is staged and committed like the other staged registers and resets with
+``presetn``. A frame that takes a commit with ``BYPASS`` at 1 leaves the
+block unchanged, at the same latency, rate, TUSER and TLAST. ``STATUS`` bit 6
+``BYPASS_ACTIVE`` reads the mode in use (doc/specification.rst, Pass-through
+mode, and doc/interface.rst). Software written for release 1.0 never writes
+``MODE`` and gets the output of release 1.0, bit for bit.
+
+The change was made as an ECO on the final routed database of release 1.0,
+as the design review of the ECO plan fixed it (doc/design_review.rst, cases
+16 to 20). The RTL, testbench and model changes are patches in ``eco/``,
+applied by ``make`` to a copy of the locked tree. The ECO stages
+(``flow/eco1_*.tcl``) add 35 cells to the 1.0 layout and move none, reroute
+89 nets, and write the layout of release 1.1 into ``build/eco1/layout``. The
+sign-off level ``espalier_shp_eco1`` has the limits of ``espalier_shp``, a
+``[frozen]`` table whose start is release 1.0's final DEF, and the ECO's own
+goals (runs/008_eco_bypass.rst).
+
+Release 1.0 has no spare cells, so no metal-only ECO was possible: the base
+layers change at the sites of the new cells (doc/integration.rst, Release
+1.1). The abstract is equal to release 1.0's, and the timing models keep
+their pins and arcs, with the values that the integration notes give.
+
+``make signoff`` builds release 1.0, then the ECO, and signs off both
+levels. Its runs for release 1.1 are in runs/009.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of espalier_shp is the block at ``RADIUS`` = 2 as closed in run
-005d (runs/005_closure_signoff.rst), tagged ``v1.0``. It builds from its own
+005d (runs/005_closure_signoff.rst), commit 7d6ba9b. It builds from its own
 checkout with ``make signoff``, which synthesizes the RTL, builds the layout,
 runs the project's own checks on it and the sign-off command, writes the
 hand-off views and checks them, and fails if any of these fails.
 
 Contents
---------
+~~~~~~~~
 
 * The RTL (``rtl/``), the reference model (``model/``), the testbench and its
   generated cases (``tb/``, ``tests/``).
@@ -23,7 +57,7 @@ Contents
   notes and design review (``doc/``), and the run records (``runs/``).
 
 Changes since the layout of run 004
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The width index spans the whole ratio table at ``RADIUS`` = 2 (design
   review C1), a pixel-domain reset frames nothing until software commits,
@@ -36,19 +70,19 @@ Changes since the layout of run 004
   join at the straps, and the checks of these views.
 
 Sign-off
---------
+~~~~~~~~
 
 Run 005d is ``make signoff SIGNOFF_ARGS=--record`` at commit 4959340 in a
 fresh clone with an empty build folder and an empty HOME. The command gave
 ``SIGNOFF PASS`` and every own check passed. The release run is
-``make signoff SIGNOFF_ARGS=--release`` at commit 7d6ba9b, tagged ``v1.0``,
-also in a fresh clone (runs/007_release.rst). It gave ``SIGNOFF PASS`` at the
+``make signoff SIGNOFF_ARGS=--release`` at commit 7d6ba9b, also in a fresh
+clone (runs/007_release.rst). It gave ``SIGNOFF PASS`` at the
 release bars with nothing open, built the same DEF as run 005d, and passed
 every own check. The figures are in the README's
 table of targets.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The known limits are those listed in the README: the IR drop with ideal
 supplies at the block's pins and no dynamic droop analysis, the sharpening

@@ -2,7 +2,7 @@ Run 007: release 1.0
 ====================
 
 The release run is ``make signoff SIGNOFF_ARGS="--release -j 12"`` at commit
-7d6ba9b, tagged ``v1.0``, in a fresh clone with an empty build folder (a link
+7d6ba9b in a fresh clone with an empty build folder (a link
 to a new folder under /var/cache) and an empty HOME. It took 23 minutes. The
 build gave the same DEF, byte for byte, as run 005d, so every figure of the
 README's table holds for it.
