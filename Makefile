@@ -69,15 +69,11 @@ signoff: all
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS  $$name: $$(tail -1 $$result)"; \
 	  else echo "FAIL  $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
 	}; \
-	start_signoff() { \
+	run_signoff() { \
 	  name=$$1; config=$$2; out=$$3; \
 	  echo "running the sign-off command on $$config into $$out"; \
-	  { signoff run $$config --out $$out $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_LOGS)/$$name.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.status; } & \
-	}; \
-	finish_signoff() { \
-	  name=$$1; \
-	  if [ "$$(cat $(SIGNOFF_LOGS)/$$name.status)" = 0 ]; then result=PASS; else result=FAIL; failed=1; fi; \
+	  if signoff run $$config --out $$out $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
 	  echo "$$result  $$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
 	}; \
 	echo "release 1.0"; \
@@ -87,7 +83,8 @@ signoff: all
 	check clock-report $(LAYOUT_LOGS)/clock_report.log $(MAKE) clock-report; \
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
-	start_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
+	run_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
+	check handoff $(VIEWS_DIR)/lef_check.txt $(MAKE) $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; \
 	echo "release 1.1: the ECO on the final layout of release 1.0"; \
 	check eco1-layout $(ECO_LOGS)/final.log $(MAKE) eco1-layout; \
 	check scan-shift-eco1 $(ECO_SCAN_DIR)/scan_shift.log $(MAKE) scan-shift-eco1; \
@@ -97,11 +94,7 @@ signoff: all
 	check slice-report-eco1 $(ECO_LOGS)/slices.log $(MAKE) slice-report-eco1; \
 	check floorplan-check-eco1 $(ECO_LOGS)/floorplan_check.log $(MAKE) floorplan-check-eco1; \
 	check equivalence-eco1 $(ECO_EQUIV_DIR)/run.log $(MAKE) eco1-equivalence; \
-	start_signoff signoff-eco1 $(ECO_CONFIG) $(ECO_SIGNOFF_OUT); \
-	wait; \
-	finish_signoff signoff; \
-	finish_signoff signoff-eco1; \
-	check handoff $(VIEWS_DIR)/lef_check.txt $(MAKE) $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; \
+	run_signoff signoff-eco1 $(ECO_CONFIG) $(ECO_SIGNOFF_OUT); \
 	check handoff-eco1 $(ECO_DIR)/handoff/SHA256SUMS $(MAKE) handoff-eco1 ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT); \
 	check lef-compare $(ECO_DIR)/handoff_compare/lef.txt $(MAKE) lef-compare; \
 	exit $$failed
