@@ -317,3 +317,42 @@ the stage stops if less than 95% of the target is placed. Fill cells go into
 the remaining gaps after routing. Run 003 records the first routed layout,
 run 004 the last one without decap cells, and run 005 the closure layout.
 
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is an ECO on the final database of release 1.0, and its stages
+(``flow/eco1_*.tcl``) leave every cell, wire outside the touched nets, pin
+and supply strap of that database as it was.
+
+The insert stage adds the 32 gates and flops of the change, written out from
+the patched RTL, and finds every object of release 1.0 that they connect to
+by query: registers by their synthesis names, APB inputs behind their input
+buffers and hold delay cells, and the D pins of the four register-file flops
+and the two stage-1 bypass flops of the tracer whose next state changes.
+Each new cell is drawn towards the pins it connects to, over 40 rounds in
+which the new cells move together, and is then set into the nearest run of
+sites that only fill cells take, in the row's orientation. Those fill cells
+are removed and nothing else moves. A new pin that would take a net of
+release 1.0 past the Liberty fanout limit of eight moves to the net of the
+same buffer tree, of the same polarity, with a free slot and the nearest
+driver. Where the whole tree is full, a new buffer takes over the nearest
+functional load of the net and serves the new pins too.
+
+The new flops hang on a leaf of their own clock that is not behind a clock
+gate, lies within 150 um and has fewer than eight sinks. None did in
+release 1.1, so each clock got one new leaf buffer, of the leaves' own cell,
+on the branch net above the nearest leaf. The flops of each clock join a
+chain of that clock between two flops, where the detour is shortest, with a
+synchronizer's first stage directly before its second, and never behind a
+first stage. The stage writes its own chain report, which the scan shift and
+floorplan checks of the ECO read.
+
+The route stage marks the touched nets for an incremental global route,
+routes them in detail, and fills the rest of the emptied runs. The repair
+stages time each mode with the platform's Liberty and with parasitics that
+openroad extracts as sign-off does (``flow/eco1_extract.tcl``). A setup miss
+or a broken limit on a touched net stops the flow, since its repair would
+reach into paths of release 1.0. A hold miss below 0.02 ns at a touched
+endpoint gets a delay cell in front of that pin, placed and routed in the
+same way. Run 008 records the rounds and figures.

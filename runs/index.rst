@@ -137,7 +137,7 @@ own record of the last whole run.
      - 0
      - top 2569.44 x 1840.44 um
    * - 007
-     - release 1.0, v1.0
+     - release 1.0, commit 7d6ba9b
      - whole sign-off at release bars
      - +1.016
      - 0
@@ -145,6 +145,42 @@ own record of the last whole run.
      - none
      - 0
      - 685,520 um2
+   * - 008a
+     - release 1.1 ECO, first trial
+     - ECO routed, timed by its repair stage
+     - +1.014
+     - 0
+     - +0.116
+     - none
+     - 3 fanout violations
+     - 35 cells added
+   * - 008b
+     - ECO with the fanout pass
+     - equivalence with the patched RTL
+     - +1.014
+     - 0
+     - +0.116
+     - none
+     - not run
+     - NOT-EQUIVALENT (busy polarity)
+   * - 008c
+     - ECO with the polarity fixed
+     - sign-off ``frozen``
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - clock tree 8 additions
+   * - 008d
+     - ECO level espalier_shp_eco1
+     - whole sign-off, 31 passed, ``record`` open
+     - +1.016
+     - 0
+     - +0.123
+     - none
+     - 0
+     - 686,224 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -154,4 +190,6 @@ its read registers follows at +0.66 ns. Run 006 times only the chip's paths
 to and from the block's ports, on the block's Liberty, and its shift mode was
 not timed for want of a shift model; run 006b times both modes. Run 005 has
 four parts: 005a to 005c were stopped or not accepted for the reasons in
-their record, and 005d is the closure.
+their record, and 005d is the closure. Run 008 is the ECO of release 1.1 on
+005d's layout; its figures are at the slow corner in sign-off's view, and
+its area is the placed standard-cell area of the ECO level.
