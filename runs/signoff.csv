@@ -15,3 +15,19 @@ espalier_shp,setup_slack_ns,1.01549
 espalier_shp,synth_cells,31774
 espalier_shp,timed_endpoints,26841
 espalier_shp,wire_length_um,2.04293e+06
+espalier_shp_eco1,bench_latency_cycles,19
+espalier_shp_eco1,bench_pixels_per_cycle,2
+espalier_shp_eco1,cell_area_um2,686224
+espalier_shp_eco1,core_area_um2,2.37259e+06
+espalier_shp_eco1,die_area_um2,2.44179e+06
+espalier_shp_eco1,excepted_endpoints,3992
+espalier_shp_eco1,exceptions,14
+espalier_shp_eco1,hold_slack_ns,0.12297
+espalier_shp_eco1,max_delays_ns,8.47
+espalier_shp_eco1,period_ns,8.47
+espalier_shp_eco1,pixel_rate_mps,236.128
+espalier_shp_eco1,power_mw,61.1801
+espalier_shp_eco1,setup_slack_ns,1.01554
+espalier_shp_eco1,synth_cells,31722
+espalier_shp_eco1,timed_endpoints,26871
+espalier_shp_eco1,wire_length_um,2.0513e+06
