@@ -29,8 +29,12 @@ layers change at the sites of the new cells (doc/integration.rst, Release
 1.1). The abstract is equal to release 1.0's, and the timing models keep
 their pins and arcs, with the values that the integration notes give.
 
-``make signoff`` builds release 1.0, then the ECO, and signs off both
-levels. Its runs for release 1.1 are in runs/009.
+Release 1.1 is commit e00533d. Its release run,
+``make signoff SIGNOFF_ARGS="--release -j 12"`` at that commit in a fresh
+clone with an empty build folder and an empty HOME (runs/009), built release
+1.0 and then the ECO, and gave ``SIGNOFF PASS`` at the release bars on both
+levels with nothing open, and every own check passed. Its figures are in the
+README's table of targets.
 
 Release 1.0
 -----------

@@ -181,6 +181,24 @@ own record of the last whole run.
      - none
      - 0
      - 686,224 um2
+   * - 009a
+     - releases 1.0 and 1.1 at 783d5d9
+     - whole sign-off of both levels, recorded
+     - +1.016
+     - 0
+     - +0.123 (1.1), +0.113 (1.0)
+     - none
+     - 0
+     - 686,224 um2 (1.1)
+   * - 009b
+     - release 1.1, commit e00533d
+     - whole sign-off of both levels at release bars
+     - +1.016
+     - 0
+     - +0.123 (1.1), +0.113 (1.0)
+     - none
+     - 0
+     - 686,224 um2 (1.1)
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
