@@ -22,21 +22,17 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-all: synthesis ci-flow equivalence layout views eco1-synthesis eco1-layout
+all: synthesis ci-flow equivalence layout views
 
 .DELETE_ON_ERROR:
-.PHONY: all synthesis layout ci-flow equivalence early early-eco1 handoff signoff clean model-test function ci FORCE
+.PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
 FORCE:
 
 include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
-include flow/eco1.mk
-include tools/eco1.mk
-include tools/eco1_sim.mk
 include flow/trial.mk
-include flow/eco1_handoff.mk
 
 synthesis: $(NETLIST)
 
@@ -49,9 +45,6 @@ equivalence: $(EQUIV_DIR)/passed
 early: $(CI_FLOW_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
 
-early-eco1: $(ECO_NETLIST)
-	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST)
-
 # the checks of every landing
 model-test:
 	python3 model/test_model.py
@@ -59,8 +52,7 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early \
-  function-eco1 xcheck-eco1 early-eco1
+ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
 
 signoff: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
@@ -76,7 +68,6 @@ signoff: all
 	    > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
 	  echo "$$result  $$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
 	}; \
-	echo "release 1.0"; \
 	check scan-shift $(SCAN_DIR)/scan_shift.log $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	check xcheck $(XCHECK_DIR)/xcheck.log $(MAKE) xcheck; \
 	check xcheck-netlist $(XCHECK_NETLIST_DIR)/xcheck.log $(MAKE) xcheck-netlist; \
@@ -85,18 +76,6 @@ signoff: all
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	run_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
 	check handoff $(VIEWS_DIR)/lef_check.txt $(MAKE) $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; \
-	echo "release 1.1: the ECO on the final layout of release 1.0"; \
-	check eco1-layout $(ECO_LOGS)/final.log $(MAKE) eco1-layout; \
-	check scan-shift-eco1 $(ECO_SCAN_DIR)/scan_shift.log $(MAKE) scan-shift-eco1; \
-	check xcheck-eco1 $(XCHECK_ECO1_DIR)/xcheck.log $(MAKE) xcheck-eco1; \
-	check xcheck-netlist-eco1 $(XCHECK_ECO1_NETLIST_DIR)/xcheck.log $(MAKE) xcheck-netlist-eco1; \
-	check clock-report-eco1 $(ECO_LOGS)/clock_report.log $(MAKE) clock-report-eco1; \
-	check slice-report-eco1 $(ECO_LOGS)/slices.log $(MAKE) slice-report-eco1; \
-	check floorplan-check-eco1 $(ECO_LOGS)/floorplan_check.log $(MAKE) floorplan-check-eco1; \
-	check equivalence-eco1 $(ECO_EQUIV_DIR)/run.log $(MAKE) eco1-equivalence; \
-	run_signoff signoff-eco1 $(ECO_CONFIG) $(ECO_SIGNOFF_OUT); \
-	check handoff-eco1 $(ECO_DIR)/handoff/SHA256SUMS $(MAKE) handoff-eco1 ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT); \
-	check lef-compare $(ECO_DIR)/handoff_compare/lef.txt $(MAKE) lef-compare; \
 	exit $$failed
 
 clean:

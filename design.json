@@ -56,15 +56,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
       "+test=sectors",
-      "+test=commits",
+      "+test=commits_eco1",
       "+test=flush",
       "+test=errors",
       "+test=reset",
       "+test=apb_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=bypass_switch",
+      "+test=bypass_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,17 +14,18 @@ EVENT_TLAST_LATE = 3
 
 class Config:
     def __init__(self, width=1920, height=1080, margin=0, edge_threshold=0,
-                 contrast_threshold=0, ratio=None):
+                 contrast_threshold=0, ratio=None, bypass=False):
         self.width = width
         self.height = height
         self.margin = margin
         self.edge_threshold = edge_threshold
         self.contrast_threshold = contrast_threshold
         self.ratio = list(ratio) if ratio is not None else [1024] * 64
+        self.bypass = bypass
 
     def copy(self):
         return Config(self.width, self.height, self.margin, self.edge_threshold,
-                      self.contrast_threshold, self.ratio)
+                      self.contrast_threshold, self.ratio, self.bypass)
 
     def geometry_valid(self):
         width_ok = MIN_WIDTH <= self.width <= MAX_WIDTH and self.width % 6 == 0
@@ -152,7 +153,8 @@ def pixel_trace(window, cfg, radius=RADIUS):
     trace = dict(gx=gx, gy=gy, mn=mn, mx=mx, edge=edge, sector=sector,
                  samples=samples, g=g, keep=keep, m0=m0, m1=m1, m2=m2)
 
-    bypass = edge < cfg.edge_threshold or m0 == 0 or m0 < cfg.contrast_threshold
+    # MODE.BYPASS passes every pixel of the frame, whatever the table, thresholds and margin
+    bypass = cfg.bypass or edge < cfg.edge_threshold or m0 == 0 or m0 < cfg.contrast_threshold
     trace['bypass'] = bypass
     if bypass:
         trace['out'] = samples[0]

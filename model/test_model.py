@@ -98,6 +98,65 @@ def test_early_tuser_completes_frame():
     assert stream.frame_count == 2
 
 
+def step_frame(width=24, height=8):
+    # a soft vertical step across columns 0 to 3, which changes both pixels of the first pair
+    return [[100, 200, 500] + [700] * (width - 3) for _ in range(height)]
+
+
+def test_bypass_passes_every_pixel():
+    frame = step_frame()
+    cfg = m.Config(width=24, height=8, margin=200, ratio=[512] * 64)
+    sharpened = m.sharpen_frame(frame, cfg)
+    assert sharpened[0][0] != frame[0][0] and sharpened[0][1] != frame[0][1]
+    cfg.bypass = True
+    assert m.sharpen_frame(frame, cfg) == frame
+    assert cfg.copy().bypass
+
+
+def stream_frame(stream, frame):
+    first = len(stream.outputs)
+    beats = []
+    for y, row in enumerate(frame):
+        for b in range(len(row) // 2):
+            beat = (m.pack(row[2 * b], row[2 * b + 1]), 1 if y == 0 and b == 0 else 0,
+                    1 if 2 * b + 2 == len(row) else 0)
+            beats.append(beat)
+            stream.beat(*beat)
+    return beats, stream.outputs[first:]
+
+
+def test_bypass_applies_per_frame():
+    stream = m.Stream()
+    frame = step_frame()
+    sharpen = m.Config(width=24, height=8, margin=200, ratio=[512] * 64)
+    passing = sharpen.copy()
+    passing.bypass = True
+
+    stream.commit(passing)
+    beats, outputs = stream_frame(stream, frame)
+    assert outputs == beats
+
+    # the mode stays until a commit changes it
+    beats, outputs = stream_frame(stream, frame)
+    assert outputs == beats
+
+    stream.commit(sharpen)
+    beats, outputs = stream_frame(stream, frame)
+    assert outputs != beats
+    assert [beat[1:] for beat in outputs] == [beat[1:] for beat in beats]
+    assert outputs[0] != beats[0]
+
+
+def test_pixel_reset_clears_bypass():
+    stream = m.Stream()
+    passing = m.Config(width=24, height=8, bypass=True)
+    stream.commit(passing)
+    stream_frame(stream, step_frame())
+    assert stream.active.bypass
+    stream.reset()
+    assert not stream.active.bypass
+
+
 
 # width index range
 

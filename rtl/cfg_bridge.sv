@@ -6,6 +6,8 @@ module cfg_bridge (
   output logic commit_pending,
   input  logic commit_take,
   input  logic commit_done,
+  input  logic staged_bypass,
+  output logic bypass_synced,
   input  logic [4:0] event_pulse,
   output logic [4:0] event_req,
   input  logic [4:0] event_ack
@@ -44,6 +46,14 @@ module cfg_bridge (
       end
     end
   end
+
+  // MODE.BYPASS, which presetn alone can clear while a commit is pending
+  sync_bit u_bypass_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(staged_bypass),
+    .q(bypass_synced)
+  );
 
   // event handshakes
   // the acknowledge synchronizers reset to 1, so that after rst_n no request

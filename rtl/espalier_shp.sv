@@ -50,6 +50,9 @@ module espalier_shp #(
   logic [4:0]             event_req;
   logic [4:0]             event_ack;
   logic                   no_config;
+  logic                   staged_bypass;
+  logic                   bypass_synced;
+  logic                   bypass_active;
   logic [10:0]            staged_width;
   logic [10:0]            staged_height;
   logic [9:0]             staged_margin;
@@ -141,11 +144,13 @@ module espalier_shp #(
     .event_req                 (event_req),
     .event_ack                 (event_ack),
     .no_config                 (no_config),
+    .bypass_active             (bypass_active),
     .staged_width              (staged_width),
     .staged_height             (staged_height),
     .staged_margin             (staged_margin),
     .staged_edge_threshold     (staged_edge_threshold),
     .staged_contrast_threshold (staged_contrast_threshold),
+    .staged_bypass             (staged_bypass),
     .staged_ratio              (staged_ratio)
   );
 
@@ -157,6 +162,8 @@ module espalier_shp #(
     .commit_pending (commit_pending),
     .commit_take    (commit_take),
     .commit_done    (commit_done),
+    .staged_bypass  (staged_bypass),
+    .bypass_synced  (bypass_synced),
     .event_pulse    (event_pulse),
     .event_req      (event_req),
     .event_ack      (event_ack)
@@ -323,6 +330,8 @@ module espalier_shp #(
     .in_max_odd                (in_max_odd),
     .staged_edge_threshold     (staged_edge_threshold),
     .staged_contrast_threshold (staged_contrast_threshold),
+    .bypass_synced             (bypass_synced),
+    .bypass_active             (bypass_active),
     .out_valid                 (tracer_valid),
     .out_sof                   (tracer_sof),
     .out_eol                   (tracer_eol),

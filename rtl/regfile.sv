@@ -19,12 +19,14 @@ module regfile #(
   input  logic commit_busy,
   input  logic [4:0] event_req,
   input  logic no_config,
+  input  logic bypass_active,
   output logic [4:0] event_ack,
   output logic [10:0] staged_width,
   output logic [10:0] staged_height,
   output logic [9:0] staged_margin,
   output logic [11:0] staged_edge_threshold,
   output logic [12:0] staged_contrast_threshold,
+  output logic staged_bypass,
   output logic [64*12-1:0] staged_ratio
 );
 
@@ -39,6 +41,7 @@ module regfile #(
   localparam logic [11:0] ADDR_MARGIN = 12'h018;
   localparam logic [11:0] ADDR_EDGE_THRESHOLD = 12'h01C;
   localparam logic [11:0] ADDR_CONTRAST_THRESHOLD = 12'h020;
+  localparam logic [11:0] ADDR_MODE = 12'h024;
 
   logic [11:0] address;
   logic [4:0] ratio_index;
@@ -51,6 +54,7 @@ module regfile #(
   logic select_margin;
   logic select_edge_threshold;
   logic select_contrast_threshold;
+  logic select_mode;
   logic select_ratio;
   logic select_staged;
   logic setup;
@@ -66,6 +70,7 @@ module regfile #(
 
   logic [4:0] event_synced;
   logic no_config_synced;
+  logic bypass_active_synced;
   logic [4:0] status;
   logic [4:0] status_clear;
   logic [15:0] frame_count;
@@ -83,6 +88,7 @@ module regfile #(
   assign select_margin = address == ADDR_MARGIN;
   assign select_edge_threshold = address == ADDR_EDGE_THRESHOLD;
   assign select_contrast_threshold = address == ADDR_CONTRAST_THRESHOLD;
+  assign select_mode = address == ADDR_MODE;
   assign select_ratio = address[11:7] == 5'b00010;
 
   assign select_staged = select_width
@@ -90,6 +96,7 @@ module regfile #(
                        | select_margin
                        | select_edge_threshold
                        | select_contrast_threshold
+                       | select_mode
                        | select_ratio;
 
   // transfer check
@@ -103,13 +110,14 @@ module regfile #(
     case (address)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value[0] = pending;
-      ADDR_STATUS: read_value[5:0] = {no_config_synced, status};
+      ADDR_STATUS: read_value[6:0] = {bypass_active_synced, no_config_synced, status};
       ADDR_FRAME_COUNT: read_value[15:0] = frame_count;
       ADDR_WIDTH: read_value[10:0] = staged_width;
       ADDR_HEIGHT: read_value[10:0] = staged_height;
       ADDR_MARGIN: read_value[9:0] = staged_margin;
       ADDR_EDGE_THRESHOLD: read_value[11:0] = staged_edge_threshold;
       ADDR_CONTRAST_THRESHOLD: read_value[12:0] = staged_contrast_threshold;
+      ADDR_MODE: read_value[0] = staged_bypass;
       default: begin
         if (select_ratio) begin
           read_value[11:0] = staged_ratio[ratio_index*24 +: 12];
@@ -206,6 +214,16 @@ module regfile #(
     staged_contrast_threshold <= pwdata[12:0];
   end
 
+  // MODE resets with presetn, unlike the other staged registers, because
+  // software written before it existed never writes it
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      staged_bypass <= 1'b0;
+    end else if (write_accepted && select_mode) begin
+      staged_bypass <= pwdata[0];
+    end
+  end
+
   for (genvar n = 0; n < 32; n++) begin : g_ratio
     logic ratio_clk;
     logic [23:0] ratio_pair;
@@ -274,6 +292,14 @@ module regfile #(
     .rst_n(presetn),
     .d(no_config),
     .q(no_config_synced)
+  );
+
+  // the mode in use, read as STATUS.BYPASS_ACTIVE
+  sync_bit u_bypass_active_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(bypass_active),
+    .q(bypass_active_synced)
   );
 
   assign status_clear = (write_accepted && select_status) ? pwdata[4:0] : '0;

@@ -29,6 +29,8 @@ module tracer #(
   input  logic [9:0]            in_max_odd,
   input  logic [11:0]           staged_edge_threshold,
   input  logic [12:0]           staged_contrast_threshold,
+  input  logic                  bypass_synced,
+  output logic                  bypass_active,
   output logic                  out_valid,
   output logic                  out_sof,
   output logic                  out_eol,
@@ -166,15 +168,18 @@ module tracer #(
   // active thresholds
   logic [11:0]             edge_threshold_q;
   logic [12:0]             contrast_threshold_q;
+  logic                    bypass_mode_q;
 
   // the contrast threshold is loaded as the marker enters the stage it is compared in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_threshold_q <= '0;
       contrast_threshold_q <= '0;
+      bypass_mode_q <= 1'b0;
     end else begin
       if (in_valid && in_load) begin
         edge_threshold_q <= staged_edge_threshold;
+        bypass_mode_q <= bypass_synced;
       end
       if (load_q[4]) begin
         contrast_threshold_q <= staged_contrast_threshold;
@@ -237,8 +242,11 @@ module tracer #(
 
   // the marker's own pair is compared with the staged edge threshold
   logic [11:0]             edge_threshold;
+  logic                    bypass_mode;
 
   assign edge_threshold = in_load ? staged_edge_threshold : edge_threshold_q;
+  assign bypass_mode = in_load ? bypass_synced : bypass_mode_q;
+  assign bypass_active = bypass_mode_q;
 
   // stage 1
   logic [9:1][1:0]         bypass_q;
@@ -260,7 +268,7 @@ module tracer #(
           sample_dr_q[lane][sample] <= sample_dr[lane][sample];
         end
       end
-      bypass_q[1][lane] <= (lane_edge[lane] < {1'b0, edge_threshold});
+      bypass_q[1][lane] <= bypass_mode || (lane_edge[lane] < {1'b0, edge_threshold});
       spacing_q[1][lane] <= lane_sector[lane][1:0];
       min_q[1][lane] <= lane_min[lane];
       max_q[1][lane] <= lane_max[lane];

@@ -60,6 +60,16 @@ from = ["u_stream_in.no_config_q"]
 reason = "STATUS.NO_CONFIG, a level of the pixel domain that changes only at rst_n and at the frame start that takes a commit, read in pclk through sync_bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.staged_bypass"]
+reason = "MODE.BYPASS, a staged level that presetn alone can clear while a commit is pending, so it reaches the tracer's active copy through sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tracer.bypass_mode_q"]
+reason = "STATUS.BYPASS_ACTIVE, the tracer's active copy of BYPASS, a level that changes only at rst_n and at the frame start that takes a commit, read in pclk through sync_bit"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regfile.staged_width", "u_regfile.staged_height"]
 reason = "staged geometry, held while a commit is pending and read in clk only with the synchronized request"

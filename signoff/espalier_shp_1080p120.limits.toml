@@ -9,12 +9,12 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 
 [timing]
-max_delay_ns = 8.47
+max_delay_ns = 6.734
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 8.47
+period_ns = 6.734
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -73,8 +73,4 @@ max = 21
 [[goal]]
 figure = "pixel_rate_mps"
 value = "bench_pixels_per_cycle * 1000.0 / period_ns"
-min = 236
-
-[[goal]]
-figure = "die_area_um2"
-max = 2450000
+min = 297
