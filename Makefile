@@ -7,9 +7,11 @@ LAYOUT_DIR := $(BUILD)/layout
 EQUIV_DIR := $(BUILD)/equivalence
 HANDOFF_DIR := $(BUILD)/handoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+GRADE_CONFIG := signoff/$(DESIGN)_1080p120.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SDC_FILES := constraints/common.sdc constraints/func_common.sdc constraints/func.sdc constraints/func_1080p120.sdc \
+  constraints/shift.sdc
 
 export NETLIST LAYOUT_DIR
 
@@ -42,8 +44,10 @@ ci-flow: $(CI_FLOW_NETLIST) $(CI_FLOW_CHECKS)
 
 equivalence: $(EQUIV_DIR)/passed
 
+# both grades read the one layout
 early: $(CI_FLOW_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
+	signoff run $(GRADE_CONFIG) --early $(CI_FLOW_DEF)
 
 # the checks of every landing
 model-test:
@@ -51,6 +55,7 @@ model-test:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function_1080p120
 
 ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
 

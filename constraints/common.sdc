@@ -22,16 +22,17 @@ set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tla
 # asynchronous resets
 # rst_n and presetn are asserted without a clock and released through reset_sync,
 # so only their delay to the synchronizers and to the test_mode bypass is bounded
-set_max_delay 8.47 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 6.734 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # removal is not timed, because the synchronizers hold the assertion until their own release
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # the clocks are asynchronous, and each crossing enters a synchronizer or carries staged
-# data that the commit handshake holds still, so one pixel clock period bounds it
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# data that the commit handshake holds still, so the pixel clock period of the faster grade
+# bounds it in both grades
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the same bound for the commit request and the staged configuration read in clk
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # hold between asynchronous clocks has no fixed edge to be checked against
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # the same for the crossings into clk
