@@ -20,7 +20,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top espalier_shp {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/func_1080p120.sdc
 
 synthesize -stages $output/stages
 
