@@ -1,9 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
-set sram_lib_dir $kit_dir/sg13g2_sram/lib
-set cell_lib_dir $kit_dir/sg13g2_stdcell/lib
-set corner_libs(slow) [list $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
-set corner_libs(fast) [list $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs(slow) [list $lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $lib_dir/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $lib_dir/${sram_master}_fast_1p32V_m55C.lib]
 
 # slow and fast corners, each with the SRAM's own view
 proc read_corner_libraries {corners} {

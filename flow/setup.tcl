@@ -1,7 +1,10 @@
 set_thread_count 8
 
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Sign-off times with the platform's Liberty, which reads about 0.25 ns of setup and 15 ps of
+# fast hold worse than the kit's own copy, so the flow times and repairs with the same files.
+set lib_dir $::env(PLATFORM_DIR)/lib
 set results $::env(LAYOUT_DIR)
 set reports $::env(LAYOUT_DIR)/reports
 file mkdir $reports
@@ -9,13 +12,13 @@ file mkdir $reports
 # The LEFs are the platform's, with which sign-off reads the DEF. The kit's own technology
 # LEF names the top via rules differently, and a DEF written with it cannot be read there.
 proc read_libraries {} {
-  global kit_dir sram_master
+  global lib_dir sram_master
   set lef_dir $::env(PLATFORM_DIR)/lef
   read_lef $lef_dir/sg13g2_tech.lef
   read_lef $lef_dir/sg13g2_stdcell.lef
   read_lef $lef_dir/$sram_master.lef
-  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+  read_liberty $lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $lib_dir/${sram_master}_slow_1p08V_125C.lib
 }
 
 proc read_stage {name} {
