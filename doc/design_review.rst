@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault that a case showed is listed
 below with the change it caused and the test or run that covers it. A second
 reading of the plan added cases R1 to R5, the review of the RADIUS 2 change
-cases C1 to C4, and the review of the release 1.1 ECO plan cases 16 to 20.
+cases C1 to C4, the review of the release 1.1 ECO plan cases 16 to 20, and
+the review of the release 2.0 plan cases 21 to 27.
 Bench runs are named by their plusargs (tb/espalier_shp_tb.sv).
 
 Findings
@@ -213,11 +214,11 @@ Release 1.1 ECO plan
 --------------------
 
 Release 1.1 adds the pass-through mode (specification, Pass-through mode) as
-an ECO on the routed database of release 1.0, with the RTL change in
-``eco/rtl.patch``. The plan for the ECO was read in the same way. Its cases
-are numbered 16 to 20, following the earlier sections. Bench runs named here
-belong to the release 1.1 testbench, the locked one with the ECO's patches
-applied.
+an ECO on the routed database of release 1.0, with the RTL change as a patch
+on the locked tree (commit e00533d). The plan for the ECO was read in the
+same way. Its cases are numbered 16 to 20, following the earlier sections.
+Bench runs named here belong to the release 1.1 testbench, which release 2.0
+keeps unchanged.
 
 ``MODE`` departs from the fix of case 10. It resets with ``presetn``,
 because software written for release 1.0 never writes it, and for that reason
@@ -291,3 +292,91 @@ mode, the commit timing of ``MODE`` against the request, PSLVERR on writes
 while a commit is pending, ``rst_n`` alone, the case analysis of scan shift,
 the crossing constraints, the room for the roughly 15 cells that the plan
 expects, and equivalence against the resynthesized patched RTL.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 is the 148.5 MHz speed grade of release 1.1's function, built
+once at 6.734 ns and signed off at both grades (specification, Speed
+grades). The plan was read with the SRAM macro's Liberty and model from the
+kit. Its cases are numbered 21 to 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - 21
+     - A read register that takes ``A_DOUT`` one edge early (the 1.x
+       schedule left on one path, or a mutant of the phase compare) passes
+       every check: timing is silent under the multicycle path of two,
+       zero-delay simulation shows ``A_DOUT`` at the read edge, and an
+       assertion that only forbids a second read before the capture does
+       not see it. At the slow corner ``A_DOUT`` settles 6.45 to 6.8 ns
+       after the read, after the next edge.
+     - serious
+     - The assertion ``capture_after_read`` in ``linebuf`` checks that every
+       capture comes exactly two edges after its own read, once per read,
+       with no other read of that SRAM between.
+     - Sign-off fault ``capture_one_edge_early`` (bench fails on the
+       assertion); mutants of the capture delay
+   * - 22
+     - The stage budget is about 0.6 ns too kind. Scan flip-flop
+       clock-to-Q and setup take about 0.75 ns and the derate on 1.5 ns of
+       unshared clock branch 0.15 ns, which leaves about 5.6 ns (5.3 ns on a
+       late launch), so every path of release 1.1 with less than 1.74 ns of
+       sign-off slack fails, in every unit.
+     - serious
+     - Release 1.1's routed layout was timed at 6.734 ns in sign-off's view
+       first, the failing paths listed by unit and stage, and the added
+       stages and restructurings chosen from that list.
+     - Timing map (runs/010), placed timing at 6.734 ns before routing
+       (runs/011)
+   * - 23
+     - Spare cells are cells that do not serve the function.
+     - minor
+     - Kept, with the reason: the layout flow places them like fill and
+       decap cells, they are no part of the RTL or of the netlist's function,
+       and they are counted apart from the logic cells. Without them every
+       later change reopens the base layers, as release 1.1 did.
+     - Integration notes (spare cells), the floorplan and scan check
+   * - 24
+     - The split of the Sobel unit was decided in advance, while the plan
+       adds a stage only where placed timing shows the path.
+     - minor
+     - No stage is decided in advance. Each added stage and restructuring
+       is recorded with the path that called for it.
+     - runs/011
+   * - 25
+     - The plan both keeps the 1.x clock trunk as the start and re-derives
+       it.
+     - minor
+     - The method is kept (four stages, buffers at most 650 um apart, each
+       clock gate fed from the trunk stage of least skew) and the trunk is
+       placed again for the 2.0 outline.
+     - Clock report on the routed 2.0 layout
+   * - 26
+     - The locked limits of ``espalier_shp`` still hold release 1.0's die
+       area goal, which a 2.0 outline at 52% fails.
+     - minor
+     - The goal is out of the limits until the RTL freeze of release 2.0,
+       when both levels take the 2.0 outline's figure.
+     - Both levels' ``goals``
+   * - 27
+     - ``m_axis_tready`` has the same 2.28 ns as video out to reach the
+       output register's enable and the FIFO control, which AXI needs in the
+       same cycle, so it cannot come from a register.
+     - minor
+     - It drives no clock-gate enable and as little logic as the FIFO
+       control allows, and is budgeted with the port paths.
+     - Sign-off port budgets and slack at 6.734 ns
+
+The plan was also worked through for the following, and no case showed a
+fault: the SRAM write on the slot's middle edge with the read enable low
+(the macro changes ``A_DOUT`` only on a read), the ``A_DIN`` hold through the
+write edge, the port delays kept in nanoseconds, the IR drop at the higher
+clock, and the latency budget of two stages.

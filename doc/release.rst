@@ -1,7 +1,30 @@
 Release notes
 =============
 
-Each release is named by its commit.
+Each release is named by its commit, and is rebuilt from it: a fresh clone
+checked out at that commit, with an empty build folder, then
+``make signoff``. That builds the release's layout from its RTL, runs the
+project's own checks and the sign-off command on each of its levels, and
+writes its hand-off views. The head of the repository is the work towards
+release 2.0 and builds release 2.0's layout only.
+
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is a speed grade of release 1.1 for 1080p at 120 Hz: the frame of
+2200 by 1125 pixels at 120 Hz is 297 Mpixel/s, which is 148.5 MHz (6.734 ns)
+at two pixels per clock. Its function, register map and pass-through mode
+are release 1.1's, bit for bit, and its testbench and bench cases are
+release 1.1's, unchanged. It is a new base-layer release: the RTL changes
+where its timing needs it (specification, Speed grades), and the block is
+built once through the whole flow at 6.734 ns. That one layout is signed off
+at both grades, as the levels ``espalier_shp`` (118 MHz) and
+``espalier_shp_1080p120`` (148.5 MHz). The README says what is closed and
+what is open.
+
+The ECO level of release 1.1, its patches and its stages left the head when
+release 1.1's RTL, model and case generator were folded into the tree. They
+build from commit e00533d.
 
 Release 1.1
 -----------
@@ -16,7 +39,7 @@ mode, and doc/interface.rst). Software written for release 1.0 never writes
 
 The change was made as an ECO on the final routed database of release 1.0,
 as the design review of the ECO plan fixed it (doc/design_review.rst, cases
-16 to 20). The RTL, testbench and model changes are patches in ``eco/``,
+16 to 20). At that commit the RTL, testbench and model changes are patches in ``eco/``,
 applied by ``make`` to a copy of the locked tree. The ECO stages
 (``flow/eco1_*.tcl``) add 35 cells to the 1.0 layout and move none, reroute
 89 nets, and write the layout of release 1.1 into ``build/eco1/layout``. The
