@@ -80,6 +80,7 @@ signoff: all
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	run_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
+	run_signoff signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
 	check handoff $(VIEWS_DIR)/lef_check.txt $(MAKE) $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; \
 	exit $$failed
 

@@ -104,6 +104,7 @@ slice-report-fault: $(FINAL_DEF) $(LAYOUT_DIR)/slices.tsv
 # (SIGNOFF_ARGS=--record), and the project's own checks; SIGNOFF_ONLY narrows the command
 # to some groups while working, and is empty for a sign-off
 SIGNOFF_OUT ?= $(BUILD)/signoff/final
+GRADE_SIGNOFF_OUT ?= $(BUILD)/signoff/final_1080p120
 SIGNOFF_ARGS ?=
 SIGNOFF_ONLY ?=
 SIGNOFF_LOGS := $(BUILD)/own_checks
