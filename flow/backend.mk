@@ -8,10 +8,11 @@ export CLOCK_TREE_HOOK
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
-FINAL_SPEF := $(LAYOUT_DIR)/final.spef
+FINAL_SPEF := $(LAYOUT_DIR)/final_slow.spef
+FINAL_TIMING := $(LAYOUT_DIR)/reports/final_timing.txt
 CLOCK_CHECK := $(LAYOUT_DIR)/clock.passed
 
-.PHONY: route final clock-report clock-report-fault floorplan-check-final slice-report-final \
+.PHONY: route final final-timing clock-report clock-report-fault floorplan-check-final slice-report-final \
   slice-report-fault
 
 # one stage after global placement: its name, its script and the files it reads
@@ -28,17 +29,49 @@ $(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_
 $(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK)))
 $(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(TIMING_INPUTS)))
-$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb flow/eco_round.tcl $(TIMING_INPUTS) $(EXTRACTION_RULES)))
-$(eval $(call backend_stage,15_eco_shift,eco_shift,$(LAYOUT_DIR)/14_eco.odb flow/eco_round.tcl $(TIMING_INPUTS) $(EXTRACTION_RULES)))
-$(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/15_eco_shift.odb $(EXTRACTION_RULES)))
 
-$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(LAYOUT_DIR)/final.odb ;
+# parasitics of a routed stage as sign-off extracts them, by openroad from the stage's DEF
+define stage_parasitics
+$(LAYOUT_STAMPS)/$(1)_spef.sha: $(LAYOUT_DIR)/$(1).odb flow/extract.tcl $(LAYOUT_COMMON) $(EXTRACTION_RULES) FORCE
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(LAYOUT_DIR)/$(1)_slow.spef $(LAYOUT_DIR)/$(1)_fast.spef &: $(LAYOUT_STAMPS)/$(1)_spef.sha
+	EXTRACT_STAGE=$(1) $$(OPENROAD) -no_init -no_splash -exit -threads 4 flow/extract.tcl \
+	  > $(LAYOUT_LOGS)/$(1)_spef.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/$(1)_spef.log; exit 1; }
+endef
+
+stage_spefs = $(LAYOUT_DIR)/$(1)_slow.spef $(LAYOUT_DIR)/$(1)_fast.spef
+
+$(eval $(call stage_parasitics,13_route))
+$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(call stage_spefs,13_route) flow/eco_round.tcl $(TIMING_INPUTS)))
+$(eval $(call stage_parasitics,14_eco))
+$(eval $(call backend_stage,15_eco_shift,eco_shift,$(LAYOUT_DIR)/14_eco.odb $(call stage_spefs,14_eco) flow/eco_round.tcl $(TIMING_INPUTS)))
+$(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/15_eco_shift.odb))
+$(eval $(call stage_parasitics,final))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/final.odb ;
+
+# setup and hold of each mode and corner on the final parasitics, the 118 MHz grade too
+$(LAYOUT_STAMPS)/final_timing.sha: $(LAYOUT_DIR)/final.odb $(call stage_spefs,final) flow/timing_report.tcl \
+  flow/eco_round.tcl $(BACKEND_COMMON) $(TIMING_INPUTS) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(FINAL_TIMING): $(LAYOUT_STAMPS)/final_timing.sha
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode $(PNR) flow/timing_report.tcl > $(LAYOUT_LOGS)/final_timing_$$mode.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/final_timing_$$mode.log; exit 1; }; \
+	done
+	{ echo "mode   period  corner setup_wns setup_tns hold_wns  hold_tns"; \
+	  cat $(LAYOUT_DIR)/reports/final_timing_func.txt $(LAYOUT_DIR)/reports/final_timing_shift.txt; } > $@
+	cat $@
 
 route: $(LAYOUT_DIR)/13_route.odb
 
-final: $(FINAL_DEF) $(FINAL_GDS) $(CLOCK_CHECK)
+final-timing: $(FINAL_TIMING)
 
-layout: $(CLOCK_CHECK)
+final: $(FINAL_DEF) $(FINAL_GDS) $(CLOCK_CHECK) $(FINAL_TIMING)
+
+layout: $(CLOCK_CHECK) $(FINAL_TIMING)
 
 # layout with the kit's cell and SRAM layouts
 $(LAYOUT_STAMPS)/gds.sha: $(FINAL_DEF) flow/gds.py FORCE

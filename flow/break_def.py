@@ -27,12 +27,22 @@ def cell_in_keepout(text):
     return re.sub(r"(- _\d+_ sg13g2_\w+ \+ PLACED \( )\d+ \d+ (\) \w+)", rf"\g<1>{x} {y} \2", text, count=1)
 
 
+def spare_untied(text):
+    return re.sub(r" \( spare_0_nand2_0 A \)", "", text, count=1)
+
+
+def spare_output_loaded(text):
+    return re.sub(r"(- _\d+_ \( )", r"\g<1>spare_0_nor2_0 Y ) ( ", text, count=1)
+
+
 FAULTS = {
     "sram_orientation": flip_sram,
     "video_in_east": video_in_east,
     "pin_on_top_metal": pin_on_top_metal,
     "broken_chain": broken_chain,
     "cell_in_keepout": cell_in_keepout,
+    "spare_untied": spare_untied,
+    "spare_output_loaded": spare_output_loaded,
 }
 
 if __name__ == "__main__":

@@ -390,6 +390,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     incr flops
     if {![dict exists $on_chain $inst]} {
@@ -398,6 +401,117 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$flops flops, [dict size $on_chain] on chains"
+
+# output registers at the east edge
+set output_reach 60.0
+set output_registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match m_axis_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set register {}
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [[$driver getMaster] isSequential]} {
+      set register $driver
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$register eq {}} {
+    fail "output [$bterm getName] is not driven by a register"
+    continue
+  }
+  lassign [box_um [$register getBBox]] x0 y0 x1 y1
+  if {$core_x1 - $x1 > $output_reach} {
+    fail [format "output register %s of %s is %.1f um from the east edge" [$register getName] [$bterm getName] [expr {$core_x1 - $x1}]]
+  }
+  incr output_registers
+}
+
+# spare cells
+# Every group holds the cells of the plan, each input on a tie cell or clk and each output
+# on nothing, inside the core, and their number is the one that the placement stage recorded.
+set planned [dict create]
+foreach {name cell pins} $spare_cells {
+  dict set planned $name [list $cell $pins]
+}
+set spare_groups [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group member]} {
+    continue
+  }
+  incr spare_count
+  set cell [[$inst getMaster] getName]
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1 || ![$inst isPlaced]} {
+    fail "spare [$inst getName] is not placed inside the core"
+  }
+  if {[string match tie_* $member]} {
+    if {![string match sg13g2_tie* $cell]} {
+      fail "spare tie [$inst getName] is $cell"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [loads [$iterm getNet]]] > 8} {
+        fail "spare tie [$inst getName] holds [llength [loads [$iterm getNet]]] inputs, over the fanout limit of 8"
+      }
+    }
+    continue
+  }
+  dict lappend spare_groups $group $member
+  if {![dict exists $planned $member] || [lindex [dict get $planned $member] 0] ne $cell} {
+    fail "spare [$inst getName] is $cell, not a cell of the plan"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$pin eq "CLK"} {
+      if {[clock_root $iterm] ne "clk"} {
+        fail "spare flop [$inst getName] is not clocked from clk"
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set tied 0
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        fail "spare input [$inst getName]/$pin is not on a tie cell"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [loads $net]] || [llength [$net getBTerms]])} {
+      fail "spare output [$inst getName]/$pin drives a load"
+    }
+  }
+}
+dict for {group members} $spare_groups {
+  if {[lsort $members] ne [lsort [dict keys $planned]]} {
+    fail "spare group $group holds [lsort $members], not the plan's cells"
+  }
+}
+set record [open $reports/spares.tsv]
+set recorded [expr {[llength [split [string trim [read $record]] \n]] - 1}]
+close $record
+if {[dict size $spare_groups] == 0 || $spare_count != $recorded} {
+  fail "$spare_count spare cells in [dict size $spare_groups] groups, $recorded recorded at placement"
+}
+puts "[dict size $spare_groups] spare groups, $spare_count spare cells"
 
 # routing layers: signal wires and the flow's settings stay on Metal1 to Metal5
 foreach net [$block getNets] {
@@ -430,5 +544,5 @@ foreach script [glob [file dirname [info script]]/*.tcl] {
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] failures"
 }
-puts [format "floorplan check passed: utilization %.1f%%, %d SRAMs, %d of %d flops on 8 chains" \
-  $utilization [llength $srams] [dict size $on_chain] $flops]
+puts [format "floorplan check passed: utilization %.1f%%, %d SRAMs, %d of %d flops on 8 chains, %d output registers, %d spare groups" \
+  $utilization [llength $srams] [dict size $on_chain] $flops $output_registers [dict size $spare_groups]]

@@ -45,7 +45,28 @@ puts $file [format "clk_latest %.3f %s" $latest $last]
 close $file
 puts [read [open $reports/${stage}_clock.txt]]
 
+# output registers against the mean arrival, from which the port budgets count
+set output_limit 0.3
+set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set outputs [get_ports -filter "direction == output" m_axis_*]
+set output_clocks [get_pins -quiet -of_objects [get_fanin -to $outputs -flat -startpoints_only -only_cells] -filter "name == CLK"]
+set output_gap 0.0
+foreach pin $output_clocks {
+  set output_gap [expr {max($output_gap, abs([get_property $pin arrival_max_rise] - $mean))}]
+}
+set file [open $reports/${stage}_clock.txt a]
+puts $file [format "clk_mean %.3f" $mean]
+puts $file [format "output_registers %d, farthest %.3f ns from the mean" [llength $output_clocks] $output_gap]
+close $file
+puts [format "clk mean %.3f ns, %d output registers within %.3f ns of it" $mean [llength $output_clocks] $output_gap]
+
 set failed {}
+if {[llength $output_clocks] == 0} {
+  lappend failed "no register behind the m_axis outputs"
+} elseif {$output_gap > $output_limit} {
+  lappend failed [format "an output register %.3f ns from the mean" $output_gap]
+}
 if {$insertion > $insertion_limit} {
   lappend failed [format "insertion delay %.3f ns over %.1f ns" $insertion $insertion_limit]
 }

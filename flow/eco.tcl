@@ -4,5 +4,5 @@ read_backend_stage 13_route
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file dirname [info script]]/eco_round.tcl
 
-eco_round 14_eco
+eco_round 13_route 14_eco
 write_stage 14_eco

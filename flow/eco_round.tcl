@@ -3,24 +3,26 @@ proc limit_violations {} {
     [sta::max_fanout_violation_count]}]
 }
 
-# One round of repair on the routed database in the mode of the SDC that is read, on its
-# extracted wires. Sign-off extracts again with its own rules and times with its own copy
-# of the libraries, which left the fast-corner hold up to 15 ps below this view's on the
-# closure layout, so hold under 0.07 ns is repaired to 0.08 ns.
-proc eco_round {stage} {
+proc read_corner_spefs {stage} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::results/${stage}_$corner.spef
+  }
+}
+
+# One round of repair on the routed database in the mode of the SDC that is read, on the
+# parasitics of the stage before it as sign-off extracts them (flow/extract.tcl). The
+# round's own changes are timed only by the next extraction, so hold under 0.03 ns is
+# repaired to 0.05 ns.
+proc eco_round {start stage} {
   global results reports
   clock_timing
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/${stage}_before.spef
-  read_spef $results/${stage}_before.spef
+  read_corner_spefs $start
   timing_paths ${stage}_before
   timing_summary ${stage}_before
 
   set misses [list [worst_slack -max] [worst_slack -min] [limit_violations]]
   puts [format "routed: setup %.3f ns, hold %.3f ns, %d limit violations" {*}$misses]
-  if {[lindex $misses 0] >= 0 && [lindex $misses 1] >= 0.07 && [lindex $misses 2] == 0} {
-    timing_paths $stage
-    timing_summary $stage
+  if {[lindex $misses 0] >= 0 && [lindex $misses 1] >= 0.03 && [lindex $misses 2] == 0} {
     return
   }
 
@@ -42,7 +44,7 @@ proc eco_round {stage} {
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin 0.05
   set locked {}
   foreach {name master} $standing {
     set inst [[ord::get_db_block] findInst $name]
@@ -66,12 +68,4 @@ proc eco_round {stage} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $results/$stage.spef
-  read_spef $results/$stage.spef
-  timing_paths $stage
-  timing_summary $stage
-  puts [format "after repair: setup %.3f ns, hold %.3f ns, %d limit violations" \
-    [worst_slack -max] [worst_slack -min] [limit_violations]]
 }

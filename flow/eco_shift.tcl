@@ -6,5 +6,5 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set ::env(SDC) [file join [file dirname $::env(SDC)] shift.sdc]
 source [file dirname [info script]]/eco_round.tcl
 
-eco_round 15_eco_shift
+eco_round 14_eco 15_eco_shift
 write_stage 15_eco_shift

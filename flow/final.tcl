@@ -7,7 +7,5 @@ check_supplies
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/final.v
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
+write_spares $reports/final_spares.tsv
 report_design_area

@@ -29,15 +29,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# core of the outline frozen with the RTL
-# It was sized for 52% of the scan netlist's area at 1.6:1 east-west, and later netlists
-# are held to it, so that the chip's floorplan and the block's pins stay where they are.
-set core_width 1949.28
-set core_height 1217.16
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilization < 0.50 || $utilization > 0.54} {
-  error [format "the netlist fills %.1f%% of the frozen core, not about 52%%" [expr {100 * $utilization}]]
-}
+# core for 52% at 1.6:1 east-west, on the site and row grids
+set utilization 0.52
+set aspect 1.6
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 
 # margins on the track and row grids
 set margin_x 10.08
@@ -59,7 +58,9 @@ puts $report [format "scan_flops %d" $flops]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "core_um %.2f %.2f" $core_width $core_height]
+puts $report [format "core_area_um2 %.0f" [expr {$core_width * $core_height}]]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
+puts $report [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]]
 puts $report [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
 puts [read [open $reports/floorplan.txt]]

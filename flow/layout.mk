@@ -32,7 +32,7 @@ $(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_slices,slices,$(LAYOUT_DIR)/5_power_grid.odb))
 $(eval $(call layout_stage,7_place_first,place_first,$(LAYOUT_DIR)/6_slices.odb))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(LAYOUT_DIR)/7_place_first.odb))
-$(eval $(call layout_stage,9_place,place,$(LAYOUT_DIR)/8_scan_stitch.odb $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl))
+$(eval $(call layout_stage,9_place,place,$(LAYOUT_DIR)/8_scan_stitch.odb flow/spares.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl))
 
 $(LAYOUT_DIR)/6_slices.def $(LAYOUT_DIR)/slices.tsv: $(LAYOUT_DIR)/6_slices.odb ;
 $(LAYOUT_DIR)/9_place.def $(LAYOUT_DIR)/9_place.v: $(LAYOUT_DIR)/9_place.odb ;

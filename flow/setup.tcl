@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -132,4 +132,42 @@ proc check_supplies {} {
   }
   check_power_grid -net VDD -floorplanning -error_file $::reports/power_grid_VDD.rpt
   check_power_grid -net VSS -floorplanning -error_file $::reports/power_grid_VSS.rpt
+}
+
+# one spare group: name, cell and tied inputs
+# Two of each simple gate, a multiplexer and a buffer cover a small logic fix, and two
+# flops a new register or pipeline stage. The flops are plain ones, since every scan flop
+# must be on a chain and a spare is on none. Every input but a clock is held low by a tie
+# cell, which keeps the flops in reset.
+set spare_cells {
+  nand2_0 sg13g2_nand2_1 {A B}
+  nand2_1 sg13g2_nand2_1 {A B}
+  nor2_0 sg13g2_nor2_1 {A B}
+  nor2_1 sg13g2_nor2_1 {A B}
+  inv_0 sg13g2_inv_1 {A}
+  inv_1 sg13g2_inv_1 {A}
+  mux2_0 sg13g2_mux2_1 {A0 A1 S}
+  buf_0 sg13g2_buf_2 {A}
+  flop_0 sg13g2_dfrbpq_1 {D RESET_B}
+  flop_1 sg13g2_dfrbpq_1 {D RESET_B}
+}
+
+# spare cells apart from the logic, with their places, for the integration notes
+proc write_spares {file} {
+  set record [open $file w]
+  puts $record "group\tinstance\tcell\tx\ty"
+  set count 0
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $record [format "%d\t%s\t%s\t%.2f\t%.2f" $group [$inst getName] [[$inst getMaster] getName] \
+      [microns [$box xMin]] [microns [$box yMin]]]
+    incr count
+    lappend groups $group
+  }
+  close $record
+  puts "spare cells: $count in [llength [lsort -unique $groups]] groups, listed in $file"
 }

@@ -255,4 +255,69 @@ close $record
 puts [format "slices: %d registers fixed, window stack of %d rows from y = %.2f" $fixed $stack_rows \
   [expr {$core_y0 + $row_height * ($window_first + 1)}]]
 
+# output registers
+# The registers behind the m_axis outputs stand at the east edge, each in the row nearest
+# its pin and in pin order, so that the output paths are short wires from a register whose
+# clock comes from the tree like any other.
+proc output_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set output_gap 10.08
+set placed_registers 0
+set output_places {}
+foreach bterm [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} [$block getBTerms]] {
+  if {![string match m_axis_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set register [output_register $bterm]
+  if {$register eq {}} {
+    error "output [$bterm getName] is not driven by a register"
+  }
+  if {[$register getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set row [expr {int(round(($pin_y - $core_y0) / $row_height - 0.5))}]
+  set width [microns [[$register getMaster] getWidth]]
+  set x [expr {$core_x0 + $site_width * floor(($core_x1 - $output_gap - $width - $core_x0) / $site_width)}]
+  set y [expr {$core_y0 + $row_height * $row}]
+  set y_dbu [dbu $y]
+  while {"$x $y_dbu" in $output_places} {
+    set x [expr {$x - $site_width * ceil(($width + 1.0) / $site_width)}]
+  }
+  lappend output_places "$x $y_dbu"
+  $register setOrient [dict get $row_orient $y_dbu]
+  $register setLocation [dbu $x] $y_dbu
+  $register setPlacementStatus FIRM
+  puts [format "output register %s of %s at (%.2f, %.2f)" [$register getName] [$bterm getName] $x $y]
+  incr placed_registers
+}
+if {$placed_registers == 0} {
+  error "no m_axis output register found"
+}
+
 write_stage 6_slices
