@@ -40,7 +40,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # sram write data
 # The SRAM Liberty checks A_DIN hold only on writes, a condition that the timer ignores, so
-# every clk edge would be checked. Writes fall on phase 2 of a word slot, and the registers
-# behind A_DIN load on phase 1 or one cycle after the write, so A_DIN never changes at a write
-# edge. The assertion write_data_stable in sram_512x64 holds this in every bench run.
+# every clk edge would be checked. Writes fall on phase 1 of a word slot, and the registers
+# behind A_DIN load on phase 0 or one cycle after the phase-2 step, so A_DIN never changes
+# at a write edge. The assertion write_data_stable in sram_512x64 holds this in every bench
+# run.
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name =~ A_DIN*"]

@@ -56,21 +56,37 @@ module linebuf #(
   endfunction
 
   logic                   read;
-  logic                   capture;
   logic                   write;
+  logic                   read_delay_q;
+  logic                   capture_q;
+  logic [LINES-1:0]       capture;
   logic                   word_done_q;
   logic [8:0]             done_address_q;
   logic [8:0]             write_address_q;
+  logic [8:0]             cascade_address_q;
   logic [59:0]            write_word_q;
   logic [LINES-1:0][63:0] read_data;
   logic [LINES-1:0][59:0] read_word_q;
   logic [LINES-1:0][59:0] next_word_q;
+  logic [LINES-1:0][19:0] middle_pair_q;
   logic [LINES-1:0][19:0] last_pair_q;
 
   // word slot schedule
   assign read = beat_step && (phase == 2'd0);
-  assign capture = beat_step && (phase == 2'd1);
-  assign write = beat_step && (phase == 2'd2);
+  assign write = beat_step && (phase == 2'd1);
+
+  // The SRAM's clock-to-DOUT exceeds a period at the slow corner, so each read word is
+  // captured on exactly the second edge after its read, whatever the steps in between.
+  // The SDC's two-cycle path to read_word_q rests on this and on capture_after_read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay_q <= 1'b0;
+      capture_q <= 1'b0;
+    end else begin
+      read_delay_q <= read;
+      capture_q <= read_delay_q;
+    end
+  end
 
   // the input word is taken from the window one cycle after its last beat and
   // held until one cycle after its write edge, for the A_DIN hold time
@@ -79,10 +95,12 @@ module linebuf #(
       word_done_q <= 1'b0;
       done_address_q <= '0;
       write_address_q <= '0;
+      cascade_address_q <= '0;
     end else begin
-      word_done_q <= write;
-      if (write) begin
+      word_done_q <= beat_step && (phase == 2'd2);
+      if (beat_step && (phase == 2'd2)) begin
         done_address_q <= word;
+        cascade_address_q <= read_address;
       end
       if (word_done_q) begin
         write_address_q <= done_address_q;
@@ -97,17 +115,25 @@ module linebuf #(
   end
 
   // sram cascade
+  // each sram writes in phase 1 the word that the one before it read in the
+  // previous slot, at that slot's address
   for (genvar k = 0; k < LINES; k++) begin : g_line
     logic [8:0]  address;
     logic [63:0] write_data;
 
     if (k == 0) begin : g_first
-      assign address = (phase == 2'd2) ? write_address_q : read_address;
+      assign address = (phase == 2'd1) ? write_address_q : read_address;
       assign write_data = to_sram(write_word_q);
     end else begin : g_next
-      assign address = read_address;
-      assign write_data = to_sram(read_word_q[k-1]);
+      assign address = (phase == 2'd1) ? cascade_address_q : read_address;
+      assign write_data = to_sram(next_word_q[k-1]);
     end
+
+    assign capture[k] = capture_q;
+
+    // every capture comes exactly two edges after its own read, with no read between
+    capture_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+      (capture[k] == $past(read, 2)) && !(capture[k] && $past(read, 1)));
 
     sram_512x64 u_sram (
       .clk        (clk),
@@ -122,10 +148,15 @@ module linebuf #(
 
   // read registers and the words held for the window
   always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int k = 0; k < LINES; k++) begin
+    for (int k = 0; k < LINES; k++) begin
+      if (capture[k]) begin
         read_word_q[k] <= from_sram(read_data[k]);
+      end
+    end
+    if (read) begin
+      for (int k = 0; k < LINES; k++) begin
         next_word_q[k] <= read_word_q[k];
+        middle_pair_q[k] <= pair_of(next_word_q[k], 1);
         last_pair_q[k] <= pair_of(next_word_q[k], 2);
       end
     end
@@ -136,7 +167,7 @@ module linebuf #(
     for (int r = 0; r < LINES; r++) begin
       case (phase)
         2'd0: line_pairs[r*20 +: 20] = pair_of(next_word_q[LINES-1-r], 0);
-        2'd1: line_pairs[r*20 +: 20] = pair_of(next_word_q[LINES-1-r], 1);
+        2'd1: line_pairs[r*20 +: 20] = middle_pair_q[LINES-1-r];
         default: line_pairs[r*20 +: 20] = last_pair_q[LINES-1-r];
       endcase
     end
@@ -153,7 +184,7 @@ module linebuf #(
         for (int dr = 0; dr < 3; dr++) begin
           case (phase)
             2'd0: sobel_ahead_q[dr] <= even_of(next_word_q[RADIUS-dr], 1);
-            2'd1: sobel_ahead_q[dr] <= even_of(next_word_q[RADIUS-dr], 2);
+            2'd1: sobel_ahead_q[dr] <= last_pair_q[RADIUS-dr][9:0];
             default: sobel_ahead_q[dr] <= even_of(next_word_q[RADIUS-dr], 0);
           endcase
         end

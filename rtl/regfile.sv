@@ -59,6 +59,7 @@ module regfile #(
   logic select_staged;
   logic setup;
   logic refused_access;
+  logic write_decoded;
   logic write_accepted;
   logic [31:0] read_value;
 
@@ -136,6 +137,7 @@ module regfile #(
   logic ready_q;
 
   assign setup = psel && (!penable || !ready_q);
+  assign write_decoded = setup && pwrite && !refused_access;
   assign pready = ready_q;
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -148,11 +150,43 @@ module regfile #(
       ready_q <= 1'b1;
       prdata <= (setup && !pwrite) ? read_value : '0;
       pslverr <= setup && refused_access;
-      write_accepted <= setup && pwrite && !refused_access;
+      write_accepted <= write_decoded;
     end
   end
 
   // staged registers
+  // each clock gate takes its enable from a register of its own, decoded in the setup phase
+  logic width_write;
+  logic height_write;
+  logic margin_write;
+  logic edge_threshold_write;
+  logic contrast_threshold_write;
+  logic [31:0] ratio_write;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      width_write <= 1'b0;
+      height_write <= 1'b0;
+      margin_write <= 1'b0;
+      edge_threshold_write <= 1'b0;
+      contrast_threshold_write <= 1'b0;
+      ratio_write <= '0;
+    end else begin
+      width_write <= write_decoded && select_width;
+      height_write <= write_decoded && select_height;
+      margin_write <= write_decoded && select_margin;
+      edge_threshold_write <= write_decoded && select_edge_threshold;
+      contrast_threshold_write <= write_decoded && select_contrast_threshold;
+      for (int n = 0; n < 32; n++) begin
+        ratio_write[n] <= write_decoded && select_ratio && (ratio_index == 5'(n));
+      end
+    end
+  end
+
+  // no staged register is written while the APB domain is in reset
+  write_enables_reset: assert property (@(posedge pclk) !presetn |-> !width_write && !height_write && !margin_write
+                                        && !edge_threshold_write && !contrast_threshold_write && (ratio_write == '0));
+
   logic width_clk;
   logic height_clk;
   logic margin_clk;
@@ -161,7 +195,7 @@ module regfile #(
 
   clock_gate u_width_gate (
     .clk(pclk),
-    .enable(write_accepted && select_width),
+    .enable(width_write),
     .test_enable(scan_en),
     .gated_clk(width_clk)
   );
@@ -172,7 +206,7 @@ module regfile #(
 
   clock_gate u_height_gate (
     .clk(pclk),
-    .enable(write_accepted && select_height),
+    .enable(height_write),
     .test_enable(scan_en),
     .gated_clk(height_clk)
   );
@@ -183,7 +217,7 @@ module regfile #(
 
   clock_gate u_margin_gate (
     .clk(pclk),
-    .enable(write_accepted && select_margin),
+    .enable(margin_write),
     .test_enable(scan_en),
     .gated_clk(margin_clk)
   );
@@ -194,7 +228,7 @@ module regfile #(
 
   clock_gate u_edge_threshold_gate (
     .clk(pclk),
-    .enable(write_accepted && select_edge_threshold),
+    .enable(edge_threshold_write),
     .test_enable(scan_en),
     .gated_clk(edge_threshold_clk)
   );
@@ -205,7 +239,7 @@ module regfile #(
 
   clock_gate u_contrast_threshold_gate (
     .clk(pclk),
-    .enable(write_accepted && select_contrast_threshold),
+    .enable(contrast_threshold_write),
     .test_enable(scan_en),
     .gated_clk(contrast_threshold_clk)
   );
@@ -230,7 +264,7 @@ module regfile #(
 
     clock_gate u_ratio_gate (
       .clk(pclk),
-      .enable(write_accepted && select_ratio && ratio_index == n),
+      .enable(ratio_write[n]),
       .test_enable(scan_en),
       .gated_clk(ratio_clk)
     );

@@ -102,24 +102,68 @@ module remap #(
     run_q[2] <= run_q[1];
   end
 
+  // radix-4 digit of an unsigned difference, as {negative, two, one}
+  function automatic logic [2:0] run_digit(logic [9:0] run, int position);
+    logic [11:0] padded;
+    logic        high;
+    logic        middle;
+    logic        low;
+    padded = {2'b00, run};
+    high = padded[2*position + 1];
+    middle = padded[2*position];
+    low = (position == 0) ? 1'b0 : padded[2*position - 1];
+    return {high, (high && !middle && !low) || (!high && middle && low), middle ^ low};
+  endfunction
+
   // stage 1: table read
+  // the differences are recoded into radix-4 digits here, where they wait for the
+  // table, so the product stage starts from the digits
   logic [11:0]             ratio_q [2];
+  logic [5:0][2:0]         digit_q [2][RADIUS];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       ratio_q[lane] <= ratio_table_q[in_index[lane*6 +: 6]];
+      for (int j = 0; j < RADIUS; j++) begin
+        for (int position = 0; position < 6; position++) begin
+          digit_q[lane][j][position] <= run_digit(in_profile[(lane*RADIUS + j)*10 +: 10], position);
+        end
+      end
     end
   end
 
   // stage 2: products, kept above the rounding bit
-  logic [21:0]             product [2][RADIUS];
+  // each digit selects plus or minus one or two ratios, and a negative one is taken
+  // as its complement with the missing one added in the last term
+  logic [12:0]             magnitude [2][RADIUS][6];
+  logic signed [22:0]      partial [2][RADIUS][6];
+  logic [22:0]             negative [2][RADIUS];
+  logic signed [22:0]      product [2][RADIUS];
   logic [12:0]             product_q [2][RADIUS];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int j = 0; j < RADIUS; j++) begin
-        product[lane][j] = run_q[1][lane][j] * ratio_q[lane];
+        negative[lane][j] = '0;
+        for (int position = 0; position < 6; position++) begin
+          magnitude[lane][j][position] = digit_q[lane][j][position][1] ? {ratio_q[lane], 1'b0}
+                                       : digit_q[lane][j][position][0] ? {1'b0, ratio_q[lane]} : 13'd0;
+          partial[lane][j][position] = $signed({10'd0, magnitude[lane][j][position]}
+                                               ^ {23{digit_q[lane][j][position][2]}}) <<< (2*position);
+          negative[lane][j][2*position] = digit_q[lane][j][position][2];
+        end
+        product[lane][j] = partial[lane][j][0] + partial[lane][j][1] + partial[lane][j][2]
+                         + partial[lane][j][3] + partial[lane][j][4] + partial[lane][j][5]
+                         + $signed(negative[lane][j]);
       end
+    end
+  end
+
+  // the digits rebuild the product of difference and ratio
+  for (genvar lane = 0; lane < 2; lane++) begin : g_product_check
+    for (genvar j = 0; j < RADIUS; j++) begin : g_run
+      product_from_digits: assert property (@(posedge clk) disable iff (!rst_n)
+        !$isunknown({run_q[1][lane][j], ratio_q[lane]}) |-> (22'(product[lane][j]) == 22'(run_q[1][lane][j] * ratio_q[lane])));
     end
   end
 

@@ -87,6 +87,10 @@ module stream_in #(
   logic [8:0]    ahead_q;
 
   logic          out_active_q;
+  logic          first_output_q;
+  logic [FW-1:0] rows_above_q;
+  logic [FW-1:0] rows_below_q;
+  logic [FW-1:0] first_rows_below_q;
   logic [10:0]   out_line_q;
   logic [10:0]   out_height_q;
   logic          line_output_q;
@@ -145,6 +149,7 @@ module stream_in #(
   logic          line_end;
   logic          flush_start;
   logic          frame_line_first_output;
+  logic          frame_line_advance;
   logic [10:0]   line_output_line;
   logic [10:0]   line_output_height;
   logic          line_output_next;
@@ -321,7 +326,26 @@ module stream_in #(
   assign flush_busy_next = flush_start || (flush_busy_q && !line_end);
 
   // output line carried by each input line
-  assign frame_line_first_output = in_frame_q && (frame_line_q == 11'(RADIUS));
+  // The borders of a line are taken at its first step, which can follow the last step of
+  // the line before at once, so they come from registers. The first-output flag is
+  // computed a step ahead, and the distances change at most once a line.
+  assign frame_line_advance = !frame_start && line_end && in_frame_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_output_q <= 1'b0;
+      rows_above_q <= '0;
+      rows_below_q <= FULL;
+      first_rows_below_q <= FULL;
+    end else begin
+      first_output_q <= in_frame_next && (frame_line_advance ? (frame_line_q == 11'(RADIUS - 1)) : (frame_line_q == 11'(RADIUS)));
+      rows_above_q <= border(out_line_q);
+      rows_below_q <= border(out_height_q - 11'd1 - out_line_q);
+      first_rows_below_q <= border(active_height_q - 11'd1);
+    end
+  end
+
+  assign frame_line_first_output = first_output_q;
   assign line_output_line = frame_line_first_output ? 11'd0 : out_line_q;
   assign line_output_height = frame_line_first_output ? active_height_q : out_height_q;
 
@@ -330,8 +354,8 @@ module stream_in #(
   assign line_output_next = line_start ? (frame_line_first_output || out_active_q) : line_output_q;
   assign line_first_next = line_start ? frame_line_first_output : line_first_q;
   assign line_load_next = line_start ? (frame_line_first_output && frame_commit_q) : line_load_q;
-  assign line_row_up_next = line_start ? border(line_output_line) : line_row_up_q;
-  assign line_row_down_next = line_start ? border(line_output_height - 11'd1 - line_output_line) : line_row_down_q;
+  assign line_row_up_next = line_start ? (frame_line_first_output ? border(11'd0) : rows_above_q) : line_row_up_q;
+  assign line_row_down_next = line_start ? (frame_line_first_output ? first_rows_below_q : rows_below_q) : line_row_down_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,34 +23,57 @@ module stream_out (
   logic [21:0]            beat_q;
   logic                   credit_return_q;
 
-  logic                   output_free;
-  logic                   fifo_empty;
-  logic                   push;
-  logic                   pop;
+  logic                   empty_q;
+  logic [21:0]            next_beat;
+  logic                   push_taken;
+  logic                   push_held;
+  logic                   pop_held;
+  logic [5:0]             count_taken;
+  logic [5:0]             count_held;
+  logic [4:0]             write_pointer_taken;
+  logic [4:0]             write_pointer_held;
+  logic [4:0]             read_pointer_taken;
+  logic [4:0]             read_pointer_held;
+  logic                   valid_taken;
+  logic                   valid_held;
 
   // the fifo is bypassed while empty
-  assign output_free = !valid_q || m_axis_tready;
-  assign fifo_empty = (count_q == 6'd0);
-  assign pop = output_free && !fifo_empty;
-  assign push = in_valid && !(output_free && fifo_empty);
+  // m_axis_tready arrives late in the cycle, so the next state is formed for both of
+  // its values from registers alone, and the port only selects between them
+  assign push_taken = in_valid && !empty_q;
+  assign push_held = in_valid && !(!valid_q && empty_q);
+  assign pop_held = !valid_q && !empty_q;
+
+  assign count_taken = count_q + {5'd0, push_taken} - {5'd0, !empty_q};
+  assign count_held = count_q + {5'd0, push_held} - {5'd0, pop_held};
+  assign write_pointer_taken = write_pointer_q + {4'd0, push_taken};
+  assign write_pointer_held = write_pointer_q + {4'd0, push_held};
+  assign read_pointer_taken = read_pointer_q + {4'd0, !empty_q};
+  assign read_pointer_held = read_pointer_q + {4'd0, pop_held};
+  assign valid_taken = !empty_q || in_valid;
+  assign valid_held = valid_q || !empty_q || in_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
       write_pointer_q <= '0;
       count_q <= '0;
+      empty_q <= 1'b1;
       valid_q <= 1'b0;
       credit_return_q <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer_q <= write_pointer_q + 5'd1;
-      end
-      if (pop) begin
-        read_pointer_q <= read_pointer_q + 5'd1;
-      end
-      count_q <= count_q + {5'd0, push} - {5'd0, pop};
-      if (output_free) begin
-        valid_q <= !fifo_empty || in_valid;
+      if (m_axis_tready) begin
+        read_pointer_q <= read_pointer_taken;
+        write_pointer_q <= write_pointer_taken;
+        count_q <= count_taken;
+        empty_q <= (count_taken == 6'd0);
+        valid_q <= valid_taken;
+      end else begin
+        read_pointer_q <= read_pointer_held;
+        write_pointer_q <= write_pointer_held;
+        count_q <= count_held;
+        empty_q <= (count_held == 6'd0);
+        valid_q <= valid_held;
       end
       credit_return_q <= valid_q && m_axis_tready;
     end
@@ -63,10 +86,12 @@ module stream_out (
     if (in_valid) begin
       fifo_q[write_pointer_q] <= {in_eol, in_sof, in_data};
     end
-    if (output_free) begin
-      beat_q <= fifo_empty ? {in_eol, in_sof, in_data} : fifo_q[read_pointer_q];
+    if (m_axis_tready || !valid_q) begin
+      beat_q <= next_beat;
     end
   end
+
+  assign next_beat = empty_q ? {in_eol, in_sof, in_data} : fifo_q[read_pointer_q];
 
   assign m_axis_tdata = beat_q[19:0];
   assign m_axis_tuser = beat_q[20];

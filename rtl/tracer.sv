@@ -58,16 +58,28 @@ module tracer #(
   localparam int E8W = $clog2((2*RADIUS - 1)*(2*RADIUS - 1)*reciprocal_peak()/65536 + 1);
   localparam int SQW = 2*C8W - 10;
   localparam int VW = ((E8W > SQW) ? E8W : SQW) + 1;
-  localparam logic [128*12-1:0] RECIPROCAL = reciprocal_table();
+  localparam logic [128*21-1:0] RECIPROCAL_DIGITS = reciprocal_digit_table();
 
   function automatic int reciprocal_entry(int index);
     return (2**25 + 4112 + 32*index) / (2*(4112 + 32*index));
   endfunction
 
-  function automatic logic [128*12-1:0] reciprocal_table();
-    logic [128*12-1:0] table_bits;
+  // the table holds each reciprocal as seven radix-4 digits, {negative, two, one} each,
+  // so that the products start from the digits
+  function automatic logic [128*21-1:0] reciprocal_digit_table();
+    logic [128*21-1:0] table_bits;
+    logic [13:0]       padded;
+    logic              high;
+    logic              middle;
+    logic              low;
     for (int index = 0; index < 128; index++) begin
-      table_bits[index*12 +: 12] = 12'(reciprocal_entry(index));
+      padded = 14'(reciprocal_entry(index));
+      for (int position = 0; position < 7; position++) begin
+        high = padded[2*position + 1];
+        middle = padded[2*position];
+        low = (position == 0) ? 1'b0 : padded[2*position - 1];
+        table_bits[index*21 + position*3 +: 3] = {high, (high && !middle && !low) || (!high && middle && low), middle ^ low};
+      end
     end
     return table_bits;
   endfunction
@@ -421,7 +433,7 @@ module tracer #(
 
   // stage 6: normalize and look up the reciprocal
   logic [12:0]             normal [2];
-  logic [11:0]             reciprocal_q [2];
+  logic [6:0][2:0]         reciprocal_q [2];
   logic signed [N1W-1:0]   first_normal_q [2];
   logic [N2W-1:0]          second_normal_q [2];
 
@@ -434,7 +446,7 @@ module tracer #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      reciprocal_q[lane] <= RECIPROCAL[normal[lane][11:5]*12 +: 12];
+      reciprocal_q[lane] <= RECIPROCAL_DIGITS[normal[lane][11:5]*21 +: 21];
       first_normal_q[lane] <= N1W'(first_q[lane]) <<< shift_q[lane];
       second_normal_q[lane] <= N2W'(second_q[lane]) << shift_q[lane];
       bypass_q[6][lane] <= bypass_q[5][lane] || (zeroth_q[lane] == '0) || (13'(zeroth_q[lane]) < contrast_threshold_q);
@@ -444,16 +456,70 @@ module tracer #(
   end
 
   // stage 7: centre and mean square
-  logic signed [N1W+12:0]  first_product [2];
-  logic [N2W+11:0]         second_product [2];
+  // each digit selects plus or minus one or two moments, and a negative one is taken
+  // as its complement with the missing one added in the last term
+  localparam int FPW = N1W + 13;
+  localparam int SPW = N2W + 12;
+
+  logic signed [N1W:0]     first_magnitude [2][7];
+  logic [N2W:0]            second_magnitude [2][7];
+  logic [FPW-1:0]          first_partial [2][7];
+  logic [SPW-1:0]          second_partial [2][7];
+  logic [FPW-1:0]          first_negative [2];
+  logic [SPW-1:0]          second_negative [2];
+  logic [FPW-1:0]          first_sum [2];
+  logic [SPW-1:0]          second_sum [2];
+  logic signed [FPW-1:0]   first_product [2];
+  logic [SPW-1:0]          second_product [2];
   logic signed [C8W-1:0]   centroid_q [2];
   logic [E8W-1:0]          mean_q [2];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      first_product[lane] = first_normal_q[lane] * $signed({1'b0, reciprocal_q[lane]});
-      second_product[lane] = second_normal_q[lane] * reciprocal_q[lane];
+      first_negative[lane] = '0;
+      second_negative[lane] = '0;
+      for (int position = 0; position < 7; position++) begin
+        first_magnitude[lane][position] = reciprocal_q[lane][position][1] ? {first_normal_q[lane], 1'b0}
+                                        : reciprocal_q[lane][position][0] ? {first_normal_q[lane][N1W-1], first_normal_q[lane]} : '0;
+        second_magnitude[lane][position] = reciprocal_q[lane][position][1] ? {second_normal_q[lane], 1'b0}
+                                         : reciprocal_q[lane][position][0] ? {1'b0, second_normal_q[lane]} : '0;
+        first_partial[lane][position] = ({{(FPW-N1W-1){first_magnitude[lane][position][N1W]}}, first_magnitude[lane][position]}
+                                         ^ {FPW{reciprocal_q[lane][position][2]}}) << (2*position);
+        second_partial[lane][position] = ({{(SPW-N2W-1){1'b0}}, second_magnitude[lane][position]}
+                                          ^ {SPW{reciprocal_q[lane][position][2]}}) << (2*position);
+        first_negative[lane][2*position] = reciprocal_q[lane][position][2];
+        second_negative[lane][2*position] = reciprocal_q[lane][position][2];
+      end
+      first_sum[lane] = first_partial[lane][0] + first_partial[lane][1] + first_partial[lane][2] + first_partial[lane][3]
+                      + first_partial[lane][4] + first_partial[lane][5] + first_partial[lane][6] + first_negative[lane];
+      second_sum[lane] = second_partial[lane][0] + second_partial[lane][1] + second_partial[lane][2] + second_partial[lane][3]
+                       + second_partial[lane][4] + second_partial[lane][5] + second_partial[lane][6] + second_negative[lane];
+      first_product[lane] = $signed(first_sum[lane]);
+      second_product[lane] = second_sum[lane];
     end
+  end
+
+  // the digits rebuild the products of the moments and the table's reciprocal
+  logic [11:0]             reciprocal_value [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      int value;
+      int magnitude;
+      value = 0;
+      for (int position = 0; position < 7; position++) begin
+        magnitude = reciprocal_q[lane][position][1] ? 2 : (reciprocal_q[lane][position][0] ? 1 : 0);
+        value = value + (reciprocal_q[lane][position][2] ? -magnitude : magnitude) * (4 ** position);
+      end
+      reciprocal_value[lane] = 12'(value);
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_product_check
+    products_from_digits: assert property (@(posedge clk) disable iff (!rst_n)
+      !$isunknown({first_normal_q[lane], second_normal_q[lane], reciprocal_q[lane]})
+      |-> (first_product[lane] == FPW'(first_normal_q[lane] * $signed({1'b0, reciprocal_value[lane]})))
+          && (second_product[lane] == SPW'(second_normal_q[lane] * reciprocal_value[lane])));
   end
 
   always_ff @(posedge clk) begin
@@ -517,9 +583,27 @@ module tracer #(
     end
   end
 
+  // the index saturates where the spread reaches 64 entries, which is found from the
+  // variance alone, so the compare runs beside the scaling
+  localparam int SATURATE = 64 << WIDTH_SHIFT;
+  localparam int SATURATE_DIAGONAL = (SATURATE + 1) / 2;
+  localparam int SATURATE_MINOR = (SATURATE*256 + 299) / 300;
+
+  logic                    saturated [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      case (spacing_q[8][lane])
+        2'd0:    saturated[lane] = (32'(variance_q[lane]) >= SATURATE);
+        2'd2:    saturated[lane] = (32'(variance_q[lane]) >= SATURATE_DIAGONAL);
+        default: saturated[lane] = (32'(variance_q[lane]) >= SATURATE_MINOR);
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if ((spread[lane] >> WIDTH_SHIFT) > (E8W+2)'(63)) begin
+      if (saturated[lane]) begin
         index_q[lane] <= 6'd63;
       end else begin
         index_q[lane] <= 6'(spread[lane] >> WIDTH_SHIFT);
