@@ -39,9 +39,14 @@ proc next_word {index} {
   return [list [expr {$index / 60}] $i $j pins [expr {6 + $phase}]]
 }
 
-proc last_pair {index} {
+proc middle_pair {index} {
   set bit [expr {$index % 20}]
   return [list [expr {$index / 20}] [expr {$bit % 10}] [expr {$bit / 10}] pins 9]
+}
+
+proc last_pair {index} {
+  set bit [expr {$index % 20}]
+  return [list [expr {$index / 20}] [expr {$bit % 10}] [expr {$bit / 10}] pins 10]
 }
 
 # The live row comes first, next to the write word, then the SRAM rows in line order. With
@@ -53,6 +58,12 @@ proc window_register {index} {
   set lane [expr {($column + $::lines / 2) % 2}]
   set order [expr {$::window_rows - 1 - $row}]
   return [list 0 [expr {$index % 10}] $lane window [expr {100 * $order + $column}]]
+}
+
+# the copy that the direction stage holds for the tracer, beside the window row it copies
+proc pair_window_register {index} {
+  lassign [window_register $index] k bit lane stack rank
+  return [list $k $bit $lane $stack [expr {$rank + 60}]]
 }
 
 proc staging_register {index} {
@@ -90,9 +101,11 @@ set groups [list \
   {^u_linebuf\.read_word_q\[(\d+)\]\$}                              read_word        1 \
   {^u_linebuf\.write_word_q\[(\d+)\]\$}                             write_word       1 \
   {^u_linebuf\.next_word_q\[(\d+)\]\$}                              next_word        1 \
+  {^u_linebuf\.middle_pair_q\[(\d+)\]\$}                            middle_pair      1 \
   {^u_linebuf\.last_pair_q\[(\d+)\]\$}                              last_pair        1 \
   {^u_linebuf\.g_ahead\.sobel_ahead_q\[(\d+)\]\$}                  sobel_ahead      [expr {!$odd_radius}] \
   {^u_window\.window_q\[(\d+)\]\$}                                   window_register  1 \
+  {^u_window\.pair_window_q\[(\d+)\]\$}                              pair_window_register 1 \
   {^u_window\.staging_q\[(\d+)\]\$}                                  staging_register $odd_radius \
   {^u_tracer\.sample_row_q\[(\d+)\]\[(\d+)\]\[(\d+)\]\[(\d+)\]}  sample_row       1 \
   {^u_tracer\.sample_q\[(\d+)\]\[(\d+)\]\[(\d+)\]}                sample           1 \
