@@ -11,7 +11,7 @@ Ports
 ===================  =====  =====  ======  ============================================
 Port                 Dir    Width  Clock   Function
 ===================  =====  =====  ======  ============================================
-clk                  in     1              pixel clock, 118 MHz
+clk                  in     1              pixel clock, 118 MHz or 148.5 MHz by grade
 rst_n                in     1      async   pixel domain reset, active low
 s_axis_tdata         in     20     clk     two input pixels, even in bits 9:0
 s_axis_tvalid        in     1      clk     input beat valid

@@ -5,9 +5,9 @@ espalier_shp sharpens the luma of upscaled video for a 1080p monitor scaler.
 It takes two 10-bit pixels per clock on an AXI4-Stream input, rebuilds each
 pixel from the gradient profile along the edge normal through it, and returns
 two pixels per clock on an AXI4-Stream output. The profile is narrowed by a
-64-entry ratio table indexed by the profile's width. The block runs at 118 MHz
-on IHP SG13G2, holds its line buffers in four 512x64 single-port SRAMs, and is
-hardened flat as one level named ``espalier_shp``.
+64-entry ratio table indexed by the profile's width. The block is built on IHP
+SG13G2 in two speed grades from one layout, 118 MHz and 148.5 MHz, holds its
+line buffers in four 512x64 single-port SRAMs, and is hardened flat.
 
 Ports and registers are listed in the interface description (interface.rst).
 The floorplan and clocking are in the physical plan (physical.rst). This
@@ -280,16 +280,28 @@ each SRAM is read once and written once:
 
 * Phase 0 reads word w+2 of every SRAM (two slots ahead of the line's word
   w). Reads past the line's last word wrap to words 0 and 1 of the next line.
-* Phase 1 captures the read words in the read registers.
-* Phase 2 writes the word read from SRAM k-1 into SRAM k at the same address
-  (the cascade), and writes the input word completed in the previous slot
-  into SRAM 0.
+* Phase 1 writes, with the read enable low, the word read from SRAM k-1 in
+  the previous slot into SRAM k at that slot's address (the cascade), and
+  writes the input word completed in the previous slot into SRAM 0.
+* The read registers capture the read words on the second clock edge after
+  the read, whatever the steps between. The SRAM's clock to ``A_DOUT`` at the
+  slow corner, 6.42 ns, is longer than the 148.5 MHz period, and ``A_DOUT``
+  changes only on a read, so the word is stable at that edge. The next read
+  comes at least three edges after a read.
+* At the phase 0 step each line's captured word moves into a held word, with
+  a copy of its second and third pixel pairs, from which the window takes its
+  pairs in phases 0, 1 and 2 of the next slot.
 
-A_DIN is therefore stable for a whole cycle on both sides of the write edge,
-which the SRAM's 1.02 ns data hold at the slow corner needs. The reads of
-words 0 and 1 of the next line happen in a line's last two slots, after the
-writes to those addresses in its slots 1 and 2, which needs at least four
-words per line, hence the minimum width of 24 pixels.
+An assertion in the RTL (``capture_after_read``) checks that each capture
+comes exactly two edges after its own read, with no other read of that SRAM
+between, and the SDC's multicycle path of two on the read rests on it. A_DIN
+is stable for at least a whole cycle on both sides of the write edge, which
+the SRAM's 1.02 ns data hold at the slow corner needs. The reads of words 0
+and 1 of the next line happen in a line's last two slots, after the writes to
+those addresses in its slots 1 and 2, which needs at least four words per
+line, hence the minimum width of 24 pixels. Release 1.x captured the read
+words at phase 1 and wrote at phase 2; the window sees the same pairs in the
+same cycles with either schedule.
 
 Window
 ------
@@ -310,11 +322,15 @@ beats or idle cycles. The columns shifted in then are outside the line and are
 removed by the border rule.
 
 The Sobel unit works on window rows RADIUS - 1 to RADIUS + 1, which come from
-the SRAMs. It computes the sector of a pair one step before that pair's window
-is complete and registers it with the step, so it adds no cycle. At RADIUS = 2
-the pair's column x + 2 enters the window only with that step, so its three
-Sobel pixels are taken from a register that the line buffers load, one beat
-ahead, from the SRAM words.
+the SRAMs. It computes the gradients and the column extremes of a pair one
+step before that pair's window is complete and registers them with the step.
+At RADIUS = 2 the pair's column x + 2 enters the window only with that step,
+so its three Sobel pixels are taken from a register that the line buffers
+load, one beat ahead, from the SRAM words. In the next cycle, the direction
+stage, the sector, the edge strength and the 3x3 minimum and maximum are
+formed from those registers, and a copy of the window and of the pair's
+flags is taken beside them, because the next step may shift the window. The
+tracer works on that copy.
 
 Frames and flush lines
 ----------------------
@@ -367,10 +383,10 @@ The bound is 21 cycles, with no back-pressure. At full rate it is measured
 from the acceptance of the beat of line y + RADIUS that holds the output's
 column to the output beat. With gaps in the input it is measured from the last
 input beat that the output depends on (the beat holding column
-x + RADIUS + 1, or the line's last beat). The design gives 19 cycles at
-RADIUS = 2 by the first measure (20 at RADIUS = 3 and 4). By the second it
-gives 18, except for the last pairs of a line, which complete with the steps
-after the line's last beat and take up to 19 (20 at RADIUS = 3 and 4):
+x + RADIUS + 1, or the line's last beat). The design gives 20 cycles at
+RADIUS = 2 by the first measure (21 at RADIUS = 3 and 4). By the second it
+gives 19, except for the last pairs of a line, which complete with the steps
+after the line's last beat and take up to 20 (21 at RADIUS = 3 and 4):
 
 ======================================  ================
 Step                                    Cycles
@@ -378,6 +394,7 @@ Step                                    Cycles
 Input register                          1
 Look-ahead to column x + RADIUS + 1     ceil(RADIUS/2)
 Window column load                      1
+Direction stage                         1
 Sample multiplexers                     2
 Profile differences                     1
 Moments                                 2
@@ -388,7 +405,7 @@ Remap products                          2
 Reconstruction                          2
 Clamp and saturation                    1
 Output register                         1
-Total at RADIUS = 2                     19
+Total at RADIUS = 2                     20
 ======================================  ================
 
 Configuration and commit
@@ -553,6 +570,26 @@ is wholly in the mode that was loaded, ``MODE`` reads 0, and ``BYPASS_ACTIVE``
 shows the mode that was loaded. A request that no frame has taken is cleared
 as usual. If a frame start still takes it while the cleared request crosses,
 the active copy loads in the same way.
+
+Speed grades
+------------
+
+Release 2.0 is signed off at two pixel clock frequencies on the same layout,
+each as a level of its own:
+
+==========================  ================  ==================  ==========================
+Level                       Pixel clock       Pixel rate          Use
+==========================  ================  ==================  ==========================
+``espalier_shp``            118 MHz, 8.47 ns  236 Mpixel/s        1080p up to 90 Hz
+``espalier_shp_1080p120``   148.5 MHz,        297 Mpixel/s        1080p at 120 Hz (frame of
+                            6.734 ns                              2200 by 1125 pixels)
+==========================  ================  ==================  ==========================
+
+The function, register map, latency in cycles and every other figure of this
+document are the same at both grades. The APB clock is 50 MHz, asynchronous,
+and scan shift runs at 25 MHz in both. Release 2.0's function is release
+1.1's, bit for bit; its RTL differs in the line-buffer schedule and in the
+pipeline, which take the higher clock.
 
 Modes
 -----
