@@ -78,3 +78,16 @@ reason = "staged geometry, held while a commit is pending and read in clk only w
 scheme = "qualified"
 from = ["u_regfile.staged_edge_threshold", "u_regfile.staged_contrast_threshold", "u_regfile.staged_margin", "u_regfile.g_ratio[*].ratio_pair"]
 reason = "staged configuration, held while a commit is pending and loaded in clk by the load marker of the frame that took the synchronized request"
+
+# SRAM 2's read word captured at the phase-1 step, one edge after its read, which the
+# multicycle path would hide from timing and zero-delay simulation would pass
+[[fault]]
+name = "capture_one_edge_early"
+build = '''sed -i 's/assign capture\[k\] = capture_q;/assign capture[k] = (k == 2) ? (beat_step \&\& phase == 2'"'"'d1) : capture_q;/' rtl/linebuf.sv && grep -q "k == 2" rtl/linebuf.sv'''
+fails = "bench"
+
+# a frame's first pixel pair taken in the old mode, the hazard of the release 1.1 plan's first version
+[[fault]]
+name = "bypass_first_pair_old_mode"
+build = '''sed -i 's/bypass_q\[1\]\[lane\] <= bypass_mode ||/bypass_q[1][lane] <= bypass_mode_q ||/' rtl/tracer.sv && grep -q "bypass_q\[1\]\[lane\] <= bypass_mode_q ||" rtl/tracer.sv'''
+fails = "bench"
