@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-espalier_shp is delivered as a hard block for the chip's top level, sized
-1969.44 by 1239.84 um and placed as one abstract. This document lists what
-the top must provide and what it receives. The function is in the
+espalier_shp is delivered as a hard block for the chip's top level and
+placed as one abstract. Releases 1.0 and 1.1 are sized 1969.44 by 1239.84 um.
+Release 2.0 comes in two speed grades from one layout, whose outline follows
+its netlist (Release 2.0). This document lists what the top must provide and
+what it receives. The function is in the
 specification (specification.rst), the ports and registers in the interface
 description (interface.rst), and the layout in the physical plan
 (physical.rst). Figures name the run that produced them.
@@ -14,6 +16,8 @@ Hand-off views
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, with a SHA256SUMS file, after the sign-off run of the
 same layout, since the SDC check compares with it. None of them is committed.
+The views and figures of this section are those of release 1.x. The views of
+release 2.0 are not yet written.
 
 =====================================  =========================================
 View                                   Use
@@ -68,8 +72,9 @@ Pins
 ----
 
 Coordinates are pin centres from the block's lower left corner, from the LEF
-of the run 005d layout, which has the frozen outline and the same pins as
-run 004. Every signal pin is 0.20 by 0.72 um and reaches the
+of the run 005d layout, which has the frozen outline of release 1.x and the
+same pins as run 004. Release 1.1 keeps them. Release 2.0 moves them with its
+outline (Release 2.0). Every signal pin is 0.20 by 0.72 um and reaches the
 outline.
 
 .. list-table::
@@ -137,7 +142,9 @@ VSS      21      21.34 + 60k, k = 0 to 20         2.2         10.08 to 1959.36
 VDD      20      51.34 + 60k, k = 0 to 19         2.2         10.08 to 1959.36
 =======  ======  ===============================  ==========  ======================
 
-Each net has a 60 um pitch, and the two nets alternate 30 um apart. The chip
+Each net has a 60 um pitch, and the two nets alternate 30 um apart. Release
+2.0 keeps these lines and lengthens the straps with its outline (Release
+2.0). The chip
 grid of the trial integration has TopMetal2 stripes of 2.2 um on these lines,
 cut 4 um short of the outline, and a TopMetal2 bridge from each cut end 5 um
 onto the strap, at both ends of every strap.
@@ -160,23 +167,26 @@ VSS     3%              0.093%             2.907%
 ======  ==============  =================  ======================
 
 The block draws 61.1 mW on the sign-off workload (run 005d), and carries
-1.5 nF of decoupling cells. Every strap
+1.5 nF of decoupling cells. The drop and power of release 2.0 are not yet
+measured. Every strap
 should be fed at both ends, since the block's share assumes every strap at
 the supply.
 
 Clocks
 ------
 
-``clk`` (118 MHz) and ``pclk`` (50 MHz) are asynchronous to each other and
-enter the block unbalanced. The table gives the block's insertion delay from
-its clock pins, without variation derates, so that the chip can balance
-``clk`` with the upscaler and the blender on the same root. The figures are
-from the layout of run 005d, taken from its hand-off netlist and the SPEF of
-each corner by ``flow/trial/clock_insertion.tcl`` (run 006b), so the slow and
-fast figures carry the sign-off's capacitance scaling. The project's own
-clock report (``flow/clock_report.tcl``), which the specification's limits
-(2.7 ns insertion, 0.6 ns skew) are checked with, reads the router's nominal
-extraction at the slow corner and gives 1.627 ns and 0.319 ns.
+``clk`` (118 MHz, or 148.5 MHz in the faster grade of release 2.0) and
+``pclk`` (50 MHz) are asynchronous to each other and enter the block
+unbalanced. The table gives the block's insertion delay from its clock pins,
+without variation derates, so that the chip can balance ``clk`` with the
+upscaler and the blender on the same root. The figures are those of release
+1.0, from the layout of run 005d, taken from its hand-off netlist and the
+SPEF of each corner by ``flow/trial/clock_insertion.tcl`` (run 006b), so
+the slow and fast figures carry the sign-off's capacitance scaling. The
+project's own clock report (``flow/clock_report.tcl``), which the
+specification's limits (2.7 ns insertion, 0.6 ns skew) are checked with, read
+the router's nominal extraction at the slow corner in release 1.0 and gave
+1.627 ns and 0.319 ns.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +258,8 @@ APB                             9.0 ns          9.0 ns
 every port in scan shift        10.0 ns         10.0 ns
 ==============================  ==============  ===============
 
-Inputs were timed as driven by sg13g2_buf_4 and outputs into 10 fF, and
+The budgets are the same in both grades of release 2.0. Inputs were timed as
+driven by sg13g2_buf_4 and outputs into 10 fF, and
 ``m_axis_*`` into 20 fF for the route to the blender. Clock uncertainty is
 0.25 ns for setup and 0.05 ns for hold. A chip that times the block by its
 Liberty must launch and capture the port paths at that mean arrival: the
@@ -263,8 +274,8 @@ Resets and test mode
 asserted at any time, without a clock, and each is released through a
 synchronizer in its own domain. ``presetn`` must stay asserted for at least
 two ``pclk`` cycles. The block constrains only the delay of each reset to its
-synchronizer and to the bypass, within one ``clk`` period (8.47 ns). Removal
-is not timed.
+synchronizer and to the bypass, within 8.47 ns in release 1.x and 6.734 ns in
+both grades of release 2.0. Removal is not timed.
 
 While ``rst_n`` is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
 After its release ``s_axis_tready`` stays low for a settle time of at most
@@ -298,9 +309,10 @@ Test
 ----
 
 Every flop is a scan flop on one of eight chains, and each chain is clocked
-by one clock. Chains 0 to 6 hold the pixel domain's flops and chain 7 the APB
-domain's. The lengths are those of the stitch report of the run 005d layout
-(``scan_chains.tsv``, written by ``flow/scan_stitch.tcl``):
+by one clock. The spare flops of release 2.0 are the exception (Release
+2.0). Chains 0 to 6 hold the pixel domain's flops and chain 7 the APB
+domain's. The lengths are those of release 1.0, from the stitch report of the
+run 005d layout (``scan_chains.tsv``, written by ``flow/scan_stitch.tcl``):
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Chain      0       1       2       3       4       5       6       7
@@ -308,6 +320,9 @@ Chain      0       1       2       3       4       5       6       7
 Clock      clk     clk     clk     clk     clk     clk     clk     pclk
 Flops      761     761     761     761     761     761     758     903
 =========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The sections on release 2.0 and release 1.1 give the lengths of those
+releases.
 
 The shift protocol is as follows:
 
@@ -338,10 +353,10 @@ the slices, ``make place`` places the design, and
 database) reports the widest band and the largest displacement, which must
 stay within 40 um and at zero. The step stops with an error if a band is
 narrower than a register, a stack leaves the core, or the stacks from the two
-strips meet because the channel is too low. The slices need about 210 um of
-the channel's height (physical plan, Channel and keep-outs). The register
-names that it matches come from the RTL, and a required group that matches
-nothing also stops it.
+strips meet because the channel is too low. The slices of release 2.0 need
+about 300 um of the channel's height (physical plan, Channel and keep-outs).
+The register names that it matches come from the RTL, and a required group
+that matches nothing also stops it.
 
 Trial integration
 -----------------
@@ -355,13 +370,130 @@ router or DRC marker, an antenna or wiring fault, negative slack, an
 unconstrained endpoint or a missing model. The shift models are taken from
 ``espalier_shp_shift_slow.lib`` and ``espalier_shp_shift_fast.lib`` in the
 folder. It is not part of CI. Run 006 records its result on the run 004
-views, and run 006b on those of run 005d.
+views, and run 006b on those of run 005d. It has not been run on release 2.0,
+whose views are not yet written.
+
+Release 2.0
+-----------
+
+Release 2.0 is a speed grade of release 1.1 for 1080p at 120 Hz. Its
+function, register map and pass-through mode are release 1.1's, bit for bit.
+The block is built once at 6.734 ns, and that one layout is signed off at two
+levels. The chip takes the level of the pixel clock it runs:
+
+==========================  ===========  ===================================
+Level                       ``clk``      Functional SDC
+==========================  ===========  ===================================
+``espalier_shp``            118 MHz      ``constraints/func.sdc``
+``espalier_shp_1080p120``   148.5 MHz    ``constraints/func_1080p120.sdc``
+==========================  ===========  ===================================
+
+Each functional SDC sets only the period of ``clk`` and sources the shared
+constraints (``constraints/func_common.sdc``), so both grades have the port
+budgets given above, in nanoseconds from the mean clock arrival, and the same
+uncertainty. The bound on the ``clk`` and ``pclk`` crossings and on the
+resets is 6.734 ns in both grades. The SRAM read inside the block has a
+multicycle path of two (physical plan, Stage budget). The port paths have no
+new exception. The shift mode and its SDC are unchanged.
+
+The latency is 20 cycles at both grades, against 19 in release 1.x, by the
+first measure of the specification (Latency). The added cycle is the
+direction stage. At 148.5 MHz the 20 cycles take 134.7 ns, and at 118 MHz
+169.4 ns.
+
+Release 2.0 is a new layout, so every mask layer changes and the chip must
+place the new abstract. The figures below are from the first full layout of
+the release 2.0 RTL (run 012a, commit cb845b8). Its outline follows the
+netlist until the RTL of release 2.0 is frozen, so the outline and the pin
+coordinates can still move until then. The die area at that freeze becomes
+the die-area goal of both levels.
+
+The pins keep their edges, layers, order and size (0.20 by 0.72 um). The
+coordinates are pin centres from the block's lower left corner, from
+``final.def``:
+
+==================================  ============================  ============================
+Item                                Release 1.1                   Release 2.0 (run 012a)
+==================================  ============================  ============================
+Die (um)                            1969.44 x 1239.84             2002.08 x 1262.52
+``s_axis_*``, west, Metal3          y 570.78 to 667.38, 4.20 um   y 582.12 to 678.72, 4.20 um
+``m_axis_*``, east, Metal3          y 571.62 to 668.22, 4.20 um   y 583.38 to 679.98, 4.20 um
+APB, then scan, south, Metal2       x 1650.72 to 1938.72,         x 1643.04 to 1979.04,
+                                    2.88 um                       3.36 um
+``clk``, south, Metal4              x 14.88                       x 14.88
+``rst_n``, south, Metal2            x 19.68                       x 19.68
+VDD and VSS straps, TopMetal2       x 10.08 to 1959.36            x 10.08 to 1992.00
+==================================  ============================  ============================
+
+The supply straps keep their lines (VSS at 21.34 + 60k um for k = 0 to 20,
+VDD at 51.34 + 60k um for k = 0 to 19) and their width of 2.2 um, and start
+10.08 um inside the outline on the west and east edges as before.
+
+The scan chains keep their clocks and the shift protocol. Their lengths in
+run 012a (``scan_chains.tsv``) are:
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Chain      0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Clock      clk     clk     clk     clk     clk     clk     clk     pclk
+Flops      852     852     852     852     852     852     852     943
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The flow's clock report of run 012a (``clock_report.log``) gives ``clk`` an
+insertion delay of 1.750 ns, a skew of 0.250 ns and a mean arrival of
+1.699 ns at the slow corner, without the variation derates. The table of
+insertion delays by corner, which the chip balances ``clk`` with, is not yet
+measured for release 2.0.
+
+Release 2.0 carries 17 groups of spare cells for a later metal-only change
+(physical plan, Spare cells). Each group has these cells, named
+``spare_<group>_<member>`` in ``final.v``:
+
+==================  ===================  =====
+Members             Cell                 Count
+==================  ===================  =====
+nand2_0, nand2_1    sg13g2_nand2_1       2
+nor2_0, nor2_1      sg13g2_nor2_1        2
+inv_0, inv_1        sg13g2_inv_1         2
+mux2_0              sg13g2_mux2_1        1
+buf_0               sg13g2_buf_2         1
+flop_0, flop_1      sg13g2_dfrbpq_1      2
+tie_0 to tie_2      sg13g2_tielo         3
+==================  ===================  =====
+
+Every input but a clock is held low by the tie cells, so the flops are held
+in reset, and the flops' clock pins are on ``clk``. The spares drive nothing and are on no
+scan chain. The table gives the lower left corner of each group's cells in
+run 012a, from ``final_spares.tsv``, which lists every cell with its place.
+Each group's cells lie within 30 um east and 19 um north of that corner.
+
+=======  ========  ========     =======  ========  ========
+Group    x (um)    y (um)       Group    x (um)    y (um)
+=======  ========  ========     =======  ========  ========
+0        494.88    257.04       9        493.92    748.44
+1        1494.72   253.26       10       744.00    756.00
+2        244.32    502.74       11       992.64    752.22
+3        495.36    502.74       12       1239.36   748.44
+4        743.52    502.74       13       1745.28   752.22
+5        994.08    502.74       14       495.84    1001.70
+6        1245.12   498.96       15       745.92    997.92
+7        1494.72   495.18       16       994.08    1005.48
+8        1746.72   502.74
+=======  ========  ========     =======  ========  ========
+
+The hand-off views of release 2.0 (abstract, timing models, SDC, parasitics
+and netlist) are not yet written. They come with a later step, and with them
+the trial integration, the clock table by corner and the comparison with
+release 1.1's views.
 
 Release 1.1
 -----------
 
 Release 1.1 adds a pass-through mode (specification, Pass-through mode). It
-was made as an ECO on the routed database of release 1.0. The outline, the
+was made as an ECO on the routed database of release 1.0. The ECO level, its
+hand-off views and the make targets named in this section (``make handoff``
+for the ECO level, ``lef-compare``, ``liberty-compare``, ``gds-compare`` and
+``trial-eco1``) build from commit e00533d. The outline, the
 pins, the supply straps and every logic cell of release 1.0 stay as they
 were, and 35 cells were added with their nets routed. ``make handoff`` writes
 the views of release 1.1 into ``build/eco1/handoff/`` beside those of release

@@ -1,40 +1,124 @@
 espalier_shp physical plan
 ==========================
 
-The block is hardened flat as one level, ``espalier_shp``, on IHP SG13G2. Its
-four line-buffer SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 by 191.34 um,
-every signal pin on one long edge, Metal1 to Metal4 blocked) stand in two
-strips at the west end of the core and face one channel. The read registers,
-the window, the Sobel unit and the front of the tracer lie in that channel,
-and the rest of the logic east of the window. The layout scripts are in
-``flow/`` and find every object by query: SRAMs by master, numbered by the
-line index in their instance names (``u_linebuf.g_line[k]``), and slice
-registers by their RTL names.
+The block is hardened flat on IHP SG13G2 and built once, at the 148.5 MHz
+period of 6.734 ns. That one layout is signed off at two levels,
+``espalier_shp`` (118 MHz) and ``espalier_shp_1080p120`` (148.5 MHz), as the
+specification describes (Speed grades). Its four line-buffer SRAMs
+(RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 by 191.34 um, every signal pin on one
+long edge, Metal1 to Metal4 blocked) stand in two strips at the west end of
+the core and face one channel. The read registers, the window, the Sobel unit
+and the front of the tracer lie in that channel, and the rest of the logic
+east of the window. The layout scripts are in ``flow/`` and find every object
+by query: SRAMs by master, numbered by the line index in their instance names
+(``u_linebuf.g_line[k]``), and slice registers by their RTL names.
 
-Figures in this document come from one run of ``make place`` on the netlist
-of the RADIUS 2 RTL (31,799 cells, 6,224 flops), with the reports that the run
-writes named in each table.
+Figures in this document come from run 012a, the first full layout of the
+release 2.0 RTL (commit cb845b8, 32,225 cells, 6,907 flops), with the report
+or log of that run named in each table. The sign-off of this layout is not
+recorded here.
+
+Stage budget
+------------
+
+The budget of a register path is set by the 148.5 MHz grade at the slow
+corner (1.08 V, 125 C). The scan flop figures are those of sg13g2_sdfrbpq_1 in
+the platform's slow Liberty (``sg13g2_stdcell_slow_1p08V_125C.lib``). Its
+clock-to-Q is 0.435 ns, rising and falling, at the table's second clock slew
+(0.097 ns) and second load (23.4 fF). Its setup is 0.318 ns rising and
+0.342 ns falling at the first slew point (0.019 ns on D and CLK), and rises to
+about 0.37 ns at a data slew of 0.17 ns.
+
+=================================================  ==========
+Item                                               ns
+=================================================  ==========
+Period, 148.5 MHz                                  6.734
+Setup uncertainty                                  -0.25
+Period less uncertainty                            6.48
+Clock-to-Q of sg13g2_sdfrbpq_1                     -0.44
+Setup of sg13g2_sdfrbpq_1                          -0.34
+Derate of 5% on 1.5 ns of unshared clock branch    -0.15
+Logic and wire, launch and capture aligned         about 5.55
+Logic and wire, launch 0.25 ns late                about 5.30
+=================================================  ==========
+
+The derate is late on the launch branch and early on the capture branch, and
+acts only on the clock latency that the two do not share, about 1.5 ns of the
+tree's 1.75 ns (PDVerse STA Mentor Guide, "Why is on-chip variation derating
+only meaningful once clocks are propagated?", Short Answer and Technical
+Explanation). The late launch is the skew of run 012a's tree.
+
+The SRAM's clock to ``A_DOUT`` at the slow corner is 6.42 ns at its lightest
+load and fastest clock slew (``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib``),
+and 6.74 ns with the derate, longer than the whole period. No placement can
+bring it within 6.48 ns less the register's setup, so the read registers
+capture ``A_DOUT`` on the second clock edge after the read (specification,
+Line buffers). The SDC gives the read a multicycle path of two for setup,
+with hold at the read edge, and the RTL assertion ``capture_after_read`` holds
+the schedule in every bench run.
+
+The port budgets count from the mean clock arrival at the registers.
+``m_axis_*`` has an output delay of 4.2 ns, which leaves
+6.734 - 4.2 - 0.25 = 2.28 ns for the output register's clock-to-Q and the
+wire to the pin. ``s_axis_*`` has an input delay of 3.4 ns, which leaves
+3.08 ns for the wire and logic to the first registers and their setup. The
+output registers therefore stand at the east edge (Output registers).
+
+Run 010 timed release 1.1's layout at 6.734 ns and found nine groups of paths
+that missed. Each group got a change in the RTL of release 2.0 (commit
+1f1aaff). Only the direction stage adds a cycle, which takes the latency from
+19 to 20 cycles (specification, Latency).
+
+=================================  ==========  =========================================  ==========================================
+Path group (run 010)               Worst (ns)  Change in release 2.0                      Cost
+=================================  ==========  =========================================  ==========================================
+SRAM read to ``read_word_q``       -0.719      capture two edges after the read, the      no cycle, 80 registers of the middle pair
+                                               cascade written at phase 1                 copy (``middle_pair_q``)
+Sobel sector, 3x3 extremes, edge   -0.720,     direction stage, with the gradients and    one cycle, 300 registers of the window
+magnitude                          -0.555,     column extremes registered at the step     copy (``pair_window_q``) and the stage's
+                                   -0.475                                                 own registers
+``m_axis_tready`` into the FIFO    -0.653      next state formed for both values of       no cycle
+control                                        TREADY from registers, the port selects
+Remap ratio product                -0.447      radix-4 digits recoded a stage early       no cycle
+Tracer centre from the reciprocal  -0.413      digits held in the reciprocal table        no cycle
+Row clamp flag                     -0.239      first-output flag and row distances        no cycle
+                                               registered a step ahead
+Tracer width index                 -0.202      saturation compared from the variance      no cycle
+=================================  ==========  =========================================  ==========================================
+
+The register clock gates of the APB domain also take their enables from
+registers of their own. Together the flops grew from 6,233 (run 011, release
+1.1's netlist at 6.734 ns) to 6,907 (``floorplan.txt``), and the cells fell
+from 32,619 to 32,225.
 
 Outline
 -------
 
-The core is sized for 52% utilization by the cells of the scan netlist and the
-SRAMs, at 1.6:1 east-west. Every flop is counted as its scan twin, since the
-scan swap follows the floorplan. The width is rounded to the 0.48 um site and
-the height to the 3.78 um row. The die adds a margin of 10.08 um east and west
-and 11.34 um north and south, on the track and row grids.
+The core is derived from the netlist. It is sized for 52% utilization by the
+cells of the scan netlist and the SRAMs, at 1.6:1 east-west. Every flop is
+counted as its scan twin, since the scan swap follows the floorplan, and the
+spare cells are not counted, since they are placed later. The width is
+rounded to the 0.48 um site and the height to the 3.78 um row. The die adds a
+margin of 10.08 um east and west and 11.34 um north and south, on the track
+and row grids.
 
-==============================================  ====================
+==============================================  ======================================
 Quantity (``floorplan.txt``)                    Value
-==============================================  ====================
-Standard cells, flops as scan flops             634,700 um2
+==============================================  ======================================
+Scan flops                                      6,907
+Standard cells, flops as scan flops             676,241 um2
 SRAMs, 4 x 784.48 x 191.34 um                   600,410 um2
-Core for 52%                                    2,375,200 um2
-Core                                            1949.28 x 1217.16 um
-Die                                             1969.44 x 1239.84 um
-Utilization at the floorplan                    52.1%
-Utilization after placement                     52.9%
-==============================================  ====================
+Core                                            1981.92 x 1239.84 um, 2,457,264 um2
+Die                                             2002.08 x 1262.52 um, 2,527,666 um2
+Utilization at the floorplan                    52.0%
+Utilization after placement                     53.3% (``9_place.log``)
+Utilization of the final layout                 54.5% (``final_floorplan_check.log``)
+==============================================  ======================================
+
+The final figure counts every cell but the decap and fill cells. Release 1.x
+had a frozen die of 1969.44 by 1239.84 um. The outline of release 2.0 follows
+the netlist until its RTL is frozen, and the die area of the layout at that
+freeze becomes the die-area goal of both levels.
 
 SRAM arrangement
 ----------------
@@ -54,27 +138,28 @@ and SRAM 3 north in the east column.
 ===========  ===========  =======  ======  ===========  ==========  =====================
 SRAM         Line held    Column   Strip   Orientation  Window row  Origin (um)
 ===========  ===========  =======  ======  ===========  ==========  =====================
-0            y+1          west     north   R0           3           (30.24, 1035.72)
+0            y+1          west     north   R0           3           (30.24, 1058.40)
 1            y            west     south   MX           2           (30.24, 11.34)
 2            y-1          east     south   MX           1           (835.20, 11.34)
-3            y-2          east     north   R0           0           (835.20, 1035.72)
+3            y-2          east     north   R0           0           (835.20, 1058.40)
 ===========  ===========  =======  ======  ===========  ==========  =====================
 
 Origins are from ``macros.txt``. The arrangement follows the data flow:
 
-* Every read register is at its own SRAM's data pins. The read path from the
-  SRAM clock to the read register is the block's tightest register path that
-  the layout cannot shorten (0.66 ns of slack after placement).
+* Every read register is at its own SRAM's data pins, so that the read,
+  whose clock to ``A_DOUT`` alone fills a period, adds little wire to it
+  (Stage budget).
 * Each cascade write runs straight: SRAM 0 to 1 across the channel in the west
   column, SRAM 1 to 2 along the south strip, and SRAM 2 to 3 across the
   channel in the east column. No 60-bit write bus crosses the channel
   diagonally.
 * The window lies in the west column, whose SRAMs hold two of the three Sobel
   rows. It is centred in the channel, so that the rows of SRAMs 0 and 1 travel
-  alike (about 400 um), and it sits beside the video input pins, which feed
+  alike (about 430 um), and it sits beside the video input pins, which feed
   its live row.
 * Rows 1 and 0 reach the window from the east column as two 20-bit pixel
-  pairs a cycle. The 60-bit words stay in registers at their own SRAM.
+  pairs a cycle. The 60-bit words and their pair copies stay in registers at
+  their own SRAM.
 
 The same rule places any even number of SRAMs, a column per pair. Six SRAMs
 would need three columns, 2,414 um from the core's west edge to the east end
@@ -86,24 +171,24 @@ Channel and keep-outs
 
 Every SRAM has a keep-out blockage of 10.08 um at its ends and 5.04 um at its
 long edges, and the rows under it are cut to the keep-out. The columns stand
-20.16 um apart, two keep-outs, and 20.16 um from the core's west edge, which
-leaves room for the clock trunk.
+two keep-outs apart, rounded up to the site grid, and 20.16 um from the
+core's west edge, which leaves room for the clock trunk.
 
 ======================================  ==============
 Dimension (``macros.txt``)              Value
 ======================================  ==============
-Channel between the keep-outs           822.96 um
-East region, from the east keep-out     329.60 um
+Channel between the keep-outs           845.64 um
+East region, from the east keep-out     362.24 um
 West margin                             20.16 um
-Gap between the columns                 20.16 um
+Gap between the columns                 20.48 um
 ======================================  ==============
 
 The channel is as high as the outline allows, because the strips lie on the
-core edges. The slices need about 210 um of it. The window stack takes 45 rows
-(170.1 um, from y = 532.98 to 703.08 um in ``slices.tsv``) and the registers at
-the pins take up to 10 rows beside each strip. The tracer's moments, the reciprocal, the remap and
-the reconstruction place freely in the rest of the channel and in the east
-region.
+core edges. The slices need about 300 um of it. The window stack takes 60
+rows (226.8 um, from y = 514.08 to 740.88 um in ``slices.tsv``), and the
+registers at the pins take 11 rows beside SRAM 0 and 8 beside each other
+SRAM. The tracer's moments, the reciprocal, the remap and the reconstruction
+place freely in the rest of the channel and in the east region.
 
 Pins
 ----
@@ -111,15 +196,15 @@ Pins
 =====================  =====  ============================================  =========  ========
 Pins                   Edge   Span (``9_place.def``)                        Layer      Pitch
 =====================  =====  ============================================  =========  ========
-``s_axis_*``           west   y 570.78 to 667.38, centred on the channel    Metal3     4.20 um
-``m_axis_*``           east   y 571.62 to 668.22, centred on the core       Metal3     4.20 um
-APB, then scan         south  x 1650.72 to 1938.72, under the east region   Metal2     2.88 um
+``s_axis_*``           west   y 582.12 to 678.72, centred on the channel    Metal3     4.20 um
+``m_axis_*``           east   y 583.38 to 679.98, centred on the core       Metal3     4.20 um
+APB, then scan         south  x 1643.04 to 1979.04, under the east region   Metal2     3.36 um
 ``clk``                south  x 14.88, at the southwest corner              Metal4
 ``rst_n``              south  x 19.68, beside ``clk``                       Metal2
 VDD, VSS               top    on the grid straps                            TopMetal2
 =====================  =====  ============================================  =========  ========
 
-Buses are in bit order. The 101 APB and scan pins share the 330 um under the
+Buses are in bit order. The 101 APB and scan pins share the 362 um under the
 east region, so their pitch is the largest multiple of the site that fits.
 
 Power grid
@@ -130,52 +215,77 @@ pitch on TopMetal1 and TopMetal2, joined by via stacks. The block's supply
 pins are on TopMetal2. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run
 upright on Metal4, which the core grid does not reach, so every SRAM gets its
 own Metal5 straps, 2.0 um wide at a 15 um pitch, which cross those pins and
-join TopMetal1 above them. Signals route on Metal2 to Metal5.
+join TopMetal1 above them. Signals route on Metal2 to Metal5. The grid script
+is that of release 1.x. On the new outline it gives 20 VDD and 21 VSS straps
+on TopMetal2, from x = 10.08 to 1992.00 um (``final.def``).
 
 Bit slices
 ----------
 
 The slice step runs after the grid and before global placement. It places and
-fixes 1,490 registers in bit order, and no later step moves them. The band of
-each lane bit is taken from the placed SRAM: its centre is the middle of the
+fixes 1,870 registers in bit order, and no later step moves them. The band of
+each lane bit is taken from the placed SRAM. Its centre is the middle of the
 A_DOUT and A_DIN pins of that lane bit's three word bits, and its width is the
 narrowest pitch between bands (33.72 um) rounded in to the site grid. Each
 SRAM therefore has 20 bands, one per lane bit, and no band straddles the
 control pins. Inside a band, registers take one row each, at alternate sides,
 so half of every row stays free for the logic between them.
 
-=====================================  =====  ================================
-Registers (``6_slices.log``)           Count  Stack
-=====================================  =====  ================================
-``u_linebuf.read_word_q``              240    at the pins of their SRAM
-``u_linebuf.write_word_q``             60     at the pins of SRAM 0
-``u_linebuf.next_word_q``              240    at the pins of their SRAM
-``u_linebuf.last_pair_q``              80     at the pins of their SRAM
-``u_linebuf.g_ahead.sobel_ahead_q``    30     window stack, beside its row
-``u_window.window_q``                  300    window stack, live row first
-``u_tracer.sample_row_q``              340    window stack, by sample
-``u_tracer.sample_q``                  100    window stack, after its rows
-``u_tracer.pixel_q[3]``                20     window stack
-``u_tracer.kept_q[3]``                 80     window stack
-=====================================  =====  ================================
+=========================================  =====  ======================================
+Registers (``6_slices.log``)               Count  Stack
+=========================================  =====  ======================================
+``u_linebuf.read_word_q``                  240    at the pins of their SRAM
+``u_linebuf.write_word_q``                 60     at the pins of SRAM 0
+``u_linebuf.next_word_q``                  240    at the pins of their SRAM
+``u_linebuf.middle_pair_q``                80     at the pins of their SRAM
+``u_linebuf.last_pair_q``                  80     at the pins of their SRAM
+``u_linebuf.g_ahead.sobel_ahead_q``        30     window stack, beside its row
+``u_window.window_q``                      300    window stack, live row first
+``u_window.pair_window_q``                 300    window stack, beside the row it copies
+``u_tracer.sample_row_q``                  340    window stack, by sample
+``u_tracer.sample_q``                      100    window stack, after its rows
+``u_tracer.pixel_q[3]``                    20     window stack
+``u_tracer.kept_q[3]``                     80     window stack
+=========================================  =====  ======================================
+
+The middle pair copy is new in release 2.0 and stands beside the last pair
+copy. The direction stage's copy of the window (``pair_window_q``) is also
+new, and each of its rows stands beside the window row that it copies, so
+that every copy is a short wire from its source.
 
 The window stack lies in the bands of the west column, centred in the channel.
 Window columns alternate between the lanes, so each lane-bit band holds three
 columns of all five rows, and the two lanes of one pixel bit are adjacent
 bands. The tracer's sample multiplexers for a bit therefore draw on 67 um of
-width.
+width. Each band of SRAM 0 holds 71 or 68 registers, and each band of SRAMs 1
+to 3 holds 8.
 
 ==========================================  =========
-Slice figure (``slices.rpt``)               Value
+Slice figure (``slices_final.rpt``)         Value
 ==========================================  =========
 Slices                                      80
 Widest band                                 33.60 um
-Largest displacement after placement        0.00 um
+Largest displacement in the final layout    0.00 um
+Missing registers                           0
 Limit on the band                           40 um
 ==========================================  =========
 
-``make slice-report SLICE_DB=...`` reports the same figures from any later
-database, the routed one included.
+``make slice-report SLICE_DB=...`` reports the same figures from any other
+database.
+
+Output registers
+----------------
+
+The slice step also places and fixes the 23 registers behind ``m_axis_tdata``,
+``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` at the east edge,
+10.08 um short of the core's edge, each in the row nearest its pin and in pin
+order. In run 012a they stand at x = 1965.12 um, from y = 582.12 to
+672.84 um (``6_slices.log``). Their clocks come from the tree like any other
+register's. This keeps the path from the register to its pin a short wire within the
+2.28 ns that the output delay leaves (Stage budget). The floorplan check
+fails if an output register lies more than 60 um from the core's east edge,
+and the clock report fails if its clock is more than 0.3 ns from the mean
+arrival.
 
 Scan
 ----
@@ -185,14 +295,17 @@ placement for wire length, eight chains are stitched by location, nearest
 neighbour from their scan input. Chains 0 to 6 take the ``clk`` flops in
 strips from west to east and chain 7 the ``pclk`` flops, so no chain mixes
 clocks. No chain ends on the first stage of a synchronizer. Each scan output
-is an AND of the chain's last flop and ``scan_en``.
+is an AND of the chain's last flop and ``scan_en``. The spare flops are on no
+chain (Spare cells).
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Chain      0       1       2       3       4       5       6       7
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Clock      clk     clk     clk     clk     clk     clk     clk     pclk
-Flops      761     761     761     761     761     761     757     901
+Flops      852     852     852     852     852     852     852     943
 =========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The counts are from ``scan_chains.tsv``.
 
 Clock
 -----
@@ -200,59 +313,73 @@ Clock
 ``clk`` enters on Metal4 at the southwest corner. Its sinks are the four SRAM
 clock pins, 386.5 um from the west end of each SRAM on its pin edge (two on
 each side of the channel), the slice registers in the west half of the
-channel and the rest of the flops spread to the east. The trunk is planned as
-buffers on a wide Metal4 and Metal5 route north through the 20.16 um west
-margin to the middle of the channel, then east along the channel's middle
-line to the east region. Branches leave the trunk north and south. The SRAM
-clock pins then lie about 410 um from the trunk on either side, and the
-branches into the east region are balanced against those in the channel.
+channel and the rest of the flops spread to the east. The trunk is buffered
+on a wide Metal4 and Metal5 route north through the 20.16 um west margin to
+the middle of the channel, then east along the channel's middle line to the
+middle of the sinks. Branches leave the trunk north and south. The SRAM clock
+pins then lie about 430 um from the trunk on either side, and the branches
+into the east region are balanced against those in the channel.
 
-=============================================  ===========
-Estimate                                       Value
-=============================================  ===========
-Trunk north to the channel middle              about 620 um
-Trunk east to the core's east edge             about 1,930 um
-Route to the farthest sink (northeast corner)  about 3.2 mm
-=============================================  ===========
+The trunk is placed from the outline and the sinks, so it followed the new
+outline without a change to the method. In run 012a it stands as follows
+(``11_cts.log``):
 
-The estimates are Manhattan route lengths over the placed database, not a
-measurement of a tree (the tree as built is described under Clock tree
-below). The insertion delay and skew are held to the
-specification's limits over every ``clk`` sink, the SRAM clock pins included,
-once the tree is built. Before the tree is built the flow's SDC carries 0.15 ns
-more setup uncertainty for the clock derate on unshared latency, and every
-placed slack below includes it. A flat derate acts only on propagated clock
-latency that launch and capture do not share, so before the tree it is
-carried as uncertainty and removed once the tree is built (PDVerse STA Mentor
-Guide, "Why is on-chip variation derating only meaningful once clocks are
+==================  =================  ==========================================
+Trunk buffer        Location (um)      Drives
+==================  =================  ==========================================
+sg13g2_buf_8        (10.1, 11.3)       the run north in the west margin, 619 um
+sg13g2_buf_16       (10.1, 630.5)      the run east, 463 um, and the feed of the
+                                       remap unit's clock gate
+sg13g2_buf_16       (472.6, 630.5)     the run east, 463 um
+sg13g2_buf_16       (935.2, 630.5)     the tap net, at the middle of the 6,003
+                                       sinks
+==================  =================  ==========================================
+
+Before the tree is built the flow's SDC carries 0.15 ns more setup
+uncertainty for the clock derate on unshared latency, and every placed slack
+below includes it. A flat derate acts only on propagated clock latency that
+launch and capture do not share, so before the tree it is carried as
+uncertainty and removed once the tree is built (PDVerse STA Mentor Guide,
+"Why is on-chip variation derating only meaningful once clocks are
 propagated?", Short Answer and Technical Explanation).
 
 Placement
 ---------
 
 Placement is timing driven at a target density of 0.62, with the slice
-registers and SRAMs fixed. Timing is read at the slow corner (1.08 V, 125 C)
-in the functional mode, with ideal clocks and placement parasitics.
+registers, the output registers and the SRAMs fixed. Timing is read at the
+slow corner (1.08 V, 125 C) in the functional mode at 6.734 ns, with ideal
+clocks and placement parasitics, and with the platform's Liberty, which
+sign-off reads.
+
+Each clock gate is fed ahead of its registers by the clock tree stage, so its
+enable has less of the cycle than a register path. After global placement,
+every register that reaches a gate's enable through two gates or fewer is
+moved beside the gates it enables if placement left it more than 25 um from
+them. Run 012a found 38 such registers and moved 13 (``9_place.log``). The
+spare cells are placed next, and detailed placement legalizes everything.
 
 =========================================  =========
 Figure (``place_summary.txt``)             Value
 =========================================  =========
-Worst setup slack                          +0.412 ns
+Worst setup slack                          +0.426 ns
 Total negative slack                       0.000 ns
 Setup uncertainty before the tree          0.40 ns
 =========================================  =========
 
-The worst paths are logic depth rather than wire. The worst of all runs
-through 45 gates from a row clamp flag of ``stream_in`` (``sobel_down_q``)
-into the Sobel sector. Sector, edge and extreme registers of the Sobel unit
-have +0.41 to +0.75 ns, the SRAM read into ``read_word_q`` +0.66 ns and the
-tracer's mean +0.68 ns. The rows from the east column reach ``window_q`` with
-1.81 ns to spare, and the cascade writes reach A_DIN with more than 7 ns.
+The worst paths run from ``m_axis_tready`` into the output FIFO's control
+(``u_stream_out.empty_q`` +0.426 ns, ``count_q`` +0.43 ns), whose input delay
+of 4.2 ns leaves the least of the cycle. The remap products follow with
++0.56 ns, the Sobel sector and gradient registers with +0.80 ns and the
+tracer's mean with +0.90 ns (``place_timing.rpt``).
 
-With ideal clocks, nine address pins of SRAM 0 miss their hold time at the
-slow corner by up to 0.27 ns. ``write_address_q`` reaches them through the
-two gates of the address multiplexer, against a hold time of about 0.76 ns. Hold repair after the clock tree must cover these pins. A_DIN hold is
-excepted in the SDC, with its reason there.
+With ideal clocks, the address pins of SRAM 0 miss their hold time at the
+slow corner by up to 0.29 ns after repair (``10_repair_timing.rpt``).
+``write_address_q`` reaches them through the two gates of the address
+multiplexer, against a hold time of about 0.76 ns. Hold repair after the
+clock tree covers these pins, and after it the worst hold is +0.284 ns at
+slow and +0.101 ns at fast (``11_cts_summary.txt``). A_DIN hold is excepted
+in the SDC, with its reason there.
 
 Clock tree
 ----------
@@ -265,25 +392,31 @@ rule of double width and spacing. The buffers stand at most 650 um apart. A
 trunk stage takes about 0.12 ns, nearly all of it the buffer's own delay,
 since a 650 um wire of double width adds only some 10 ps, so each stage saved
 comes off the insertion delay. With buffers every 350 um (six stages) the
-closure layout's insertion was 1.771 ns, and 1.547 ns with four (run 005). The tree below the tap is built in clusters of at most eight sinks,
-since the Liberty's fanout limit of 8 binds clock nets too. The remap unit's
-clock gate is fed two trunk stages ahead of the tap, and the ungated ``pclk``
-registers hang behind one buffer, so that gated and ungated registers arrive
+closure layout's insertion was 1.771 ns, and 1.547 ns with four (run 005).
+The tree below the tap is built in clusters of at most eight sinks, since the
+Liberty's fanout limit of 8 binds clock nets too. The remap unit's clock gate
+is fed two trunk stages ahead of the tap, and the 118 ungated ``pclk``
+clock pins hang behind one buffer, so that gated and ungated registers arrive
 together. The flow's own report (``flow/clock_report.tcl``) counts the rising
-edge at every ``clk`` register and SRAM clock pin on the extracted layout at
-the slow corner, without the variation derates.
+edge at every ``clk`` register and SRAM clock pin, without the variation
+derates, at the slow corner on the final layout's parasitics as
+``flow/extract.tcl`` writes them (sign-off's extraction, capacitance scaled
+by 1.12). Release 1.x read the router's nominal extraction instead.
 
-==========================================  =================================
-Figure (``clock_report.log``, run 005b)     Value
-==========================================  =================================
-``clk`` sinks                               5,332
-Insertion delay, latest sink                1.547 ns (limit 2.7 ns)
-Earliest sink                               1.228 ns, an SRAM clock pin
-Skew over every sink                        0.319 ns (limit 0.6 ns)
-==========================================  =================================
+==============================================  =================================
+Figure (``clock_report.log``)                   Value
+==============================================  =================================
+``clk`` sinks                                   6,006
+Insertion delay, latest sink                    1.750 ns (limit 2.7 ns)
+Earliest sink                                   1.500 ns, the clock pin of SRAM 0
+Skew over every sink                            0.250 ns (limit 0.6 ns)
+Mean arrival                                    1.699 ns
+Output registers, farthest from the mean        0.044 ns (limit 0.3 ns)
+==============================================  =================================
 
-The SRAM clock pins are the earliest sinks, about 0.3 ns ahead of the flops,
-which helps the hold of the SRAM inputs.
+An SRAM clock pin is the earliest sink, 0.25 ns ahead of the latest flop,
+which helps the hold of the SRAM inputs. The sinks include the 34 spare
+flops.
 
 Routing
 -------
@@ -293,66 +426,133 @@ of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, and the stage stops on any
 overflow, on setup or hold at global route below -0.1 or -0.05 ns, and on
 router or antenna markers left after detailed routing. Hold is repaired on the
 global routes with a 0.05 ns margin, with 0.1 ns kept on the SRAM inputs at
-the tree stage.
+the tree stage. In run 012a global routing used 20.52% of the resources
+(Metal2 29.60%) and ended without overflow, and detailed routing left no
+marker and no antenna violation (``13_route.log``).
 
-Two ECO stages then time the routed database on its extracted wires, the
-functional mode (``flow/eco.tcl``) and the shift mode (``flow/eco_shift.tcl``),
-each in a session of its own. Where hold is below 0.07 ns, setup negative or
-a slew, capacitance or fanout limit broken, the round (``flow/eco_round.tcl``)
-repairs in place: hold to 0.08 ns, with only new and resized cells moved,
-then incremental global and detailed routing. The flow times with the kit's
-Liberty, and the sign-off extracts again and times with the platform's copy,
-which read the fast-corner hold up to 15 ps lower on the closure layout,
-hence the margin. On the closure layout the rounds added 113 hold buffers in
-the functional mode and 19 in the shift mode.
+Each routed stage's parasitics are extracted as sign-off extracts them
+(``flow/extract.tcl``). The nominal extraction uses the platform's rules file
+and the via resistances of the kit's technology LEF, and is written once, and
+each corner's SPEF scales its capacitance unit, by 1.12 at slow and 0.88 at
+fast. Two ECO stages then time the routed database on the previous stage's
+parasitics, the functional mode (``flow/eco.tcl``) and the shift mode
+(``flow/eco_shift.tcl``), each in a session of its own. Where hold is below
+0.03 ns, setup negative or a slew, capacitance or fanout limit broken, the
+round (``flow/eco_round.tcl``) repairs in place with a setup margin of
+0.02 ns and a hold margin of 0.05 ns, with only new and resized cells moved,
+then incremental global and detailed routing. The round's own changes are
+timed only by the next extraction, which is why its hold margin is aimed
+above its trigger. In run 012a the functional round inserted 14 hold buffers
+and resized one cell (``14_eco.log``), and the shift round inserted 4
+(``15_eco_shift.log``).
+
+Both rounds ran because of the capacitance limit, since their hold and setup
+were above the triggers. Repair reports all 240 A_DOUT pins that have a load
+over their limit, and cannot act on an SRAM pin. The SRAM Liberty gives
+``max_capacitance`` as "6.4e-14" in a library whose unit is 1 pF, so the
+timer reads a limit of almost zero. Each of these nets drives one register
+input and carries 1.1 to 2.7 fF of wire at slow (``final_slow.spef``), far
+below the 64 fF that the value was meant to give. The flow does not yet tell
+these pins apart, so every layout runs both rounds.
+
+The flow's final report (``flow/timing_report.tcl``) times the final layout on
+its own extraction, in the functional mode at both periods and in the shift
+mode. Run 011 found it within 0.021 ns of sign-off's slack on release 1.1's
+netlist.
+
+=======================  =======  ===========  ==========
+Mode and period          Corner   Setup (ns)   Hold (ns)
+(``final_timing.txt``)
+=======================  =======  ===========  ==========
+func, 6.734 ns           slow     +0.542       +0.315
+func, 6.734 ns           fast     +1.590       +0.100
+func, 8.47 ns            slow     +1.949       +0.281
+func, 8.47 ns            fast     +3.333       +0.079
+shift, 40 ns             slow     +2.426       +0.300
+shift, 40 ns             fast     +5.174       +0.082
+=======================  =======  ===========  ==========
+
+The worst setup path is still ``m_axis_tready`` into ``u_stream_out.empty_q``.
 
 Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed after
 the global-route repairs and before detailed routing, so that the router sees
-them. The block switches about 0.36 nF a cycle (61 mW at 1.2 V and 118 MHz),
-and the free sites hold about 2.8 nF. The target of 1.5 nF, four times the
-switched charge, takes about half of the free sites and leaves the rest for
-ECO buffers. The cell values (35.5 fF and 17.9 fF at the typical corner) come
-from an AC run of the kit's cell netlists (``flow/decap_capacitance.sp``), and
-the stage stops if less than 95% of the target is placed. Fill cells go into
-the remaining gaps after routing. Run 003 records the first routed layout,
-run 004 the last one without decap cells, and run 005 the closure layout.
+them. The target of 1.5 nF was set for release 1.0, four times the 0.36 nF
+that it switched a cycle (61 mW at 1.2 V and 118 MHz). The charge that
+release 2.0 switches a cycle is not yet measured. The cell values (35.5 fF and
+17.9 fF at the typical corner) come from an AC run of the kit's cell netlists
+(``flow/decap_capacitance.sp``), and the stage stops if less than 95% of the
+target is placed. Fill cells go into the remaining gaps after routing.
 
+=====================================  ============
+Decap (``13_decap.txt``)               Value
+=====================================  ============
+sg13g2_decap_8                         40,261
+sg13g2_decap_4                         3,951
+Area                                   540,022 um2
+Capacitance                            1,500.0 pF
+=====================================  ============
+
+Spare cells
+-----------
+
+Release 1.0 had no spare cells, so release 1.1 added its cells in fill sites
+and changed the base layers in three areas (integration notes, Release 1.1).
+Release 2.0 carries spare gates and flops across the logic, so that a later
+change of a few gates or a register can be wired from them by changes to the
+metal and via layers only.
+
+After global placement ``flow/spares.tcl`` lays a grid of 250 um pitch over
+the core. A point is kept where it lies in no SRAM keep-out and at least 40
+logic cells stand within 25 um of it, so that the spares sit among the logic
+that a change would touch. One group is placed at each kept point, and
+detailed placement legalizes it beside the point. Run 012a kept 17 of the 28
+points, which gives 17 groups and 221 cells (``9_place.log``,
+``spares.tsv``). The places of the final layout are in ``final_spares.tsv``
+and in the integration notes (Release 2.0).
+
+Each group holds the cells of ``spare_cells`` in ``flow/setup.tcl``, named
+``spare_<group>_<member>``:
+
+==================  ===================  =====
+Members             Cell                 Count
+==================  ===================  =====
+nand2_0, nand2_1    sg13g2_nand2_1       2
+nor2_0, nor2_1      sg13g2_nor2_1        2
+inv_0, inv_1        sg13g2_inv_1         2
+mux2_0              sg13g2_mux2_1        1
+buf_0               sg13g2_buf_2         1
+flop_0, flop_1      sg13g2_dfrbpq_1      2
+tie_0 to tie_2      sg13g2_tielo         3
+==================  ===================  =====
+
+Every input but a clock is held low by a tie cell, and a tie cell holds at
+most eight inputs, the library's fanout limit. The flops' D and RESET_B are
+tied low, so they stay in reset. Their clock pins are on ``clk``, so they are
+sinks of the tree like any register, and a used spare flop needs no new clock
+wire. A flop with a tied clock would also be an unclocked register to the
+timer. The gates and tie cells are under ``dont_touch``, which keeps them from
+repair and from buffer removal. The flops are not, because the clock tree
+builder stops on a register under ``dont_touch``.
+
+The spares are counted apart from the logic. The outline is sized before
+they exist, and the spare flops are plain flops on no scan chain, which the
+floorplan check leaves out of its chain count. ``final.v`` holds them as
+instances without loads.
+
+The floorplan check (``flow/check_floorplan.tcl``) fails unless every group
+holds exactly the cells of the plan, every spare cell is placed inside the
+core, every input other than a clock is on a tie cell and on no port, every
+spare clock pin traces back to ``clk``, no spare output drives a load or a
+port, and no tie cell holds more than eight inputs. The number of spare cells
+must equal the number that the placement stage recorded. Two broken copies
+of the placed DEF, with a spare input untied and with a spare output given a
+load, must fail it (``make floorplan-check-faults``). They did in run 011 and
+have not yet been run on run 012a. On the final layout of run 012a the check
+passed with 17 groups and 221 spare cells (``final_floorplan_check.log``).
 
 Release 1.1 ECO
 ---------------
 
-Release 1.1 is an ECO on the final database of release 1.0, and its stages
-(``flow/eco1_*.tcl``) leave every cell, wire outside the touched nets, pin
-and supply strap of that database as it was.
-
-The insert stage adds the 32 gates and flops of the change, written out from
-the patched RTL, and finds every object of release 1.0 that they connect to
-by query: registers by their synthesis names, APB inputs behind their input
-buffers and hold delay cells, and the D pins of the four register-file flops
-and the two stage-1 bypass flops of the tracer whose next state changes.
-Each new cell is drawn towards the pins it connects to, over 40 rounds in
-which the new cells move together, and is then set into the nearest run of
-sites that only fill cells take, in the row's orientation. Those fill cells
-are removed and nothing else moves. A new pin that would take a net of
-release 1.0 past the Liberty fanout limit of eight moves to the net of the
-same buffer tree, of the same polarity, with a free slot and the nearest
-driver. Where the whole tree is full, a new buffer takes over the nearest
-functional load of the net and serves the new pins too.
-
-The new flops hang on a leaf of their own clock that is not behind a clock
-gate, lies within 150 um and has fewer than eight sinks. None did in
-release 1.1, so each clock got one new leaf buffer, of the leaves' own cell,
-on the branch net above the nearest leaf. The flops of each clock join a
-chain of that clock between two flops, where the detour is shortest, with a
-synchronizer's first stage directly before its second, and never behind a
-first stage. The stage writes its own chain report, which the scan shift and
-floorplan checks of the ECO read.
-
-The route stage marks the touched nets for an incremental global route,
-routes them in detail, and fills the rest of the emptied runs. The repair
-stages time each mode with the platform's Liberty and with parasitics that
-openroad extracts as sign-off does (``flow/eco1_extract.tcl``). A setup miss
-or a broken limit on a touched net stops the flow, since its repair would
-reach into paths of release 1.0. A hold miss below 0.02 ns at a touched
-endpoint gets a delay cell in front of that pin, placed and routed in the
-same way. Run 008 records the rounds and figures.
+Release 1.1 was made as an ECO on the routed database of release 1.0
+(run 008). Its stages (``flow/eco1_*.tcl``) are not in the head, and they
+build, with the ECO level and its hand-off views, from commit e00533d.
