@@ -322,8 +322,10 @@ kit. Its cases are numbered 21 to 27.
      - The assertion ``capture_after_read`` in ``linebuf`` checks that every
        capture comes exactly two edges after its own read, once per read,
        with no other read of that SRAM between.
-     - Sign-off fault ``capture_one_edge_early`` (bench fails on the
-       assertion); mutants of the capture delay
+     - Sign-off fault ``capture_one_edge_early``: every bench run fails
+       on the assertion (runs/012). Sign-off's mutant runs are built
+       without assertions, so a mutant of the capture delay is not caught
+       there
    * - 22
      - The stage budget is about 0.6 ns too kind. Scan flip-flop
        clock-to-Q and setup take about 0.75 ns and the derate on 1.5 ns of
@@ -334,8 +336,8 @@ kit. Its cases are numbered 21 to 27.
      - Release 1.1's routed layout was timed at 6.734 ns in sign-off's view
        first, the failing paths listed by unit and stage, and the added
        stages and restructurings chosen from that list.
-     - Timing map (runs/010), placed timing at 6.734 ns before routing
-       (runs/011)
+     - Timing map (runs/010), placed timing at 6.734 ns before routing,
+       +0.426 ns (runs/012)
    * - 23
      - Spare cells are cells that do not serve the function.
      - minor
@@ -343,14 +345,16 @@ kit. Its cases are numbered 21 to 27.
        decap cells, they are no part of the RTL or of the netlist's function,
        and they are counted apart from the logic cells. Without them every
        later change reopens the base layers, as release 1.1 did.
-     - Integration notes (spare cells), the floorplan and scan check
+     - Integration notes (spare cells), the floorplan and scan check and
+       its broken copies ``spare_untied`` and ``spare_output_loaded``
    * - 24
      - The split of the Sobel unit was decided in advance, while the plan
        adds a stage only where placed timing shows the path.
      - minor
      - No stage is decided in advance. Each added stage and restructuring
-       is recorded with the path that called for it.
-     - runs/011
+       is recorded with the path that called for it. One stage was added,
+       the direction stage after the Sobel unit.
+     - runs/012
    * - 25
      - The plan both keeps the 1.x clock trunk as the start and re-derives
        it.
@@ -358,14 +362,16 @@ kit. Its cases are numbered 21 to 27.
      - The method is kept (four stages, buffers at most 650 um apart, each
        clock gate fed from the trunk stage of least skew) and the trunk is
        placed again for the 2.0 outline.
-     - Clock report on the routed 2.0 layout
+     - Clock report on the routed 2.0 layout: 1.750 ns insertion, 0.250 ns
+       skew (runs/012)
    * - 26
      - The locked limits of ``espalier_shp`` still hold release 1.0's die
        area goal, which a 2.0 outline at 52% fails.
      - minor
      - The goal is out of the limits until the RTL freeze of release 2.0,
        when both levels take the 2.0 outline's figure.
-     - Both levels' ``goals``
+     - Both levels' ``goals``, once the lock takes the 2.0 outline's
+       figure (README, RTL freeze)
    * - 27
      - ``m_axis_tready`` has the same 2.28 ns as video out to reach the
        output register's enable and the FIFO control, which AXI needs in the
@@ -373,7 +379,8 @@ kit. Its cases are numbered 21 to 27.
      - minor
      - It drives no clock-gate enable and as little logic as the FIFO
        control allows, and is budgeted with the port paths.
-     - Sign-off port budgets and slack at 6.734 ns
+     - Sign-off port budgets and slack at 6.734 ns: +0.564 ns from
+       ``m_axis_tready`` (runs/012)
 
 The plan was also worked through for the following, and no case showed a
 fault: the SRAM write on the slot's middle edge with the read enable low
