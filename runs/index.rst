@@ -199,6 +199,42 @@ own record of the last whole run.
      - none
      - 0
      - 686,224 um2 (1.1)
+   * - 010
+     - release 1.1's layout at 6.734 ns
+     - sign-off slack only (timing map)
+     - -0.720
+     - not listed
+     - +0.123
+     - not routed again
+     - not run
+     - 686,224 um2 (1.1)
+   * - 011
+     - release 1.1's RTL at 6.734 ns, 32,619 cells
+     - routed, sign-off slack, clocks, electrical
+     - +0.246 (SRAM read under the 2.0 multicycle)
+     - 0
+     - +0.081
+     - none
+     - 0
+     - die 1980.00 x 1247.40 um
+   * - 012a
+     - release 2.0 RTL, 32,221 cells, at a22535d
+     - whole sign-off of both levels
+     - +0.560 (148.5 MHz), +1.947 (118 MHz, reset recovery)
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,840 um2
+   * - 012b
+     - release 2.0 RTL, fresh clone at 165b94f
+     - make signoff, both levels, recorded
+     - +0.560 (148.5 MHz), +1.947 (118 MHz); SIGNOFF PASS on both levels
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,840 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -210,4 +246,7 @@ not timed for want of a shift model; run 006b times both modes. Run 005 has
 four parts: 005a to 005c were stopped or not accepted for the reasons in
 their record, and 005d is the closure. Run 008 is the ECO of release 1.1 on
 005d's layout; its figures are at the slow corner in sign-off's view, and
-its area is the placed standard-cell area of the ECO level.
+its area is the placed standard-cell area of the ECO level. Runs 010 to 012
+belong to release 2.0: run 010 maps release 1.1's layout at 6.734 ns, run
+011 judges the 2.0 flow on release 1.1's netlist, and run 012 is the first
+full pass of the 2.0 RTL, with setup given at each grade's period.

@@ -1,20 +1,38 @@
 name,figure,value
-espalier_shp,bench_latency_cycles,19
+espalier_shp,bench_latency_cycles,20
 espalier_shp,bench_pixels_per_cycle,2
-espalier_shp,cell_area_um2,685520
-espalier_shp,core_area_um2,2.37259e+06
-espalier_shp,die_area_um2,2.44179e+06
-espalier_shp,excepted_endpoints,3984
-espalier_shp,exceptions,14
-espalier_shp,hold_slack_ns,0.112866
-espalier_shp,max_delays_ns,8.47
+espalier_shp,cell_area_um2,737837
+espalier_shp,core_area_um2,2.45726e+06
+espalier_shp,die_area_um2,2.52767e+06
+espalier_shp,excepted_endpoints,4472
+espalier_shp,exceptions,16
+espalier_shp,hold_slack_ns,0.063066
+espalier_shp,max_delays_ns,6.734
+espalier_shp,multicycles,3
 espalier_shp,period_ns,8.47
 espalier_shp,pixel_rate_mps,236.128
-espalier_shp,power_mw,61.1379
-espalier_shp,setup_slack_ns,1.01549
-espalier_shp,synth_cells,31774
-espalier_shp,timed_endpoints,26841
-espalier_shp,wire_length_um,2.04293e+06
+espalier_shp,power_mw,67.5361
+espalier_shp,setup_slack_ns,1.94694
+espalier_shp,synth_cells,32221
+espalier_shp,timed_endpoints,29594
+espalier_shp,wire_length_um,2.18534e+06
+espalier_shp_1080p120,bench_latency_cycles,20
+espalier_shp_1080p120,bench_pixels_per_cycle,2
+espalier_shp_1080p120,cell_area_um2,737837
+espalier_shp_1080p120,core_area_um2,2.45726e+06
+espalier_shp_1080p120,die_area_um2,2.52767e+06
+espalier_shp_1080p120,excepted_endpoints,4472
+espalier_shp_1080p120,exceptions,16
+espalier_shp_1080p120,hold_slack_ns,0.063066
+espalier_shp_1080p120,max_delays_ns,6.734
+espalier_shp_1080p120,multicycles,3
+espalier_shp_1080p120,period_ns,6.734
+espalier_shp_1080p120,pixel_rate_mps,297
+espalier_shp_1080p120,power_mw,84.6776
+espalier_shp_1080p120,setup_slack_ns,0.559699
+espalier_shp_1080p120,synth_cells,32221
+espalier_shp_1080p120,timed_endpoints,29594
+espalier_shp_1080p120,wire_length_um,2.18534e+06
 espalier_shp_eco1,bench_latency_cycles,19
 espalier_shp_eco1,bench_pixels_per_cycle,2
 espalier_shp_eco1,cell_area_um2,686224
