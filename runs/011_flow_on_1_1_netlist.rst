@@ -120,7 +120,7 @@ Checks
 
 ``make ci-flow``, ``floorplan-check-faults`` (seven broken copies, the two of
 the spares among them, all failing), ``scan-shift`` (eight chains),
-``equivalence`` (eqcheck, equivalent, spares in the netlist), ``early`` on
+``equivalence`` (the equivalence check proved it, spares in the netlist), ``early`` on
 both levels, ``layout`` to GDS, ``clock-report``, ``slice-report-final``,
 ``floorplan-check-final`` and ``xcheck-netlist`` passed. Not run in this
 run: the whole sign-off, the typical corner in the flow's own report (sign-off

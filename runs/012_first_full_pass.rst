@@ -159,7 +159,7 @@ Own checks on the routed layout, all passing: scan shift through the eight
 chains (1,007 cycles), the four-state check on the RTL and on the routed
 netlist, the clock report, the slice report (80 slices, widest band
 33.60 um, no register moved), the floorplan and scan check (6,907 of 6,907
-flops on 8 chains, 23 output registers, 17 spare groups), and eqcheck of the
+flops on 8 chains, 23 output registers, 17 spare groups), and the equivalence check of the
 placed netlist against the RTL. Each is shown failing on a bad input: a cut
 and a swapped chain, a netlist without resets, the database without a tree, a
 moved slice register, and seven broken DEFs, two of them of the spares.
