@@ -539,6 +539,18 @@ they exist, and the spare flops are plain flops on no scan chain, which the
 floorplan check leaves out of its chain count. ``final.v`` holds them as
 instances without loads.
 
+The groups of the routed layout are listed below, with the lower left corner
+and extent of each group's cells, its cells by type, the leaf net of ``clk``
+that its flops hang on, and which tie cell holds each input. The table is
+written from the routed database by ``flow/spare_table.tcl`` (``make
+spare-table``), and ``make spare-table-check``, which ``make signoff`` runs,
+fails when the committed table is not that of the layout just built. A copy of
+the table with one group moved fails it (``make spare-table-fault``). The
+table below was written from the final layout of run 012b (final DEF sha256
+dd99a24424ba5ae5...).
+
+.. include:: spare_cells.inc
+
 The floorplan check (``flow/check_floorplan.tcl``) fails unless every group
 holds exactly the cells of the plan, every spare cell is placed inside the
 core, every input other than a clock is on a tie cell and on no port, every

@@ -133,6 +133,39 @@ slice-report-fault: $(FINAL_DEF) $(LAYOUT_DIR)/slices.tsv
 	fi
 	grep -m1 'slices break' $(LAYOUT_DIR)/faults/moved_slice.log
 
+# table of the spare groups from the routed database; make spare-table writes it into the
+# physical plan, and spare-table-check fails when the committed table is not the layout's
+SPARE_TABLE := $(LAYOUT_DIR)/reports/spare_table.rst
+SPARE_TABLE_DOC := doc/spare_cells.inc
+.PHONY: spare-table spare-table-check spare-table-fault
+
+$(LAYOUT_STAMPS)/spare_table.sha: $(LAYOUT_DIR)/final.odb flow/spare_table.tcl $(LAYOUT_COMMON) FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^))
+
+$(SPARE_TABLE): $(LAYOUT_STAMPS)/spare_table.sha
+	SPARE_TABLE=$@ $(PNR) flow/spare_table.tcl > $(LAYOUT_LOGS)/spare_table.log 2>&1 \
+	  || { tail -5 $(LAYOUT_LOGS)/spare_table.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/spare_table.log
+
+spare-table: $(SPARE_TABLE)
+	cp $< $(SPARE_TABLE_DOC)
+
+spare-table-check: $(SPARE_TABLE)
+	diff $(SPARE_TABLE_DOC) $< > $(LAYOUT_LOGS)/spare_table_diff.log \
+	  || { head -20 $(LAYOUT_LOGS)/spare_table_diff.log; echo "FAIL $(SPARE_TABLE_DOC) is not the table of this layout"; exit 1; }
+	echo "PASS spare table: $$(grep -c '^   \* - [0-9]' $<) groups as committed"
+
+# a committed table with one group moved must fail the comparison
+spare-table-fault: $(SPARE_TABLE)
+	mkdir -p $(LAYOUT_DIR)/faults
+	awk '!done && /^   \* - [0-9]/ { print; getline; sub(/[0-9]+\.[0-9]+,/, "0.00,"); done = 1 } { print }' \
+	  $(SPARE_TABLE_DOC) > $(LAYOUT_DIR)/faults/spare_table.inc
+	if $(MAKE) --no-print-directory spare-table-check SPARE_TABLE_DOC=$(LAYOUT_DIR)/faults/spare_table.inc \
+	  > $(LAYOUT_DIR)/faults/spare_table.log 2>&1; then \
+	  echo "a moved spare group passed the spare table check"; exit 1; \
+	fi
+	grep -m1 "^FAIL" $(LAYOUT_DIR)/faults/spare_table.log
+
 # sign-off of the final layout: the command, with its own folder and any extra arguments
 # (SIGNOFF_ARGS=--record), and the project's own checks; SIGNOFF_ONLY narrows the command
 # to some groups while working, and is empty for a sign-off
