@@ -81,7 +81,8 @@ signoff: all
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	run_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
 	run_signoff signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
-	check handoff $(VIEWS_DIR)/lef_check.txt $(MAKE) $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; \
+	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
 	exit $$failed
 
 clean:

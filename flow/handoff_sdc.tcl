@@ -1,6 +1,8 @@
 source [file dirname [info script]]/handoff_setup.tcl
 
+set view $::env(VIEW_NAME)
 set mode $::env(VIEW_MODE)
+set sdc $::env(VIEW_SDC)
 set corner $::env(VIEW_CORNER)
 
 read_platform_lefs
@@ -193,17 +195,17 @@ proc run_command {file command} {
 }
 
 set ::clock_tree_built 1
-info script constraints/$mode.sdc
-replay constraints/$mode.sdc
+info script $sdc
+replay $sdc
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 read_spef [corner_spef $corner]
 
 # port delays are resolved once the parasitics are read again after the loads
-set out [open [handoff_sdc $mode $corner] w]
+set out [open [handoff_sdc $view $corner] w]
 puts $out "# $mode mode of espalier_shp at the $corner corner, written by flow/handoff_sdc.tcl from"
-puts $out "# constraints/$mode.sdc on the routed layout. Port delays count from the clock ports"
+puts $out "# $sdc on the routed layout. Port delays count from the clock ports"
 puts $out "# and include this layout's clock insertion delay at the $corner corner."
 puts $out ""
 foreach entry $written {

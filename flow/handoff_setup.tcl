@@ -30,6 +30,7 @@ proc corner_spef {corner} {
   return $::views/espalier_shp_$corner.spef
 }
 
-proc handoff_sdc {mode corner} {
-  return $::views/espalier_shp_${mode}_$corner.sdc
+# a view is a mode, with the grade where the mode's SDC depends on it (func_118mhz, shift)
+proc handoff_sdc {view corner} {
+  return $::views/espalier_shp_${view}_$corner.sdc
 }

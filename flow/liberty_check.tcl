@@ -11,7 +11,11 @@ if {$failed} {
   error "$model cannot be read: $message"
 }
 
-set cell [get_lib_cells $name/espalier_shp]
+# the library is named by mode and corner, which a grade's file name need not repeat
+set cell [get_lib_cells -quiet */espalier_shp]
+if {[llength $cell] != 1} {
+  error "$model: [llength $cell] cells espalier_shp"
+}
 set counts {}
 set timed {}
 foreach arcs [$cell timing_arc_sets] {
@@ -19,7 +23,7 @@ foreach arcs [$cell timing_arc_sets] {
   dict set timed [get_name [$arcs to]] 1
 }
 set untimed {}
-foreach pin [get_lib_pins $name/espalier_shp/*] {
+foreach pin [get_lib_pins */espalier_shp/*] {
   set pin_name [get_name $pin]
   if {[get_property $pin direction] eq "output" && ![dict exists $timed $pin_name]} {
     lappend untimed $pin_name

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/handoff_setup.tcl
 
+set view $::env(VIEW_NAME)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
@@ -8,7 +9,7 @@ read_platform_lefs
 read_corner $corner
 read_verilog $results/final.v
 link_design espalier_shp
-read_sdc [handoff_sdc $mode $corner]
+read_sdc [handoff_sdc $view $corner]
 read_spef [corner_spef $corner]
 
 set period [get_property [get_clocks clk] period]
@@ -17,6 +18,6 @@ set hold [worst_slack -min]
 report_checks -path_delay max -format full_clock_expanded -digits 4
 report_checks -path_delay min -format full_clock_expanded -digits 4
 
-set out [open $views/sdc_check_${mode}_$corner.tsv w]
+set out [open $views/sdc_check_${view}_$corner.tsv w]
 puts $out [join [list $mode $corner $period [format %.6f $setup] [format %.6f $hold]] \t]
 close $out

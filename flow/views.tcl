@@ -1,7 +1,8 @@
 source [file dirname [info script]]/handoff_setup.tcl
 
-# One session for each mode and corner. A model written with several corners loaded
+# One session for each view and corner. A model written with several corners loaded
 # takes the slow clock-to-output at every corner.
+set view $::env(VIEW_NAME)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
@@ -11,10 +12,10 @@ read_db $results/final.odb
 
 # The port drivers would be counted into every arc of the model, so it is written from a
 # copy of the hand-off SDC without them.
-set source [open [handoff_sdc $mode $corner]]
+set source [open [handoff_sdc $view $corner]]
 set text [read $source]
 close $source
-set model_sdc $views/model_${mode}_$corner.sdc
+set model_sdc $views/model_${view}_$corner.sdc
 set copy [open $model_sdc w]
 foreach line [split $text \n] {
   if {![string match "set_driving_cell *" $line]} {
@@ -26,4 +27,6 @@ read_sdc $model_sdc
 
 read_spef [corner_spef $corner]
 
-write_timing_model -library_name espalier_shp_${mode}_$corner $views/espalier_shp_${mode}_$corner.lib
+# The library is named by mode and corner alone, so that the models of the two grades can
+# be compared whole and either one handed over for both.
+write_timing_model -library_name espalier_shp_${mode}_$corner $views/espalier_shp_${view}_$corner.lib
