@@ -1,5 +1,7 @@
 # trial integration of the block from its hand-off views, run by hand and not in CI:
-#   make trial TRIAL_VIEWS=path/to/handoff
+#   make trial TRIAL_VIEWS=path/to/handoff [TRIAL_GRADES=148p5mhz]
+# The top is placed and routed once, since nothing in it depends on the grade, and timed
+# in the functional mode at each grade and in scan shift.
 TRIAL_VIEWS ?= $(HANDOFF_DIR)
 TRIAL_DIR ?= $(BUILD)/trial
 TRIAL_MARGIN ?= 300
@@ -8,13 +10,27 @@ TRIAL_STRAP_PITCH ?= 60
 TRIAL_STRAP_WIDTH ?= 2.2
 TRIAL_STRAP_OVERLAP ?= 5
 TRIAL_MODES ?= func shift
+TRIAL_GRADES ?= 118mhz 148p5mhz
+TRIAL_PERIOD_118mhz := 8.47
+TRIAL_PERIOD_148p5mhz := 6.734
 TRIAL_CORNERS := slow fast
 TRIAL_CLOCK_CORNERS := slow typ fast
-TRIAL_MODEL_func_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_func_slow.lib
-TRIAL_MODEL_func_fast ?= $(TRIAL_VIEWS)/$(DESIGN)_func_fast.lib
+
+# one functional model of each corner serves both grades
+$(foreach grade,$(TRIAL_GRADES),$(foreach corner,$(TRIAL_CORNERS),\
+  $(eval TRIAL_MODEL_func_$(grade)_$(corner) ?= $(TRIAL_VIEWS)/$(DESIGN)_func_$(corner).lib)))
 TRIAL_MODEL_shift_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_shift_slow.lib
 TRIAL_MODEL_shift_fast ?= $(TRIAL_VIEWS)/$(DESIGN)_shift_fast.lib
-TRIAL_FUNC_MODELS := $(TRIAL_MODEL_func_slow) $(TRIAL_MODEL_func_fast)
+TRIAL_FUNC_MODELS := $(sort $(foreach grade,$(TRIAL_GRADES),$(foreach corner,$(TRIAL_CORNERS),$(TRIAL_MODEL_func_$(grade)_$(corner)))))
+
+# timing sessions as mode:grade:period:corner:model
+TRIAL_TIMING := $(if $(filter func,$(TRIAL_MODES)),$(foreach grade,$(TRIAL_GRADES),$(foreach corner,$(TRIAL_CORNERS),\
+  func:$(grade):$(TRIAL_PERIOD_$(grade)):$(corner):$(TRIAL_MODEL_func_$(grade)_$(corner))))) \
+  $(if $(filter shift,$(TRIAL_MODES)),$(foreach corner,$(TRIAL_CORNERS),shift:::$(corner):$(TRIAL_MODEL_shift_$(corner))))
+
+# sign-off runs of each grade's level, whose port paths are printed beside the trial's
+TRIAL_SIGNOFF_118mhz ?= $(SIGNOFF_OUT)
+TRIAL_SIGNOFF_148p5mhz ?= $(GRADE_SIGNOFF_OUT)
 
 TRIAL_ENV = TRIAL_VIEWS=$(abspath $(TRIAL_VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR) \
   TRIAL_MARGIN=$(TRIAL_MARGIN) TRIAL_HALO=$(TRIAL_HALO) TRIAL_STRAP_PITCH=$(TRIAL_STRAP_PITCH) \
@@ -39,20 +55,24 @@ trial:
 	  step grid env_run TRIAL_GRID_DB=$(abspath $(TRIAL_DIR))/1_floorplan.odb $(PNR) flow/trial/check_grid.tcl; \
 	  step route env_run $(PNR) flow/trial/route.tcl; \
 	  for corner in $(TRIAL_CLOCK_CORNERS); do \
-	    step clock_$$corner env_run TRIAL_CORNER=$$corner $(PNR) flow/trial/clock_insertion.tcl; \
+	    step clock_$$corner env_run TRIAL_CORNER=$$corner TRIAL_GRADE=$(firstword $(TRIAL_GRADES)) \
+	      $(PNR) flow/trial/clock_insertion.tcl; \
 	  done; \
 	  if [ -f $(TRIAL_DIR)/2_route.odb ]; then \
-	    for mode in $(TRIAL_MODES); do for corner in $(TRIAL_CORNERS); do \
-	      model=$$(case $$mode/$$corner in func/slow) echo $(TRIAL_MODEL_func_slow);; func/fast) echo $(TRIAL_MODEL_func_fast);; \
-	        shift/slow) echo $(TRIAL_MODEL_shift_slow);; shift/fast) echo $(TRIAL_MODEL_shift_fast);; esac); \
-	      step timing_$${mode}_$$corner env_run TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_MODEL=$$model \
-	        $(PNR) flow/trial/timing.tcl; \
-	    done; done; \
+	    for session in $(TRIAL_TIMING); do \
+	      fields=$$IFS; IFS=:; set -- $$session; IFS=$$fields; \
+	      name=$$1$${2:+_$$2}_$$4; \
+	      step timing_$$name env_run TRIAL_MODE=$$1 TRIAL_GRADE=$$2 TRIAL_PERIOD=$$3 \
+	        TRIAL_CORNER=$$4 TRIAL_MODEL=$$5 $(PNR) flow/trial/timing.tcl; \
+	    done; \
 	  fi; \
 	fi; \
 	cat $(TRIAL_DIR)/reports/grid.txt $(TRIAL_DIR)/reports/route.txt 2>/dev/null; \
 	[ -f $(TRIAL_DIR)/route.log ] && echo "pin_access_messages $$(grep -ciE 'access point|pin access|DRT-0073' $(TRIAL_DIR)/route.log)"; \
 	for report in $(TRIAL_DIR)/reports/timing_*.txt; do [ -f $$report ] && { echo "$$(basename $$report .txt):"; sed 's/^/  /' $$report; }; done; \
+	$(if $(filter func,$(TRIAL_MODES)),$(foreach grade,$(TRIAL_GRADES),\
+	  ls $(TRIAL_DIR)/reports/ports_func_$(grade)_*.tsv > /dev/null 2>&1 && \
+	  python3 flow/trial/port_slack.py $(TRIAL_DIR)/reports $(grade) $(TRIAL_SIGNOFF_$(grade));)) \
 	if [ -n "$$failed" ]; then echo "TRIAL FAIL:$$failed"; exit 1; fi; \
 	echo "TRIAL PASS"
 

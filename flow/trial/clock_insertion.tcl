@@ -19,9 +19,9 @@ read_liberty $kit_dir/sg13g2_sram/lib/$sram_name.lib
 read_verilog $views/final.v
 link_design espalier_shp
 set ::clock_tree_built 1
-# the hand-off SDCs differ by corner only in their port delays, so the typical corner
-# takes the clocks of the slow one
-read_sdc $views/espalier_shp_func_[expr {$corner eq "typ" ? "slow" : $corner}].sdc
+# The hand-off SDCs differ by corner only in their port delays and by grade only in the clk
+# period, so the typical corner takes the clocks of the slow one, and one grade serves both.
+read_sdc $views/espalier_shp_func_$::env(TRIAL_GRADE)_[expr {$corner eq "typ" ? "slow" : $corner}].sdc
 set_propagated_clock [all_clocks]
 read_spef $views/espalier_shp_$corner.spef
 set_timing_derate -early 1.0

@@ -1,4 +1,5 @@
-create_clock -name clk -period 8.47 [get_ports clk]
+# the grade's pixel clock, set by the timing step
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_propagated_clock [get_clocks {clk pclk}]
 
@@ -6,7 +7,7 @@ set_propagated_clock [get_clocks {clk pclk}]
 # Their clocks are balanced with the block's registers, so they stand as virtual clocks at
 # the block's mean register insertion plus the chip's wire to the block's clock pin. The
 # port budgets count from that arrival.
-create_clock -name clk_chip -period 8.47
+create_clock -name clk_chip -period $clk_period
 create_clock -name pclk_chip -period 20.0
 set_clock_latency $chip_latency(clk) [get_clocks clk_chip]
 set_clock_latency $chip_latency(pclk) [get_clocks pclk_chip]

@@ -1,10 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
-# one mode at one corner, with the block's model of that mode and corner
+# one mode at one corner, with the block's model of that mode and corner, and in the
+# functional mode at one grade
 set mode $::env(TRIAL_MODE)
 set corner $::env(TRIAL_CORNER)
 set model $::env(TRIAL_MODEL)
-set name ${mode}_$corner
+set grade [expr {$mode eq "func" ? $::env(TRIAL_GRADE) : ""}]
+set name [join [concat $mode $grade $corner] _]
 set summary $reports/timing_$name.txt
 file delete $summary
 if {![file exists $model]} {
@@ -30,6 +32,25 @@ foreach clock {clk pclk} {
     error "no $clock mean insertion in $clock_file"
   }
   set chip_latency($clock) $block_mean($clock)
+}
+
+# The chip runs clk at the grade's period. The block's SDC of that grade must have the same
+# period, or its model and budgets were closed for another grade.
+if {$mode eq "func"} {
+  set clk_period $::env(TRIAL_PERIOD)
+  set block_sdc $views/espalier_shp_func_${grade}_$corner.sdc
+  if {![file exists $block_sdc]} {
+    puts "FAIL timing $name: no hand-off SDC $block_sdc"
+    exit 1
+  }
+  set source [open $block_sdc]
+  set block_period ""
+  regexp -line {^create_clock -name clk -period ([0-9.]+) } [read $source] -> block_period
+  close $source
+  if {$block_period eq "" || abs($block_period - $clk_period) > 1e-6} {
+    puts "FAIL timing $name: clk period $clk_period ns, the block's SDC has '$block_period'"
+    exit 1
+  }
 }
 read_sdc [file dirname [info script]]/$mode.sdc
 
@@ -70,11 +91,54 @@ puts $file [format "setup_wns_ns %.3f" $setup]
 puts $file [format "setup_tns_ns %.3f" [total_negative_slack -max]]
 puts $file [format "hold_wns_ns %.3f" $hold]
 puts $file [format "hold_tns_ns %.3f" [total_negative_slack -min]]
+puts $file [format "clk_period_ns %.3f" [get_property [get_clocks clk] period]]
 puts $file [format "clk_chip_latency_ns %.3f" $chip_latency(clk)]
 puts $file [format "pclk_chip_latency_ns %.3f" $chip_latency(pclk)]
 puts $file "unconstrained_endpoints $open_ends"
 close $file
 puts [read [open $summary]]
+
+# worst slack of the chip's paths through each group of block pins
+set pin_groups {
+  video_in {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}
+  s_axis_tready {s_axis_tready}
+  video_out {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}
+  m_axis_tready {m_axis_tready}
+  apb_in {paddr* psel penable pwrite pwdata*}
+  apb_out {prdata* pready pslverr}
+  resets {rst_n presetn}
+  scan_in {scan_in*}
+  scan_out {scan_out*}
+}
+set file [open $reports/ports_$name.tsv w]
+puts $file [join {group setup_ns setup_pin hold_ns hold_pin} \t]
+foreach {group patterns} $pin_groups {
+  set worst(max) {}
+  set worst(min) {}
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet u_shp/$pattern] {
+      foreach side {max min} {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && abs($slack) < 1e6 && ($worst($side) eq "" || $slack < [lindex $worst($side) 0])} {
+          set worst($side) [list $slack [get_name $pin]]
+        }
+      }
+    }
+  }
+  if {$worst(max) eq "" && $worst(min) eq ""} {
+    continue
+  }
+  set row $group
+  foreach side {max min} {
+    if {$worst($side) eq ""} {
+      lappend row untimed -
+    } else {
+      lappend row [format %.3f [lindex $worst($side) 0]] [lindex $worst($side) 1]
+    }
+  }
+  puts $file [join $row \t]
+}
+close $file
 
 set paths $reports/timing_$name.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance} -digits 3 > $paths
