@@ -3,8 +3,8 @@ Integration notes
 
 espalier_shp is delivered as a hard block for the chip's top level and
 placed as one abstract. Releases 1.0 and 1.1 are sized 1969.44 by 1239.84 um.
-Release 2.0 comes in two speed grades from one layout, whose outline follows
-its netlist (Release 2.0). This document lists what the top must provide and
+Release 2.0 comes in two speed grades from one layout of 2002.08 by
+1262.52 um (Release 2.0). This document lists what the top must provide and
 what it receives. The function is in the
 specification (specification.rst), the ports and registers in the interface
 description (interface.rst), and the layout in the physical plan
@@ -14,42 +14,56 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository into
-``build/handoff/``, with a SHA256SUMS file, after the sign-off run of the
-same layout, since the SDC check compares with it. None of them is committed.
-The views and figures of this section are those of release 1.x. The views of
-release 2.0 are not yet written.
+``build/handoff/``, with a SHA256SUMS file, after the sign-off runs of the
+same layout, since the SDC check compares with them. None of them is
+committed. The views of this section are those of release 2.0. Only the
+functional SDC depends on the grade, so it is written for each grade, with
+the grade in its name (``118mhz``, ``148p5mhz``). Every other view serves both
+grades.
 
-=====================================  =========================================
-View                                   Use
-=====================================  =========================================
-``final.gds``                          the block's layout with the kit's cells
-                                       and SRAMs merged
-``espalier_shp.lef``                   the abstract, for placement and routing
-                                       at the top
-``final.v``                            the routed netlist with the scan chains
-``espalier_shp_{slow,typ,fast}.spef``  parasitics of the routed block, with
-                                       the sign-off's capacitance scaling
-                                       (+12% at slow, -12% at fast)
-``espalier_shp_MODE_CORNER.sdc``       constraints of the routed block for
-                                       ``func`` and ``shift`` at ``slow`` and
-                                       ``fast``
-``espalier_shp_MODE_CORNER.lib``       timing models for the same four cases
-``slices.tcl``                         the bit-slice placement step
-=====================================  =========================================
+==============================================  =========================================
+View                                            Use
+==============================================  =========================================
+``final.gds``                                   the block's layout with the kit's cells
+                                                and SRAMs merged
+``espalier_shp.lef``                            the abstract, for placement and routing
+                                                at the top
+``final.v``                                     the routed netlist with the scan chains
+``espalier_shp_{slow,typ,fast}.spef``           parasitics of the routed block, with
+                                                the sign-off's capacitance scaling
+                                                (+12% at slow, -12% at fast)
+``espalier_shp_func_118mhz_CORNER.sdc``         functional constraints of the 118 MHz
+                                                grade at ``slow`` and ``fast``
+``espalier_shp_func_148p5mhz_CORNER.sdc``       functional constraints of the 148.5 MHz
+                                                grade at ``slow`` and ``fast``
+``espalier_shp_shift_CORNER.sdc``               scan shift constraints, for both grades
+``espalier_shp_func_CORNER.lib``                functional timing models, for both
+                                                grades
+``espalier_shp_shift_CORNER.lib``               scan shift timing models
+``slices.tcl``                                  the bit-slice placement step
+==============================================  =========================================
+
+The two grades' functional SDCs differ only in the period of ``clk``. The
+functional models of both grades are written, each from its own grade's
+SDC, and compared group by group, arc by arc and table by table
+(``flow/liberty_compare.py``), and ``make handoff`` fails if they differ. They
+are equal but for one value in its last printed digit (run 014), so the
+period does not enter them, and one pair is handed over for both grades.
 
 The SDCs are plain SDC with propagated clocks, and need neither the sign-off
 command's helper nor the flow's variables. Port delays are numbers counted
 from the clock ports: each one is the budget plus the clock arrival at the
 registers of that corner, so each SDC holds for its own corner only. Every
 exception keeps its reason as a comment. With ``final.v`` and the SPEF of the
-corner, each SDC gives the sign-off's worst setup and hold of its mode and
-corner within 1% of the period (``make view-checks``).
+corner, each SDC gives the worst setup and hold of its mode and corner in the
+sign-off run of its grade's level within 1% of the period
+(``make view-checks``).
 
 The functional models have no scan arcs, because ``scan_en`` is held low and
 the scan outputs are gated by it. The shift models give ``scan_in`` setup and
 hold against ``clk`` (chains 0 to 6) and ``pclk`` (chain 7), and ``clk`` and
 ``pclk`` to ``scan_out``. Each model is written in a session of its own, one
-mode and one corner, from its SDC without driving cells, and read back without
+mode, grade and corner, from its SDC without driving cells, and read back without
 a warning on its arcs. They time with the cell libraries of the OpenROAD
 platform, as the sign-off does. The models leave out the one ``-to`` exception
 of the block (the hold false path at the SRAM data inputs), which only makes
@@ -167,8 +181,8 @@ VSS     3%              0.093%             2.907%
 ======  ==============  =================  ======================
 
 The block draws 61.1 mW on the sign-off workload (run 005d), and carries
-1.5 nF of decoupling cells. The drop and power of release 2.0 are not yet
-measured. Every strap
+1.5 nF of decoupling cells. The drop and power of release 2.0 are given in
+Release 2.0. Every strap
 should be fed at both ends, since the block's share assumes every strap at
 the supply.
 
@@ -186,7 +200,7 @@ the slow and fast figures carry the sign-off's capacitance scaling. The
 project's own clock report (``flow/clock_report.tcl``), which the
 specification's limits (2.7 ns insertion, 0.6 ns skew) are checked with, read
 the router's nominal extraction at the slow corner in release 1.0 and gave
-1.627 ns and 0.319 ns.
+1.627 ns and 0.319 ns. The figures of release 2.0 are given in Release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -363,15 +377,22 @@ Trial integration
 
 ``make trial TRIAL_VIEWS=FOLDER`` places the block from a hand-off folder in a
 chip top that is 300 um larger on every side, joins each pin to a top port on
-the same edge, builds the TopMetal2 grid and its bridges onto the straps,
-routes the top and times it with the block's Liberty in each mode at slow and
-fast. It fails on a pin off its edge, a strap not joined at both ends, a
-router or DRC marker, an antenna or wiring fault, negative slack, an
-unconstrained endpoint or a missing model. The shift models are taken from
-``espalier_shp_shift_slow.lib`` and ``espalier_shp_shift_fast.lib`` in the
-folder. It is not part of CI. Run 006 records its result on the run 004
-views, and run 006b on those of run 005d. It has not been run on release 2.0,
-whose views are not yet written.
+the same edge, builds the TopMetal2 grid and its bridges onto the straps, and
+routes the top once. It then times the top with the block's Liberty at slow
+and fast, in the functional mode at each grade and in scan shift. The top's
+own SDC (``flow/trial/func.sdc``) takes the grade's ``clk`` period. Both
+grades are timed unless ``TRIAL_GRADES`` names one (``118mhz`` or
+``148p5mhz``). The trial fails on a pin off its edge, a strap not joined at
+both ends, a router or DRC marker, an antenna or wiring fault, negative slack,
+an unconstrained endpoint, a missing model, or a grade's hand-off SDC whose
+``clk`` period is not the top's. The models are taken from
+``espalier_shp_func_CORNER.lib`` and ``espalier_shp_shift_CORNER.lib`` in the
+folder. At the end it prints, for each grade, the worst slack through each
+group of block pins beside the block's own sign-off slack on the same ports,
+from the sign-off runs in ``build/signoff/final`` and
+``build/signoff/final_1080p120`` where they exist. It is not part of CI. Run
+006 records its result on the run 004 views, run 006b on those of run 005d,
+and run 014 on those of release 2.0 at both grades.
 
 Release 2.0
 -----------
@@ -379,38 +400,47 @@ Release 2.0
 Release 2.0 is a speed grade of release 1.1 for 1080p at 120 Hz. Its
 function, register map and pass-through mode are release 1.1's, bit for bit.
 The block is built once at 6.734 ns, and that one layout is signed off at two
-levels. The chip takes the level of the pixel clock it runs:
+levels. The chip takes the grade of the pixel clock it runs, and the views of
+that grade:
 
-==========================  ===========  ===================================
-Level                       ``clk``      Functional SDC
-==========================  ===========  ===================================
-``espalier_shp``            118 MHz      ``constraints/func.sdc``
-``espalier_shp_1080p120``   148.5 MHz    ``constraints/func_1080p120.sdc``
-==========================  ===========  ===================================
+==========================  =========  ===================================  ==========================================
+Level                       ``clk``    Functional SDC                       Hand-off SDC
+==========================  =========  ===================================  ==========================================
+``espalier_shp``            118 MHz    ``constraints/func.sdc``             ``espalier_shp_func_118mhz_CORNER.sdc``
+``espalier_shp_1080p120``   148.5 MHz  ``constraints/func_1080p120.sdc``    ``espalier_shp_func_148p5mhz_CORNER.sdc``
+==========================  =========  ===================================  ==========================================
 
 Each functional SDC sets only the period of ``clk`` and sources the shared
 constraints (``constraints/func_common.sdc``), so both grades have the port
 budgets given above, in nanoseconds from the mean clock arrival, and the same
-uncertainty. The bound on the ``clk`` and ``pclk`` crossings and on the
-resets is 6.734 ns in both grades. The SRAM read inside the block has a
-multicycle path of two (physical plan, Stage budget). The port paths have no
-new exception. The shift mode and its SDC are unchanged.
+uncertainty. At 148.5 MHz the block therefore keeps a smaller share of the
+period, and the chip's share is unchanged. The bound on the ``clk`` and
+``pclk`` crossings and on the resets is 6.734 ns in both grades. The SRAM
+read inside the block has a multicycle path of two (physical plan, Stage
+budget). The port paths have no new exception. The shift mode and its SDC
+are unchanged.
 
 The latency is 20 cycles at both grades, against 19 in release 1.x, by the
 first measure of the specification (Latency). The added cycle is the
 direction stage. At 148.5 MHz the 20 cycles take 134.7 ns, and at 118 MHz
 169.4 ns.
 
-Release 2.0 is a new layout, so every mask layer changes and the chip must
-place the new abstract. The figures below are from the first full layout of
-the release 2.0 RTL (run 012a, commit cb845b8). Its outline follows the
-netlist until the RTL of release 2.0 is frozen, so the outline and the pin
-coordinates can still move until then. The die area at that freeze becomes
-the die-area goal of both levels.
+Release 1.1 handed over one functional SDC for each corner, written from the
+118 MHz SDC under the name ``espalier_shp_func_CORNER.sdc``. Release 2.0
+hands over one for each grade and corner instead, under the names in the
+table above. Every other view keeps its release 1.1 name and serves both
+grades: the GDS, the abstract, the netlist, the SPEF of each corner, the
+shift SDCs and models, and the functional models
+``espalier_shp_func_CORNER.lib``. The functional models of the two grades
+were written and compared, and they are equal but for one number in its last
+printed digit (run 014, Views).
 
-The pins keep their edges, layers, order and size (0.20 by 0.72 um). The
-coordinates are pin centres from the block's lower left corner, from
-``final.def``:
+Release 2.0 is a new layout, so every mask layer changes and the chip must
+place the new abstract. The RTL of release 2.0 is frozen at commit 1f1aaff,
+and the figures below are those of its layout (run 012a, which run 012b
+rebuilt to the same final DEF). The pins keep their edges, layers, order and
+size (0.20 by 0.72 um). The coordinates are pin centres from the block's
+lower left corner, from ``final.def``:
 
 ==================================  ============================  ============================
 Item                                Release 1.1                   Release 2.0 (run 012a)
@@ -429,6 +459,11 @@ The supply straps keep their lines (VSS at 21.34 + 60k um for k = 0 to 20,
 VDD at 51.34 + 60k um for k = 0 to 19) and their width of 2.2 um, and start
 10.08 um inside the outline on the west and east edges as before.
 
+The power depends on the grade. On the sign-off workload the block draws
+84.7 mW at 148.5 MHz and 67.5 mW at 118 MHz, with a static drop of 0.133% and
+0.106% of the supply with its pins as ideal supplies (sign-off run 012b),
+which leaves 2.867% and 2.894% of the 3% limit for the chip's grid.
+
 The scan chains keep their clocks and the shift protocol. Their lengths in
 run 012a (``scan_chains.tsv``) are:
 
@@ -439,52 +474,69 @@ Clock      clk     clk     clk     clk     clk     clk     clk     pclk
 Flops      852     852     852     852     852     852     852     943
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The flow's clock report of run 012a (``clock_report.log``) gives ``clk`` an
-insertion delay of 1.750 ns, a skew of 0.250 ns and a mean arrival of
-1.699 ns at the slow corner, without the variation derates. The table of
-insertion delays by corner, which the chip balances ``clk`` with, is not yet
-measured for release 2.0.
+The chip balances ``clk`` with the upscaler and the blender on the block's
+mean register arrival, which is the same at both grades. The insertion
+delays of release 2.0 were taken from the hand-off netlist and SPEF of each
+corner by ``flow/trial/clock_insertion.tcl``, without the variation derates
+(run 014). The ``clk`` registers include the 34 spare flops.
 
-Release 2.0 carries 17 groups of spare cells for a later metal-only change
-(physical plan, Spare cells). Each group has these cells, named
-``spare_<group>_<member>`` in ``final.v``:
+.. list-table::
+   :header-rows: 1
 
-==================  ===================  =====
-Members             Cell                 Count
-==================  ===================  =====
-nand2_0, nand2_1    sg13g2_nand2_1       2
-nor2_0, nor2_1      sg13g2_nor2_1        2
-inv_0, inv_1        sg13g2_inv_1         2
-mux2_0              sg13g2_mux2_1        1
-buf_0               sg13g2_buf_2         1
-flop_0, flop_1      sg13g2_dfrbpq_1      2
-tie_0 to tie_2      sg13g2_tielo         3
-==================  ===================  =====
+   * - Clock and sinks
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``clk``, 5,998 registers and 4 SRAM clock pins
+     - slow, 1.08 V, 125 C
+     - 1.488
+     - 1.698
+     - 1.770
+     - 0.282
+   * -
+     - typical, 1.20 V, 25 C
+     - 0.948
+     - 1.087
+     - 1.141
+     - 0.193
+   * -
+     - fast, 1.32 V, -40 C
+     - 0.649
+     - 0.744
+     - 0.790
+     - 0.140
+   * - ``pclk``, 943 registers
+     - slow
+     - 0.904
+     - 1.026
+     - 1.137
+     - 0.233
+   * -
+     - typical
+     - 0.568
+     - 0.654
+     - 0.727
+     - 0.159
+   * -
+     - fast
+     - 0.375
+     - 0.441
+     - 0.491
+     - 0.116
 
-Every input but a clock is held low by the tie cells, so the flops are held
-in reset, and the flops' clock pins are on ``clk``. The spares drive nothing and are on no
-scan chain. The table gives the lower left corner of each group's cells in
-run 012a, from ``final_spares.tsv``, which lists every cell with its place.
-Each group's cells lie within 30 um east and 19 um north of that corner.
+The SRAM clock pins are the earliest ``clk`` sinks, with a mean of 1.626,
+1.042 and 0.717 ns at slow, typical and fast, and the mean of the registers
+alone is 1.698, 1.087 and 0.744 ns. The flow's clock report on the final
+database gives an insertion delay of 1.750 ns and a skew of 0.250 ns at slow
+(run 012a), within the specification's 2.7 ns and 0.6 ns.
 
-=======  ========  ========     =======  ========  ========
-Group    x (um)    y (um)       Group    x (um)    y (um)
-=======  ========  ========     =======  ========  ========
-0        494.88    257.04       9        493.92    748.44
-1        1494.72   253.26       10       744.00    756.00
-2        244.32    502.74       11       992.64    752.22
-3        495.36    502.74       12       1239.36   748.44
-4        743.52    502.74       13       1745.28   752.22
-5        994.08    502.74       14       495.84    1001.70
-6        1245.12   498.96       15       745.92    997.92
-7        1494.72   495.18       16       994.08    1005.48
-8        1746.72   502.74
-=======  ========  ========     =======  ========  ========
-
-The hand-off views of release 2.0 (abstract, timing models, SDC, parasitics
-and netlist) are not yet written. They come with a later step, and with them
-the trial integration, the clock table by corner and the comparison with
-release 1.1's views.
+Release 2.0 carries 17 groups of spare cells for a later metal-only change.
+Their cells, named ``spare_<group>_<member>`` in ``final.v``, and their places
+are given in the physical plan (Spare cells). Every input but a clock is held
+low by a tie cell, so the spare flops stay in reset, and their clock pins are
+on ``clk``. The spares drive nothing and are on no scan chain.
 
 Release 1.1
 -----------

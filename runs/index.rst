@@ -235,6 +235,24 @@ own record of the last whole run.
      - none
      - 0
      - 737,840 um2
+   * - 014
+     - views of the 012b layout, both grades
+     - hand-off views and their checks, sign-off slack of both levels
+     - +0.560 (148.5 MHz), +1.947 (118 MHz)
+     - 0
+     - +0.063
+     - not routed again
+     - not run
+     - 737,840 um2
+   * - 014 trial
+     - views of run 014, in a trial top
+     - top routed and timed, both grades and both modes
+     - +0.601 (148.5 MHz, ports), +2.337 (118 MHz, ports)
+     - 0
+     - +0.111 (ports, shift fast)
+     - none
+     - 0
+     - top 2602.08 x 1863.12 um
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
