@@ -79,6 +79,7 @@ signoff: all
 	check clock-report $(LAYOUT_LOGS)/clock_report.log $(MAKE) clock-report; \
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
+	check spare-table $(LAYOUT_LOGS)/spare_table_check.log $(MAKE) spare-table-check; \
 	run_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
 	run_signoff signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
 	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \

@@ -153,7 +153,7 @@ spare-table: $(SPARE_TABLE)
 spare-table-check: $(SPARE_TABLE)
 	diff $(SPARE_TABLE_DOC) $< > $(LAYOUT_LOGS)/spare_table_diff.log \
 	  || { head -20 $(LAYOUT_LOGS)/spare_table_diff.log; echo "FAIL $(SPARE_TABLE_DOC) is not the table of this layout"; exit 1; }
-	echo "PASS spare table: $$(grep -c '^   \* - [0-9]' $<) groups as committed"
+	echo "PASS spare table: $$(grep -c '^   \* - [0-9]' $<) groups as committed" | tee $(LAYOUT_LOGS)/spare_table_check.log
 
 # a committed table with one group moved must fail the comparison
 spare-table-fault: $(SPARE_TABLE)
