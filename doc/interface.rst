@@ -41,6 +41,10 @@ scan_out             out    8      clk     scan chain outputs, gated by scan_en
 
 AXI4-Stream rules hold on both video ports. An output beat, once valid, keeps
 its data until it is taken. ``s_axis_tready`` may fall without a transfer.
+While ``m_axis_tvalid`` is low, ``m_axis_tuser`` and ``m_axis_tlast`` carry no
+meaning and can be high, for example after the last beat of a line. From the
+first rising edge of ``clk`` after ``rst_n`` is asserted until the first output
+beat, both are low.
 
 Registers
 ---------
@@ -135,7 +139,13 @@ BYPASS waits to be taken                       still takes it, the active copy l
                                                the old staged bit or 0 when that frame's
                                                marker reaches the tracer, never a mix
                                                inside a frame. Otherwise the mode in use
-                                               stays
+                                               stays. A frame that starts as ``presetn``
+                                               meets a request already synchronized in
+                                               ``clk`` therefore runs wholly in one of
+                                               three ways: the old configuration and
+                                               mode, the new configuration with the bit
+                                               staged before the reset, or the new
+                                               configuration with 0
 ``rst_n`` during a pending commit              a taken commit is abandoned. A request
                                                still set in ``pclk`` is taken at the next
                                                frame's first beat. Otherwise NO_CONFIG

@@ -24,15 +24,19 @@ module espalier_shp_tb;
   localparam logic [7:0] OP_READ_RANGE = 8'h14;
   localparam logic [7:0] OP_POLL = 8'h15;
   localparam logic [7:0] OP_CLEAR = 8'h16;
+  localparam logic [7:0] OP_WRITE_CUT = 8'h17;
   localparam logic [7:0] OP_RSTN_LOW = 8'h20;
   localparam logic [7:0] OP_RSTN_HIGH = 8'h21;
   localparam logic [7:0] OP_PRESETN_LOW = 8'h22;
   localparam logic [7:0] OP_PRESETN_HIGH = 8'h23;
+  localparam logic [7:0] OP_RSTN_PULSE = 8'h24;
+  localparam logic [7:0] OP_TEST_MODE = 8'h25;
   localparam logic [7:0] OP_STEP = 8'h30;
   localparam logic [7:0] OP_IDLE_AFTER = 8'h31;
   localparam logic [7:0] OP_ACCEPT_WITHIN = 8'h32;
   localparam logic [7:0] OP_QUIET = 8'h33;
   localparam logic [7:0] OP_READY_WATCH = 8'h34;
+  localparam logic [7:0] OP_OUTCOME = 8'h35;
 
   // ports
   logic clk;
@@ -101,6 +105,9 @@ module espalier_shp_tb;
   int accept_bound [int];
   int accept_from [int];
   int accept_wait;
+  int outcome_first [$];
+  int outcome_count [$];
+  int outcome_base [$];
   string test_name;
   int seed;
   real period_ns;
@@ -139,6 +146,11 @@ module espalier_shp_tb;
   bit apb_reset_acted;
   bit output_held;
   logic [21:0] output_held_word;
+  bit flags_idle;
+  int flags_edges;
+  int outcome_start;
+  int outcome_end;
+  logic [63:0] outcome_live;
   bit quiet;
   bit release_offer;
   bit ready_watch;
@@ -266,12 +278,49 @@ module espalier_shp_tb;
     int last;
     int latency;
     bit continuous;
+    logic [63:0] live;
+    int chosen;
+    int other;
     if (out_index >= output_count) begin
       fail($sformatf("unexpected output beat %05x user %0d last %0d", m_axis_tdata, m_axis_tuser, m_axis_tlast));
       return;
     end
     word = outputs[out_index];
-    if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== word[21:0])
+
+    // a frame with several allowed outcomes must match one of them in every beat
+    for (int k = 0; k < outcome_first.size(); k++) begin
+      if (outcome_first[k] == out_index) begin
+        outcome_start = out_index;
+        outcome_end = out_index + outcome_count[k];
+        outcome_live = '1;
+      end
+    end
+    if (out_index >= outcome_start && out_index < outcome_end) begin
+      live = {m_axis_tuser, m_axis_tlast, m_axis_tdata} === word[21:0];
+      for (int k = 0; k < outcome_first.size(); k++) begin
+        if (outcome_first[k] == outcome_start
+            && {m_axis_tuser, m_axis_tlast, m_axis_tdata} === outputs[outcome_base[k] + out_index - outcome_start][21:0])
+          live[k + 1] = 1'b1;
+      end
+      if (outcome_live != 0 && (outcome_live & live) == 0)
+        fail($sformatf("output beat %0d: data %05x user %0d last %0d, no outcome allowed for beats %0d to %0d holds it",
+                       out_index, m_axis_tdata, m_axis_tuser, m_axis_tlast, outcome_start, outcome_end - 1));
+      outcome_live = outcome_live & live;
+      if (outcome_live != 0 && out_index == outcome_end - 1) begin
+        // 0 for the expected beats, n for the frame's nth other outcome
+        chosen = 0;
+        other = 0;
+        for (int k = 0; k < outcome_first.size(); k++) begin
+          if (outcome_first[k] == outcome_start) begin
+            other = other + 1;
+            if (!outcome_live[0] && outcome_live[k + 1] && chosen == 0)
+              chosen = other;
+          end
+        end
+        $display("output beats %0d to %0d: outcome %0d", outcome_start, out_index, chosen);
+      end
+    end
+    else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== word[21:0])
       fail($sformatf("output beat %0d: got data %05x user %0d last %0d, expected data %05x user %0d last %0d",
                      out_index, m_axis_tdata, m_axis_tuser, m_axis_tlast, word[19:0], word[21], word[20]));
     // latency counts clock edges from the input handshake to the output handshake
@@ -356,6 +405,14 @@ module espalier_shp_tb;
       if (m_axis_tvalid && m_axis_tready)
         check_output();
     end
+    if (flags_idle) begin
+      if (m_axis_tvalid)
+        flags_idle = 1'b0;
+      else if (flags_edges > 0 && (m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0))
+        fail($sformatf("m_axis_tuser %0d m_axis_tlast %0d before the first output beat after rst_n",
+                       m_axis_tuser, m_axis_tlast));
+      flags_edges = flags_edges + 1;
+    end
     if (scan_known && scan_out !== scan_first)
       fail($sformatf("scan_out changed to %02x in the functional mode", scan_out));
     if (cycle_limit > 0 && cycle > cycle_limit) begin
@@ -364,6 +421,12 @@ module espalier_shp_tb;
     end
     if (errors >= ERROR_LIMIT)
       finish_bench();
+  end
+
+  // tuser and tlast hold their reset state from the first clk edge after rst_n falls to the first output beat
+  always @(negedge rst_n) begin
+    flags_idle = 1'b1;
+    flags_edges = 0;
   end
 
   // apb
@@ -435,6 +498,23 @@ module espalier_shp_tb;
     apb_idle();
   endtask
 
+  // presetn falls in the access phase, and the master, reset with it, drops the transfer
+  task automatic apb_cut_write(input logic [11:0] address, input logic [31:0] data);
+    apb_align();
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = address;
+    pwdata = data;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    #5;
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
   task automatic clk_wait(input int count);
     repeat (count) @(posedge clk);
     #1;
@@ -469,6 +549,11 @@ module espalier_shp_tb;
           accept_from[a] = a - int'(b[31:16]);
         end
         OP_QUIET: quiet = a[0];
+        OP_OUTCOME: begin
+          outcome_first.push_back(a);
+          outcome_count.push_back(int'(b[31:16]));
+          outcome_base.push_back(int'(b[15:0]));
+        end
         OP_READY_WATCH: begin
           if (a[0]) begin
             ready_watch = 1'b1;
@@ -551,6 +636,7 @@ module espalier_shp_tb;
           if (data !== b)
             fail($sformatf("poll %03x: still %08x, expected %08x", a[11:0], data, b));
         end
+        OP_WRITE_CUT: apb_cut_write(a[11:0], b);
         OP_CLEAR: begin
           tries = 0;
           do begin
@@ -581,6 +667,22 @@ module espalier_shp_tb;
           apb_aligned = 1'b0;
         end
         OP_PRESETN_LOW: presetn = 1'b0;
+        OP_RSTN_PULSE: begin
+          // shorter than the high phase of clk, so no edge falls inside it
+          @(posedge clk);
+          #1;
+          rst_n = 1'b0;
+          s_axis_tvalid = 1'b0;
+          offering = 1'b0;
+          idle_left = 0;
+          output_held = 1'b0;
+          in_index = a;
+          out_index = int'(b);
+          #1;
+          rst_n = 1'b1;
+          apb_aligned = 1'b0;
+        end
+        OP_TEST_MODE: test_mode = a[0];
         OP_PRESETN_HIGH: begin
           apb_align();
           presetn = 1'b1;
@@ -636,6 +738,11 @@ module espalier_shp_tb;
     apb_reset_acted = 1'b0;
     output_held = 1'b0;
     output_held_word = 22'h0;
+    flags_idle = 1'b0;
+    flags_edges = 0;
+    outcome_start = 0;
+    outcome_end = 0;
+    outcome_live = '0;
     scan_known = 1'b0;
     scan_first = 8'h0;
     quiet = 1'b0;

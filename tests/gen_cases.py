@@ -62,15 +62,19 @@ OP_READ_ERROR = 0x13
 OP_READ_RANGE = 0x14
 OP_POLL = 0x15
 OP_CLEAR = 0x16
+OP_WRITE_CUT = 0x17
 OP_RSTN_LOW = 0x20
 OP_RSTN_HIGH = 0x21
 OP_PRESETN_LOW = 0x22
 OP_PRESETN_HIGH = 0x23
+OP_RSTN_PULSE = 0x24
+OP_TEST_MODE = 0x25
 OP_STEP = 0x30
 OP_IDLE_AFTER = 0x31
 OP_ACCEPT_WITHIN = 0x32
 OP_QUIET = 0x33
 OP_READY_WATCH = 0x34
+OP_OUTCOME = 0x35
 
 # time for a status or frame event to reach STATUS and FRAME_COUNT
 SETTLE_CYCLES = 64
@@ -80,6 +84,12 @@ SETTLE_CYCLES = 64
 # never low for longer than seven cycles before a frame has started
 READY_SETTLE_CYCLES = 6
 READY_SETTLE_BOUND = 7
+
+# presetn against a commit request at a frame start: cycles from the write of
+# CTRL.COMMIT to presetn, and offsets from presetn to the offer of the frame's first
+# beat (negative when presetn comes after it)
+RACE_REQUEST_CYCLES = 6
+RACE_OFFSETS = (3, 2, 1, 0, -98, -99)
 
 # cycles from the offer of a frame's first beat to its acceptance while a flush
 # line of width W runs alone, W/2 (interface description, Where requests meet)
@@ -304,6 +314,48 @@ def border_ramps(width, height, rng):
     return tiles(width, height, 12, height // 2, make)
 
 
+def outer_rises():
+    """Second differences that put the centre RADIUS samples from the pixel.
+
+    At RADIUS 2 the centre reaches the outer sample only when a first
+    difference of 1 is followed by a wide one, and then only for rises at
+    which the reciprocal rounds the centre up.
+    """
+    return [rise for rise in range(2, 1023)
+            if (m.profile_width(1 + rise, 1 + 3 * rise, 1 + 9 * rise, 0)['c8'] + 256) >> 9 == m.RADIUS]
+
+
+def far_steps(width, height, rng, rises):
+    # a rise of 1 and then a wide rise along each row or column of the tile, seen
+    # from the foot or from the top, with the wide rise drawn anew in every line
+    sector = rng.choice((0, 4, 8, 12))
+    dr, dc = m.sector_offsets(sector)[0]
+    along = [[x * dc + y * dr for x in range(width)] for y in range(height)]
+    foot = rng.randint(min(map(min, along)) + 3, max(map(max, along)) - 4)
+    top = rng.random() < 0.5
+    if top:
+        level = rng.randint(min(rises) + 1, 1023)
+        fitting = [rise for rise in rises if rise < level]
+    else:
+        level = rng.randint(0, 1022 - min(rises))
+        fitting = [rise for rise in rises if level + 1 + rise <= 1023]
+    wide = {}
+    frame = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            line = x if dr else y
+            if line not in wide:
+                wide[line] = rng.choice(fitting)
+            t = along[y][x] - foot
+            if top:
+                row.append(level if t >= 0 else level - 1 if t == -1 else level - 1 - wide[line])
+            else:
+                row.append(level if t <= 0 else level + 1 if t == 1 else level + 1 + wide[line])
+        frame.append(row)
+    return frame
+
+
 def scene(width, height, rng):
     frame = upscaled(width, height, rng, rng.choice((2, 3, 4)))
     overlay = strokes(width, height, rng, width * height // 150)
@@ -384,6 +436,21 @@ def table_reads(frame, cfg):
     return found
 
 
+def outer_reads(frame, cfg):
+    """Pixels of each lane whose centre is RADIUS samples away and whose output is not limited."""
+    height = len(frame)
+    width = len(frame[0])
+    found = [0, 0]
+    for y in range(height):
+        for x in range(width):
+            trace = m.pixel_trace(m.Window(frame, x, y, width, height), cfg)
+            if trace['bypass'] or abs(trace['ci']) != m.RADIUS:
+                continue
+            if max(0, trace['mn'] - cfg.margin) <= trace['acc'] <= min(1023, trace['mx'] + cfg.margin):
+                found[x % 2] += 1
+    return found
+
+
 # case builder
 
 class Frame:
@@ -411,6 +478,7 @@ class Case:
         self.steps = 0
         self.resets = 0
         self.configured = False
+        self.outcomes = []
         if mode_register:
             # presetn at the start of the run clears MODE
             self.staged[REG_MODE] = 0
@@ -473,6 +541,11 @@ class Case:
 
     def wait_out(self, count=None):
         self.command(OP_WAIT_OUT, len(self.expected) if count is None else count)
+
+    def outcome(self, first, beats):
+        """Beats that the expected ones from first on may be replaced with, as a whole."""
+        self.command(OP_OUTCOME, first, len(self.outcomes))
+        self.outcomes.append((first, beats))
 
     def clks(self, count):
         self.command(OP_CLKS, count)
@@ -591,7 +664,7 @@ class Case:
     # resets
 
     def pixel_reset(self, intended=None, cut=0, retake=False, meanwhile=None, apb=None, hold=0, follow=None,
-                    offer=False):
+                    offer=False, pulse=False):
         """Reset the pixel domain while the next beats of the frame are offered.
 
         intended is the whole frame that was started, and cut the number of its
@@ -600,6 +673,7 @@ class Case:
         list of beats offered from the first cycle after rst_n rises, while the
         output is watched for silence and s_axis_tready for its settle time.
         offer checks that the next beats added are offered from that cycle.
+        pulse makes the reset a pulse between two clk edges, for test_mode.
         """
         frame = self.current if self.stream.in_frame else None
         accepted = len(self.inputs)
@@ -625,14 +699,17 @@ class Case:
             self.clks(hold)
         if frame is None:
             self.wait_out()
-        self.command(OP_RSTN_LOW, len(self.inputs), len(self.expected))
-        if apb:
-            apb()
-        self.clks(4)
-        if follow:
-            self.command(OP_QUIET, 1)
-            self.command(OP_READY_WATCH, 1, READY_SETTLE_BOUND | READY_SETTLE_CYCLES << 16)
-        self.command(OP_RSTN_HIGH, 0, 1 if follow or offer else 0)
+        if pulse:
+            self.command(OP_RSTN_PULSE, len(self.inputs), len(self.expected))
+        else:
+            self.command(OP_RSTN_LOW, len(self.inputs), len(self.expected))
+            if apb:
+                apb()
+            self.clks(4)
+            if follow:
+                self.command(OP_QUIET, 1)
+                self.command(OP_READY_WATCH, 1, READY_SETTLE_BOUND | READY_SETTLE_CYCLES << 16)
+            self.command(OP_RSTN_HIGH, 0, 1 if follow or offer else 0)
         pending = self.stream.pending
         self.stream.reset()
         if retake:
@@ -646,8 +723,17 @@ class Case:
                 self.beat(*item)
             self.send()
 
-    def apb_reset(self, hold=3):
-        self.command(OP_PRESETN_LOW)
+    def apb_reset(self, hold=3, cut=None, meanwhile=None):
+        """presetn for hold pclk cycles, or from the access phase of a write of cut (address, data).
+
+        meanwhile adds commands run once presetn has fallen.
+        """
+        if cut:
+            self.command(OP_WRITE_CUT, *cut)
+        else:
+            self.command(OP_PRESETN_LOW)
+        if meanwhile:
+            meanwhile()
         self.pclks(hold)
         self.command(OP_PRESETN_HIGH)
         self.stream.status = 0
@@ -708,12 +794,22 @@ class Case:
         path = os.path.join(directory, self.name)
         os.makedirs(path, exist_ok=True)
 
+        # other outcomes follow the expected beats, each command holding its count and place
+        bases = []
+        base = len(self.expected)
+        for first, beats in self.outcomes:
+            bases.append(base)
+            base += len(beats)
+        assert base <= 1 << 16, 'output.hex too long for the outcome commands'
+
         # command, argument a, argument b
         script = [(OP_SIZES, len(self.inputs), len(self.expected))] + self.script
         header = HEADER_1_1 if self.name in RELEASE_1_1_CASES else HEADER
         with open(os.path.join(path, 'script.hex'), 'w') as f:
             f.write(header)
             for op, a, b in script:
+                if op == OP_OUTCOME:
+                    b = len(self.outcomes[b][1]) << 16 | bases[b]
                 f.write(f'{op:02x}{a:06x}{b:08x}\n')
 
         # tuser, tlast, tdata
@@ -727,6 +823,9 @@ class Case:
             f.write(header)
             for word in self.latency_words():
                 f.write(f'{word:016x}\n')
+            for first, beats in self.outcomes:
+                for tdata, tuser, tlast in beats:
+                    f.write(f'{tuser << 21 | tlast << 20 | tdata:016x}\n')
         return len(self.inputs), len(self.expected), len(self.script)
 
 
@@ -1095,6 +1194,22 @@ def case_errors():
     case.stream.status &= ~1
     case.read(REG_STATUS, case.stream.status)
     case.check_status()
+
+    # the same report at the minimum width, the early beat held back 3k cycles. The
+    # status handshake locks its phase to pclk, and three cycles of 6.734 ns are one
+    # pclk cycle and 0.2 ns, so 33 steps sweep the whole phase of pclk against clk
+    case.commit(config(rng, 24, 8), rng)
+    for k in range(33):
+        feed(case.frame_beats(scene(24, 8, rng))[:2 * 12 + 3])
+        early = len(case.inputs)
+        case.command(OP_IDLE_AFTER, early - 1, 3 * k)
+        feed(case.frame_beats(scene(24, 8, rng)))
+        case.send()
+        case.wait_sent(early + 1)
+        case.poll(REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
+        case.command(OP_CLEAR, REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
+        case.stream.status &= ~(1 << m.EVENT_TUSER_EARLY)
+        case.check_status()
     case.finish()
     return case
 
@@ -1200,6 +1315,23 @@ def case_reset():
     case.frame(scene(24, 8, rng))
     case.frame(scene(24, 8, rng))
     case.check_status()
+
+    # rst_n as a pulse between two clk edges, which test_mode lets through, while the
+    # window waits after the frame's first pair. The pair's TUSER must not reach the
+    # output after the pulse
+    case.command(OP_TEST_MODE, 1)
+    case.commit(config(rng, 24, 8, table=random_table(rng)), rng)
+    intended = scene(24, 8, rng)
+    case.frame(intended, count=2 * 12 + 2)
+    case.pixel_reset(intended, hold=40, pulse=True)
+    case.command(OP_QUIET, 1)
+    case.clks(SETTLE_CYCLES)
+    case.read(REG_STATUS, case.status())
+    case.command(OP_QUIET, 0)
+    case.command(OP_TEST_MODE, 0)
+    case.commit(config(rng, 24, 8, table=random_table(rng)), rng)
+    case.frame(scene(24, 8, rng))
+    case.check_status()
     case.finish()
     return case
 
@@ -1268,6 +1400,20 @@ def case_apb_reset():
     case.count_high += 1
     case.frame(scene(96, 8, rng))
     case.check_status()
+
+    # presetn in the access phase of a staged write: the write is lost, and the
+    # first access after the reset reads the value from before it
+    case.poll(REG_CTRL, 0)
+    for address in (REG_WIDTH, REG_HEIGHT, REG_MARGIN, REG_EDGE, REG_CONTRAST, REG_RATIO + 4 * rng.randrange(32)):
+        old = case.staged[address]
+        mask = STAGED_MASKS[address]
+        new = old
+        while not (new ^ old) & mask:
+            new = rng.randrange(1 << 32)
+        case.apb_reset(cut=(address, new))
+        case.read(address, old)
+    case.frame(scene(96, 8, rng))
+    case.check_status()
     case.finish()
     return case
 
@@ -1322,6 +1468,30 @@ def case_random():
         case.check_status()
         if backpressure:
             case.wait_out()
+
+    # random tables on steps whose centre lies RADIUS samples from the pixel, so
+    # that the wide outer difference of either side is scaled and integrated
+    rises = outer_rises()
+    case.mode(gap=10, latency=True)
+    if case.stream.pending:
+        cfg = case.stream.pending
+        case.frame(picture(cfg.width, cfg.height))
+        case.send()
+    found = [0, 0]
+    for k in range(6):
+        # these profiles read entry 0, kept below 2.0 so that few outputs saturate
+        table = random_table(rng)
+        table[0] = rng.randrange(2048)
+        cfg = config(rng, 96, 16, table=table, margin=1023, edge=0, contrast=0)
+        far = tiles(96, 16, 12, 16, lambda i, w, h: far_steps(w, h, rng, rises))
+        previous = case.frames[-1].cfg
+        case.wait_sent(len(case.inputs) - previous.width // 2 * previous.height + 10)
+        case.commit(cfg, rng)
+        case.frame(far)
+        case.send()
+        found = [total + count for total, count in zip(found, outer_reads(far, cfg))]
+    assert min(found) >= 100, f'outer differences integrated in each lane: {found}'
+    case.check_status()
     case.finish()
     return case
 
@@ -1532,6 +1702,45 @@ def case_bypass_reset():
     frame()
     frame()
     case.check_status()
+
+    # presetn as a frame start meets a commit that sets BYPASS with a new table, the
+    # request synchronized in clk, at offsets from presetn to the first beat's offer.
+    # The frame runs wholly in the old configuration, or in the new one with the
+    # staged BYPASS, or in the new one sharpened
+    for offset in RACE_OFFSETS:
+        case.wait_out()
+        old = case.stream.active.copy()
+        new = passing(edge_config(rng, width, height))
+        case.poll(REG_CTRL, 0)
+        case.stage(new, rng)
+        case.write(REG_CTRL, 1)
+        case.clks(RACE_REQUEST_CYCLES)
+        sharpened = new.copy()
+        sharpened.bypass = False
+        case.stream.commit(sharpened)
+        picture = edge_picture(width, height, rng)
+        first = len(case.expected)
+        beats = case.frame(picture)
+        for cfg in (old, new):
+            result = m.sharpen_frame(picture, cfg)
+            case.outcome(first, [(m.pack(result[b // per_line][2 * (b % per_line)],
+                                         result[b // per_line][2 * (b % per_line) + 1]), tuser, tlast)
+                                 for b, (tdata, tuser, tlast) in enumerate(beats)])
+        if offset >= 0:
+            case.apb_reset(meanwhile=lambda: (case.clks(offset), case.send()))
+        else:
+            case.send()
+            case.clks(-offset)
+            case.apb_reset()
+        # the frame start may be reported as well
+        case.count_high += 1
+        case.wait_sent()
+        case.wait_out()
+        case.poll(REG_CTRL, 0)
+        case.read(REG_MODE, 0)
+        case.commit(edge_config(rng, width, height), rng)
+        frame()
+        case.check_status()
     case.finish()
     return case
 
