@@ -235,6 +235,15 @@ own record of the last whole run.
      - none
      - 0
      - 737,840 um2
+   * - 013
+     - release 2.0 RTL, the bench grown from b17c533
+     - bench, coverage, mutants of both levels; mutants 30/30 and 20/20
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
    * - 014
      - views of the 012b layout, both grades
      - hand-off views and their checks, sign-off slack of both levels
