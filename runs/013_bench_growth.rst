@@ -230,6 +230,4 @@ Not checked
 
 Gate simulation was not run. The outcome of each race trial depends on the
 zero-delay timing of the runs, so a netlist may take other outcomes, all of
-which are allowed. Survivor 5 is caught only through ``test_mode``. The
-README's open item of the mutant score and its weakness of the ``presetn``
-race are not updated by this run.
+which are allowed. Survivor 5 is caught only through ``test_mode``.
