@@ -1108,6 +1108,20 @@ def case_errors():
         for item in beats:
             case.beat(*item)
 
+    # a cut frame, then a whole one whose first beat is early; its report is cleared
+    def early_report(cut, whole, idle=None):
+        feed(cut())
+        early = len(case.inputs)
+        if idle is not None:
+            case.command(OP_IDLE_AFTER, early - 1, idle)
+        feed(whole())
+        case.send()
+        case.wait_sent(early + 1)
+        case.poll(REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
+        case.command(OP_CLEAR, REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
+        case.stream.status &= ~(1 << m.EVENT_TUSER_EARLY)
+        case.check_status()
+
     case.frame(scene(width, height, rng))
     case.check_status()
 
@@ -1171,15 +1185,8 @@ def case_errors():
     # clear, which is as soon as the handshake has dropped its level, and must
     # then stay clear. Repeated at several phases of pclk against clk
     for k in range(6):
-        feed(case.frame_beats(scene(width, height, rng))[:2 * per_line + 3 + k])
-        early = len(case.inputs)
-        feed(case.frame_beats(scene(width, height, rng)))
-        case.send()
-        case.wait_sent(early + 1)
-        case.poll(REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
-        case.command(OP_CLEAR, REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
-        case.stream.status &= ~(1 << m.EVENT_TUSER_EARLY)
-        case.check_status()
+        early_report(lambda: case.frame_beats(scene(width, height, rng))[:2 * per_line + 3 + k],
+                     lambda: case.frame_beats(scene(width, height, rng)))
 
     # TUSER missing on consecutive beats gives one report, and a partial clear
     case.stray(2, rng)
@@ -1200,16 +1207,8 @@ def case_errors():
     # pclk cycle and 0.2 ns, so 33 steps sweep the whole phase of pclk against clk
     case.commit(config(rng, 24, 8), rng)
     for k in range(33):
-        feed(case.frame_beats(scene(24, 8, rng))[:2 * 12 + 3])
-        early = len(case.inputs)
-        case.command(OP_IDLE_AFTER, early - 1, 3 * k)
-        feed(case.frame_beats(scene(24, 8, rng)))
-        case.send()
-        case.wait_sent(early + 1)
-        case.poll(REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
-        case.command(OP_CLEAR, REG_STATUS, 1 << m.EVENT_TUSER_EARLY)
-        case.stream.status &= ~(1 << m.EVENT_TUSER_EARLY)
-        case.check_status()
+        early_report(lambda: case.frame_beats(scene(24, 8, rng))[:2 * 12 + 3],
+                     lambda: case.frame_beats(scene(24, 8, rng)), 3 * k)
     case.finish()
     return case
 
