@@ -262,6 +262,24 @@ own record of the last whole run.
      - none
      - 0
      - top 2602.08 x 1863.12 um
+   * - 015a
+     - release 2.0, fresh clone at 8d44be6
+     - make signoff, both levels, recorded; views of both grades checked
+     - +0.560 (148.5 MHz), +1.947 (118 MHz); SIGNOFF PASS on both levels
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,837 um2
+   * - 015b
+     - release 2.0, fresh clone at a338c8b
+     - make signoff with --release, both levels; views of both grades checked
+     - +0.560 (148.5 MHz), +1.947 (118 MHz); SIGNOFF PASS at the release bars
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,837 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
