@@ -323,7 +323,8 @@ kit. Its cases are numbered 21 to 27.
        capture comes exactly two edges after its own read, once per read,
        with no other read of that SRAM between.
      - Sign-off fault ``capture_one_edge_early``: every bench run fails
-       on the assertion (runs/012). Sign-off's mutant runs are built
+       on the assertion (runs/012), and it failed the bench again in the
+       release run 015b (faults 2 of 2). Sign-off's mutant runs are built
        without assertions, so a mutant of the capture delay is not caught
        there
    * - 22
@@ -337,7 +338,8 @@ kit. Its cases are numbered 21 to 27.
        first, the failing paths listed by unit and stage, and the added
        stages and restructurings chosen from that list.
      - Timing map (runs/010), placed timing at 6.734 ns before routing,
-       +0.426 ns (runs/012)
+       +0.426 ns (runs/012), routed sign-off setup +0.560 ns at
+       6.734 ns in the release run 015b
    * - 23
      - Spare cells are cells that do not serve the function.
      - minor
@@ -346,7 +348,9 @@ kit. Its cases are numbered 21 to 27.
        and they are counted apart from the logic cells. Without them every
        later change reopens the base layers, as release 1.1 did.
      - Integration notes (spare cells), the floorplan and scan check and
-       its broken copies ``spare_untied`` and ``spare_output_loaded``
+       its broken copies ``spare_untied`` and ``spare_output_loaded``, the
+       spare-cell table of the physical plan written from the routed
+       database and compared with the layout in the release run 015b
    * - 24
      - The split of the Sobel unit was decided in advance, while the plan
        adds a stage only where placed timing shows the path.
@@ -362,16 +366,16 @@ kit. Its cases are numbered 21 to 27.
      - The method is kept (four stages, buffers at most 650 um apart, each
        clock gate fed from the trunk stage of least skew) and the trunk is
        placed again for the 2.0 outline.
-     - Clock report on the routed 2.0 layout: 1.750 ns insertion, 0.250 ns
-       skew (runs/012)
+     - Clock report on the routed 2.0 layout: 1.750 ns insertion,
+       0.250 ns skew (runs/012, and the release run 015b)
    * - 26
      - The locked limits of ``espalier_shp`` still hold release 1.0's die
        area goal, which a 2.0 outline at 52% fails.
      - minor
      - The goal is out of the limits until the RTL freeze of release 2.0,
        when both levels take the 2.0 outline's figure.
-     - Both levels' ``goals``, once the lock takes the 2.0 outline's
-       figure (README, RTL freeze)
+     - Both levels' ``goals``: ``die_area_um2`` at most 2,535,000 um2,
+       2,527,666 um2 in the release run 015b
    * - 27
      - ``m_axis_tready`` has the same 2.28 ns as video out to reach the
        output register's enable and the FIFO control, which AXI needs in the
@@ -380,7 +384,8 @@ kit. Its cases are numbered 21 to 27.
      - It drives no clock-gate enable and as little logic as the FIFO
        control allows, and is budgeted with the port paths.
      - Sign-off port budgets and slack at 6.734 ns: +0.564 ns from
-       ``m_axis_tready`` (runs/012)
+       ``m_axis_tready`` (runs/012), the same layout in the release run 015b,
+       and +0.601 ns on the same path in the trial top (runs/014)
 
 The plan was also worked through for the following, and no case showed a
 fault: the SRAM write on the slot's middle edge with the read enable low

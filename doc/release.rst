@@ -5,26 +5,58 @@ Each release is named by its commit, and is rebuilt from it: a fresh clone
 checked out at that commit, with an empty build folder, then
 ``make signoff``. That builds the release's layout from its RTL, runs the
 project's own checks and the sign-off command on each of its levels, and
-writes its hand-off views. The head of the repository is the work towards
-release 2.0 and builds release 2.0's layout only.
+writes its hand-off views. The head of the repository builds release 2.0's
+layout only.
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
 Release 2.0 is a speed grade of release 1.1 for 1080p at 120 Hz: the frame of
 2200 by 1125 pixels at 120 Hz is 297 Mpixel/s, which is 148.5 MHz (6.734 ns)
 at two pixels per clock. Its function, register map and pass-through mode
-are release 1.1's, bit for bit, and its testbench and bench cases are
-release 1.1's, unchanged. It is a new base-layer release: the RTL changes
-where its timing needs it (specification, Speed grades), and the block is
-built once through the whole flow at 6.734 ns. That one layout is signed off
-at both grades, as the levels ``espalier_shp`` (118 MHz) and
-``espalier_shp_1080p120`` (148.5 MHz). The README says what is closed and
-what is open.
+are release 1.1's, bit for bit. It is a new base-layer release: the RTL
+changes where its timing needs it (specification, Speed grades), and the
+block is built once through the whole flow at 6.734 ns. That one layout is
+signed off at both grades, as the levels ``espalier_shp`` (118 MHz) and
+``espalier_shp_1080p120`` (148.5 MHz).
+
+Contents
+~~~~~~~~
+
+* The RTL frozen at commit 1f1aaff, with the SRAM read captured two edges
+  after it, the direction stage and the restructured paths of the timing map
+  (runs/010, runs/012). The latency is 20 cycles.
+* The testbench of release 1.1 with additions only (runs/013): TUSER and
+  TLAST low from ``rst_n`` to the first output beat, ``presetn`` in the
+  access phase of staged writes, random ratio tables with wide differences,
+  ``presetn`` against a synchronized ``BYPASS`` commit with the outcomes that
+  the interface description allows, and swept TUSER_EARLY reports.
+* The layout of run 012b, with 17 groups of spare cells for a later
+  metal-only change (doc/physical.rst, Spare cells).
+* The hand-off views that ``make signoff`` writes into ``build/handoff/``
+  with their checksums: GDS, the LEF abstract, the routed scan netlist, SPEF
+  at slow, typical and fast, a functional SDC for each grade at slow and
+  fast, one pair of functional Liberty models that serves both grades, and
+  the shift SDCs and models (doc/integration.rst, Release 2.0; runs/014).
 
 The ECO level of release 1.1, its patches and its stages left the head when
 release 1.1's RTL, model and case generator were folded into the tree. They
 build from commit e00533d.
+
+Sign-off
+~~~~~~~~
+
+Record run 015a is ``make signoff SIGNOFF_ARGS="--record -j 10"`` at commit
+8d44be6 in a fresh clone with an empty build folder and an empty HOME. It
+recorded ``runs/signoff.csv``, which came out unchanged. Release 2.0 is
+commit a338c8b. The release run 015b is ``make signoff
+SIGNOFF_ARGS="--release -j 8"`` at the release commit a338c8b, also in a fresh
+clone. Both levels gave ``SIGNOFF PASS`` at the release bars with nothing
+open, ``lock``, ``goals``, ``record`` and (at 148.5 MHz) ``faults`` among the
+passed checks, and every own check and every check of the hand-off views of
+both grades passed. Both runs built the final DEF of run 012b byte for byte,
+and the recorded figures were unchanged. The figures are in the README's table
+of targets, and the record is runs/015_release_2_0.rst.
 
 Release 1.1
 -----------
