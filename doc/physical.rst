@@ -547,7 +547,8 @@ spare-table``), and ``make spare-table-check``, which ``make signoff`` runs,
 fails when the committed table is not that of the layout just built. A copy of
 the table with one group moved fails it (``make spare-table-fault``). The
 table below was written from the final layout of run 012b (final DEF sha256
-dd99a24424ba5ae5...).
+dd99a24424ba5ae5...), and the release run 015b, which built the same DEF,
+compared it with its own layout.
 
 .. include:: spare_cells.inc
 

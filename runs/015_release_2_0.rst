@@ -31,8 +31,9 @@ The final DEF is again dd99a24424ba5ae5..., byte for byte.
 The release run is ``make signoff SIGNOFF_ARGS="--release -j 8"`` at commit
 a338c8b in a fresh clone beside the locked files, with an empty build folder
 and an empty HOME. Commit a338c8b is 8d44be6 with the run 013 record's last
-paragraph and the case generator's early-TUSER report written by one
-function, which writes every case byte for byte as before. It started while
+paragraph, the tools' notes of the new steps, and the case generator's
+early-TUSER report written by one function, which writes every case byte for
+byte as before. It started while
 015a's second level ran, once the first level had left ``runs/signoff.csv``
 unchanged, and took 51 minutes::
 
