@@ -34,6 +34,7 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
+include flow/eco2.mk
 include flow/trial.mk
 
 synthesis: $(NETLIST)
