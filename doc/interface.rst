@@ -41,10 +41,14 @@ scan_out             out    8      clk     scan chain outputs, gated by scan_en
 
 AXI4-Stream rules hold on both video ports. An output beat, once valid, keeps
 its data until it is taken. ``s_axis_tready`` may fall without a transfer.
-While ``m_axis_tvalid`` is low, ``m_axis_tuser`` and ``m_axis_tlast`` carry no
-meaning and can be high, for example after the last beat of a line. From the
-first rising edge of ``clk`` after ``rst_n`` is asserted until the first output
-beat, both are low.
+
+In release 2.1, ``m_axis_tuser`` and ``m_axis_tlast`` are low in every cycle
+in which ``m_axis_tvalid`` is low. This holds from the first rising edge of
+``clk`` after ``rst_n`` is asserted, and with ``test_mode`` high as well. In
+release 2.0 and earlier the two flags carry no meaning while
+``m_axis_tvalid`` is low and can be high, for example after the last beat of a
+line. They are held low only from the first rising edge of ``clk`` after
+``rst_n`` is asserted until the first output beat.
 
 Registers
 ---------
@@ -70,16 +74,21 @@ Address   Name                Access  Content
 0x020     CONTRAST_THRESHOLD  staged  bits 12:0, least zeroth moment sharpened
 0x024     MODE                staged  bit 0 BYPASS: 1 for pass-through, reset
                                       to 0 by ``presetn``
+0x028     REVISION            RO      revision of the design, 1 in release 2.1
 0x100     RATIO0 to RATIO31   staged  entry 2n in bits 11:0 and 2n+1 in bits 27:16
 to 0x17C                              of RATIOn (address 0x100 + 4n), Q2.10
 ========  ==================  ======  ===========================================
 
-The map is that of release 1.1. Release 1.0 has neither MODE nor STATUS
-bit 6 and is otherwise the same, so in release 1.0 an access to 0x024
-completes with PSLVERR. ID is the same in both releases.
+The map is that of release 2.1. Releases 2.0 and 1.1 have no REVISION and
+are otherwise the same, so in them an access to 0x028 completes with PSLVERR
+and a read of it returns zero. Software written for release 2.1 therefore
+reads revision 0 from an older block, and software written for release 2.0
+never reads 0x028. Release 1.0 also has neither MODE nor STATUS bit 6, so in
+release 1.0 an access to 0x024 completes with PSLVERR too. ID is the same in
+every release.
 
-Bits not listed read as zero and are ignored on writes. A write to ID or
-FRAME_COUNT completes with PSLVERR and changes nothing.
+Bits not listed read as zero and are ignored on writes. A write to ID,
+FRAME_COUNT or REVISION completes with PSLVERR and changes nothing.
 
 STATUS bits 4:0 are set by events and cleared by writing 1. Bits 5 and 6 are
 levels that writes leave unchanged:
@@ -102,9 +111,10 @@ Bit  Name                Set when
 Beats discarded while NO_CONFIG is 1 do not set TUSER_MISSING.
 
 Reset values: CTRL, FRAME_COUNT, STATUS bits 4:0 and MODE are zero after
-``presetn``. STATUS bits 5 and 6 follow the pixel domain, and a read decoded at
-the first or second ``pclk`` edge after the APB domain leaves reset returns
-bit 5 as 1 and bit 6 as 0 (see the specification, Resets). ``presetn`` leaves
+``presetn``. ID and REVISION are constants, which no reset changes. STATUS
+bits 5 and 6 follow the pixel domain, and a read decoded at the first or
+second ``pclk`` edge after the APB domain leaves reset returns bit 5 as 1 and
+bit 6 as 0 (see the specification, Resets). ``presetn`` leaves
 the active copy of BYPASS as it is, so afterwards the mode in use is read from
 BYPASS_ACTIVE and not from MODE. ``rst_n`` resets the active copy to 0 and
 leaves MODE as it is. The other staged registers have no reset and must all
@@ -122,6 +132,10 @@ Commit request while one is pending            PSLVERR, no new request
 Commit request with a bad staged geometry      no request, GEOMETRY_REFUSED set, no PSLVERR
 Event and a write of 1 to its STATUS bit in    the bit stays set: the event wins
 the same cycle
+Read of REVISION after a write to it           the read returns 1 without PSLVERR
+First access after ``presetn`` is a read of    it returns 1 without PSLVERR, also when
+REVISION                                       it waited in its access phase through
+                                               the reset
 ``presetn`` during a pending commit            the request is cleared, the staged values
                                                stay. If the pixel domain has taken the
                                                request it completes its loads, and COMMIT

@@ -54,7 +54,8 @@ and TUSER and TLAST are only checked against it:
   is taken as a normal pixel beat.
 
 The output frame has H lines of W/2 beats. ``m_axis_tuser`` is high on its
-first beat and ``m_axis_tlast`` on the last beat of every line.
+first beat and ``m_axis_tlast`` on the last beat of every line. Between beats
+release 2.1 holds both flags low (see Release 2.1).
 
 Window and border rule
 ----------------------
@@ -598,3 +599,27 @@ In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift
 both are 1, and ``clk`` and ``pclk`` run at 25 MHz. Scan outputs are gated by
 ``scan_en``, so they are constant in the functional mode. The pixel domain's
 flip-flops lie on chains 0 to 6 and the APB domain's on chain 7.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the function of release 2.0 in two places and nowhere
+else. It is made on release 2.0's layout by the metal and via layers alone,
+wired from the spare cells that release 2.0 placed for such a change, and
+keeps both speed grades, as the levels ``espalier_shp_eco2`` (118 MHz) and
+``espalier_shp_1080p120_eco2`` (148.5 MHz).
+
+Each output flag is the AND of its output register and the register that
+drives ``m_axis_tvalid``, formed after the registers, so that both flags are
+low whenever ``m_axis_tvalid`` is low (interface description, Ports). TDATA,
+TVALID, TREADY, every beat, the latency and the rate stay as in release 2.0.
+In release 2.0 each flag is its output register alone, which can hold it
+high between beats, for example TLAST after the last beat of a line, or TUSER
+after the first beat of a frame while the input stalls. A sink that samples
+the flags without TVALID, such as a frame-sync detector, misreads them then.
+
+The read-only register ``REVISION`` at 0x028 gives the revision of the design
+(interface description, Registers). Its read is decoded in the setup phase like
+every other read, so PRDATA and PSLVERR still leave flip-flops. ID keeps the
+value of release 2.0, because software written for release 2.0 may take
+``RADIUS`` from its low bits or compare it whole.
