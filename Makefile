@@ -35,6 +35,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
 include flow/eco2.mk
+include tools/eco2.mk
 include flow/trial.mk
 
 synthesis: $(NETLIST)
