@@ -36,6 +36,7 @@ include flow/handoff.mk
 include tools/tools.mk
 include flow/eco2.mk
 include tools/eco2.mk
+include flow/eco2_handoff.mk
 include flow/trial.mk
 
 synthesis: $(NETLIST)
