@@ -40,7 +40,8 @@ view-check-faults-eco2: $(ECO_FINAL_FILES)
 BASE_HANDOFF_DIR ?= $(HANDOFF_DIR)
 COMPARED_LIBS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).lib))
 COMPARED_SDCS := $(notdir $(HANDOFF_SDCS))
-ECO_COMPARE_SCRIPTS := flow/lef_compare.py flow/liberty_diff.py flow/liberty_compare.py flow/sdc_compare.py
+ECO_COMPARE_SCRIPTS := flow/lef_compare.py flow/liberty_diff.py flow/liberty_compare.py flow/sdc_compare.py \
+  flow/spef_diff.py
 
 $(ECO_COMPARE_DIR)/inputs.sha: $(ECO_HANDOFF_DIR)/SHA256SUMS $(ECO_COMPARE_SCRIPTS) FORCE
 	@test -f $(BASE_HANDOFF_DIR)/SHA256SUMS || { echo "no release 2.0 views in $(BASE_HANDOFF_DIR): make handoff"; exit 1; }
@@ -77,7 +78,15 @@ $(ECO_COMPARE_DIR)/sdc.txt: $(ECO_COMPARE_DIR)/inputs.sha
 	mv $@.new $@
 	cat $@
 
-ECO_COMPARISONS := $(addprefix $(ECO_COMPARE_DIR)/,views.txt lef.txt liberty_diff.txt sdc.txt)
+# nets whose parasitics changed, a report that fails only on a file it cannot read
+$(ECO_COMPARE_DIR)/spef.txt: $(ECO_COMPARE_DIR)/inputs.sha
+	for corner in slow typ fast; do \
+	  python3 flow/spef_diff.py $(BASE_HANDOFF_DIR)/$(DESIGN)_$$corner.spef $(ECO_HANDOFF_DIR)/$(DESIGN)_$$corner.spef || exit 1; \
+	done > $@.new
+	mv $@.new $@
+	cat $@
+
+ECO_COMPARISONS := $(addprefix $(ECO_COMPARE_DIR)/,views.txt lef.txt liberty_diff.txt sdc.txt spef.txt)
 
 compare-eco2: $(ECO_COMPARISONS)
 
