@@ -74,11 +74,12 @@ set changes [list \
     pins [list nand A [register_output {u_stream_out.beat_q\[21\]*}] nand B $valid inv A @nand buffer A @inv] \
     moves [list [port_buffer_pin m_axis_tlast] @buffer]] \
   revision [dict create \
-    cells {address nand2 access nand2 read nor2 data mux2 error_inverse inv error nor2} \
+    cells {access nand2 select nor2 read_inverse nand2 read inv data mux2 error_inverse inv error nor2} \
     pins [list \
-      address A [dict get $terms high_zero] address B [dict get $terms low_two] \
       access A [dict get $terms read] access B [dict get $terms middle_two] \
-      read A @address read B @access \
+      select A [dict get $terms high_nonzero] select B @access \
+      read_inverse A @select read_inverse B [dict get $terms low_two] \
+      read A @read_inverse \
       data S @read data A1 @read data A0 [register_input {u_regfile.prdata\[0\]*}] \
       error_inverse A [register_input u_regfile.pslverr*] \
       error A @error_inverse error B @read] \
@@ -156,6 +157,19 @@ proc reconnect {iterm net} {
   }
 }
 
+# the library's fanout limit, which a new load must not break
+set fanout_limit 8
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -171,6 +185,9 @@ proc added_wire {change group} {
     }
     set best Inf
     foreach net $source {
+      if {[load_count $net] >= $::fanout_limit} {
+        continue
+      }
       set best [expr {min($best, [distance $centre [pin_point [net_driver $net]]])}]
     }
     set total [expr {$total + $best}]
@@ -248,12 +265,18 @@ foreach {name change} $changes {
       set net {}
       set near Inf
       foreach candidate $source {
+        if {[load_count $candidate] >= $fanout_limit} {
+          continue
+        }
         set length [distance $centre [pin_point [net_driver $candidate]]]
         if {$length < $near} {
           set net $candidate
           set near $length
         }
       }
+    }
+    if {$net eq {}} {
+      error "$name: every net of the term on $role/$pin already drives $fanout_limit loads"
     }
     lappend touched [[$iterm getNet] getName] [$net getName]
     reconnect $iterm $net
@@ -288,8 +311,13 @@ foreach {name change} $changes {
 close $used
 close $choice
 
-# no cell of release 2.0 was added, removed, moved or resized
 set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[load_count $net] > $fanout_limit} {
+    error "net $name drives [load_count $net] loads, over the limit of $fanout_limit"
+  }
+}
 set file [open $results/1_connect_touched.txt w]
 puts $file [join $touched \n]
 close $file

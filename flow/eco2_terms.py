@@ -103,8 +103,8 @@ ready_net = ready_nets[0]
 terms = {
     # a read in its setup phase, the condition under which prdata takes a value
     'read': lambda a, b: b['psel'] and not b['pwrite'] and not (b['penable'] and b[ready_net]),
-    # paddr[11:6] == 0
-    'high_zero': lambda a, b: (a >> 4) == 0,
+    # paddr[11:6] != 0
+    'high_nonzero': lambda a, b: (a >> 4) != 0,
     # paddr[5:4] == 2'b10
     'middle_two': lambda a, b: ((a >> 2) & 3) == 2,
     # paddr[3:2] == 2'b10

@@ -102,10 +102,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The trial ECO (run 016) routed again exactly the 27 nets that it touched: 12 new nets on
+# The trial ECO (run 016) routed again exactly the 28 nets that it touched: 13 new nets on
 # the spare outputs and 15 whose pins changed (the decode terms, the flag and valid
 # registers' outputs, the old next states of prdata[0] and pslverr, and six tie nets), and
-# the router moved no neighbour. The bound of 30 leaves room for three neighbours.
+# the router moved no neighbour. The bound of 30 leaves room for two neighbours.
 [[goal]]
 figure = "nets_rerouted"
 max = 30
