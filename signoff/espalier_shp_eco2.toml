@@ -109,3 +109,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# tuser and tlast taken straight from beat_q again, as in release 2.0
+[[fault]]
+name = "flags_not_gated"
+build = '''make eco-source && sed -i -e 's/assign m_axis_tuser = beat_q\[20\] && valid_q;/assign m_axis_tuser = beat_q[20];/' -e 's/assign m_axis_tlast = beat_q\[21\] && valid_q;/assign m_axis_tlast = beat_q[21];/' build/eco2/src/rtl/stream_out.sv && grep -q "assign m_axis_tuser = beat_q\[20\];" build/eco2/src/rtl/stream_out.sv && grep -q "assign m_axis_tlast = beat_q\[21\];" build/eco2/src/rtl/stream_out.sv'''
+fails = "bench"
+
+# 0x028 decoded as in release 2.0, so REVISION answers with pslverr and zero
+[[fault]]
+name = "revision_not_decoded"
+build = '''make eco-source && sed -i -e 's/ | select_revision//' -e '/ADDR_REVISION: read_value/d' build/eco2/src/rtl/regfile.sv && grep -qF "| (pwrite & (select_id | select_frame_count))" build/eco2/src/rtl/regfile.sv && ! grep -q "ADDR_REVISION:" build/eco2/src/rtl/regfile.sv'''
+fails = "bench"
