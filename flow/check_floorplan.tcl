@@ -402,38 +402,125 @@ foreach inst [$block getInsts] {
 }
 puts "$flops flops, [dict size $on_chain] on chains"
 
+# spare cells that an ECO connected, from its report (SPARE_REPORT)
+set spare_uses {m_axis_tuser m_axis_tlast revision}
+set used_pins [dict create]
+set used_for [dict create]
+set used_rows 0
+if {[info exists ::env(SPARE_REPORT)]} {
+  set record [open $::env(SPARE_REPORT)]
+  set lines [split [string trimright [read $record] \n] \n]
+  close $record
+  if {[lindex $lines 0] ne "group\tinstance\tmaster\tpin\tnet\tuse"} {
+    fail "spare report $::env(SPARE_REPORT) does not begin with its header line"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    lassign $fields group name cell pin net use
+    if {[llength $fields] != 6 || $use ni $spare_uses} {
+      fail "spare report line not read: $line"
+      continue
+    }
+    incr used_rows
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_(\d+)_(.+)$} $name -> number member] || $number ne $group ||
+        [string match tie_* $member]} {
+      fail "spare report names $name of group $group, which is no spare gate of that group"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      fail "spare report names $name as $cell, but it is [[$inst getMaster] getName]"
+    }
+    if {[dict exists $used_pins $inst $pin]} {
+      fail "spare report lists $name/$pin twice"
+    }
+    if {[dict exists $used_for $inst] && [dict get $used_for $inst] ne $use} {
+      fail "spare report gives $name to both [dict get $used_for $inst] and $use"
+    }
+    dict set used_pins $inst $pin $net
+    dict set used_for $inst $use
+  }
+  dict for {inst pins} $used_pins {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $pins [[$iterm getMTerm] getName]]} {
+        fail "spare report lists no output of [$inst getName]"
+      }
+    }
+  }
+}
+
 # output registers at the east edge
+# The walk back from each pin passes buffers, inverters and the spare gates that the ECO
+# report names for that pin, and every register that it ends on must lie near the edge.
 set output_reach 60.0
 set output_registers 0
 foreach bterm [$block getBTerms] {
   if {![string match m_axis_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set register {}
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+  set port [$bterm getName]
+  set registers {}
+  set passed {}
+  set driven 1
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        set driven 0
+        continue
+      }
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne {} && [[$driver getMaster] isSequential]} {
+        lappend registers $driver
+      } elseif {$driver ne {} && [info exists ::env(SPARE_REPORT)] && [string match spare_* [$driver getName]]} {
+        if {![dict exists $used_for $driver] || [dict get $used_for $driver] ne $port} {
+          fail "output $port passes spare [$driver getName], which the spare report does not name for it"
+          set driven 0
+          continue
+        }
+        lappend passed $driver
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [dict exists $used_pins $driver [[$iterm getMTerm] getName]]} {
+            lappend further [$iterm getNet]
+          }
+        }
+      } elseif {$driver ne {} && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        lappend further [[$driver findITerm A] getNet]
+      } else {
+        set driven 0
       }
     }
-    if {$driver eq {} || [[$driver getMaster] isSequential]} {
-      set register $driver
-      break
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
+    set nets $further
   }
-  if {$register eq {}} {
-    fail "output [$bterm getName] is not driven by a register"
+  if {[llength $nets] || [llength $registers] == 0} {
+    set driven 0
+  }
+  dict for {inst use} $used_for {
+    if {$use eq $port && $inst ni $passed} {
+      fail "spare report names [$inst getName] for $port, but the walk from the pin does not pass it"
+    }
+  }
+  if {!$driven} {
+    fail "output $port is not driven by a register"
     continue
   }
-  lassign [box_um [$register getBBox]] x0 y0 x1 y1
-  if {$core_x1 - $x1 > $output_reach} {
-    fail [format "output register %s of %s is %.1f um from the east edge" [$register getName] [$bterm getName] [expr {$core_x1 - $x1}]]
+  set farthest 0.0
+  foreach register [lsort -unique $registers] {
+    lassign [box_um [$register getBBox]] x0 y0 x1 y1
+    set farthest [expr {max($farthest, $core_x1 - $x1)}]
+    if {$core_x1 - $x1 > $output_reach} {
+      fail [format "output register %s of %s is %.1f um from the east edge" [$register getName] $port [expr {$core_x1 - $x1}]]
+    }
+  }
+  if {[llength $passed]} {
+    puts [format "%s through %s from %s, at most %.1f um from the east edge" $port \
+      [join [lmap inst $passed {$inst getName}] {, }] [join [lmap inst [lsort -unique $registers] {$inst getName}] {, }] $farthest]
   }
   incr output_registers
 }
@@ -441,6 +528,18 @@ foreach bterm [$block getBTerms] {
 # spare cells
 # Every group holds the cells of the plan, each input on a tie cell or clk and each output
 # on nothing, inside the core, and their number is the one that the placement stage recorded.
+proc driven_by_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set planned [dict create]
 foreach {name cell pins} $spare_cells {
   dict set planned $name [list $cell $pins]
@@ -479,20 +578,19 @@ foreach inst [$block getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if {$pin eq "CLK"} {
+    if {[dict exists $used_pins $inst $pin]} {
+      set reported [dict get $used_pins $inst $pin]
+      if {$net eq "NULL" || [$net getName] ne $reported} {
+        fail "spare pin [$inst getName]/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on $reported as reported"
+      } elseif {[$iterm isInputSignal] && [driven_by_tie $net]} {
+        fail "spare input [$inst getName]/$pin is reported as used but is on a tie cell"
+      }
+    } elseif {$pin eq "CLK"} {
       if {[clock_root $iterm] ne "clk"} {
         fail "spare flop [$inst getName] is not clocked from clk"
       }
     } elseif {[$iterm isInputSignal]} {
-      set tied 0
-      if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-            set tied 1
-          }
-        }
-      }
-      if {!$tied} {
+      if {![driven_by_tie $net]} {
         fail "spare input [$inst getName]/$pin is not on a tie cell"
       }
     } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [loads $net]] || [llength [$net getBTerms]])} {
@@ -544,5 +642,9 @@ foreach script [glob [file dirname [info script]]/*.tcl] {
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] failures"
 }
-puts [format "floorplan check passed: utilization %.1f%%, %d SRAMs, %d of %d flops on 8 chains, %d output registers, %d spare groups" \
+set summary [format "floorplan check passed: utilization %.1f%%, %d SRAMs, %d of %d flops on 8 chains, %d output registers, %d spare groups" \
   $utilization [llength $srams] [dict size $on_chain] $flops $output_registers [dict size $spare_groups]]
+if {[info exists ::env(SPARE_REPORT)]} {
+  append summary [format ", %d used spare gates with %d pins as reported" [dict size $used_for] $used_rows]
+}
+puts $summary
