@@ -59,6 +59,8 @@ def main():
     removed = sorted(set(old) - set(new))
     print(f"{sys.argv[2]} against {sys.argv[1]}: {len(new)} nets, {len(changed)} changed, "
           f"{len(added)} added, {len(removed)} removed")
+    bands = [sum(1 for change, _ in changed if abs(change) > limit / 1000) for limit in (0.1, 1.0)]
+    print(f"  changed by more than 0.1 fF: {bands[0]}, by more than 1 fF: {bands[1]}")
     for change, name in changed[:SHOWN]:
         before, after = old[name], new[name]
         print(f"  {name}: {before[0] * 1000:.2f} -> {after[0] * 1000:.2f} fF ({change * 1000:+.2f}), "
