@@ -4,7 +4,8 @@ Integration notes
 espalier_shp is delivered as a hard block for the chip's top level and
 placed as one abstract. Releases 1.0 and 1.1 are sized 1969.44 by 1239.84 um.
 Release 2.0 comes in two speed grades from one layout of 2002.08 by
-1262.52 um (Release 2.0). This document lists what the top must provide and
+1262.52 um (Release 2.0). Release 2.1 changes two functions of release 2.0
+on that layout by its metal and via layers alone (Release 2.1). This document lists what the top must provide and
 what it receives. The function is in the
 specification (specification.rst), the ports and registers in the interface
 description (interface.rst), and the layout in the physical plan
@@ -393,6 +394,252 @@ from the sign-off runs in ``build/signoff/final`` and
 ``build/signoff/final_1080p120`` where they exist. It is not part of CI. Run
 006 records its result on the run 004 views, run 006b on those of run 005d,
 and run 014 on those of release 2.0 at both grades.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two changes of function (specification,
+Release 2.1). It is wired on the routed layout of release 2.0 from the spare
+cells that release 2.0 placed, by the metal and via layers alone. Every cell
+of release 2.0 keeps its master and its place, so the outline, the pins, the
+supply straps, the clock tree, the scan chains and the slices stay as they
+are, and the chip places the same abstract. Both grades remain, as the levels
+``espalier_shp_eco2`` (118 MHz) and ``espalier_shp_1080p120_eco2``
+(148.5 MHz), with the SDCs, port budgets and view names of release 2.0.
+
+=====================================  ===================================  ===================================
+Signal or register                     Release 2.0                          Release 2.1
+=====================================  ===================================  ===================================
+``m_axis_tuser``, ``m_axis_tlast``     no meaning while ``m_axis_tvalid``   low in every cycle in which
+                                       is low, and can be high then         ``m_axis_tvalid`` is low, from the
+                                                                            first ``clk`` edge after ``rst_n``
+0x028 ``REVISION``                     not decoded, an access completes     read-only, reads 1 without
+                                       with PSLVERR and reads zero          PSLVERR, a write completes with
+                                                                            PSLVERR and changes nothing
+0x000 ID                               0x5348_5000 plus RADIUS              the same
+=====================================  ===================================  ===================================
+
+A sink that samples TUSER and TLAST only with TVALID, as AXI4-Stream
+requires, sees no difference. A sink that samples the flags alone, such as a
+frame-sync detector, can rely on them from release 2.1 on. Data, valid,
+ready, every beat, the latency and the rate are those of release 2.0.
+Software tells the releases apart by reading ``REVISION``, which returns 1 in
+release 2.1 and zero with PSLVERR in every earlier release. ID keeps its
+value, because software written to release 2.0 may take RADIUS from it or
+compare it whole.
+
+Views
+~~~~~
+
+``make handoff-eco2`` writes the views of release 2.1 from the ECO's layout
+in ``build/eco2/layout/`` into ``build/eco2/handoff/``, with the names, rules
+and checks of release 2.0, and ``make view-check-faults-eco2`` breaks each
+check as for release 2.0. The SDC check compares with the sign-off runs of
+the two ECO levels in ``build/signoff/eco2`` and
+``build/signoff/eco2_1080p120`` (make variables ``ECO_SIGNOFF_OUT`` and
+``ECO_GRADE_SIGNOFF_OUT``). ``make compare-eco2`` compares every view with
+that of release 2.0 in ``build/handoff/`` and writes its reports into
+``build/eco2/compare/``, and ``make compare-eco2-faults`` shows that each
+comparison fails on a broken copy.
+
+The figures of this section are those of the views of the run 016b layout
+(final DEF sha256 1f9fd0ab315bc2f1...), checked against two slack-only
+sign-off runs of that layout, one for each ECO level:
+
+::
+
+    signoff run signoff/espalier_shp_eco2.toml --only slack -j 2 --out build/signoff/views_eco2
+    signoff run signoff/espalier_shp_1080p120_eco2.toml --only slack -j 2 --out build/signoff/views_eco2_1080p120
+
+Every view check passed. Each hand-off SDC gave the worst setup and hold of
+its mode and corner within 1.1 ps of the run of its grade's level. The
+slack figures of both runs are those of release 2.0 within 1.1 ps (setup
++1.947 ns at 118 MHz and +0.560 ns at 148.5 MHz, hold +0.063 ns), because the
+worst paths of the block do not pass the change. The functional models of the
+two grades are equal but for one number in its last printed digit at fast,
+so one pair is again handed over for both grades.
+
+=====================================  ==============================================
+View                                   Release 2.1 against release 2.0
+=====================================  ==============================================
+``final.gds``                          the wires of the change on Metal2 to Metal5
+                                       and Via1 to Via4 (see Masks)
+``espalier_shp.lef``                   the same file byte for byte
+``final.v``                            the same cells, with 13 spare cells
+                                       connected (see Spare cells)
+``espalier_shp_{slow,typ,fast}.spef``  13 new nets and one tie net fewer. At slow
+                                       1,466 nets changed their capacitance, 177 by
+                                       more than 0.1 fF and 39 by more than 1 fF
+``espalier_shp_MODE_CORNER.sdc``       the same commands, with port delays moved by
+                                       at most 0.1 ps with the clock arrival
+``espalier_shp_MODE_CORNER.lib``       the same pins, arcs and tables, with the
+                                       changes below
+``slices.tcl``                         the same file
+=====================================  ==============================================
+
+The abstract is equal because the ports keep their output buffers and
+their wires to the pins, so no pin shape and no antenna figure changes
+(``make compare-eco2``, ``lef.txt``). The SPEF changes beyond the touched
+nets are coupling to the new wires, up to 6.2 fF at slow (``net7469``). Some
+clock nets take part (``clknet_4_5__f__00411_`` gains 5.2 fF), and the
+register means of ``clk`` and ``pclk`` move by at most 1 ps, so the clock
+table of release 2.0 stands.
+
+Timing models
+~~~~~~~~~~~~~
+
+``flow/liberty_diff.py`` compares the models of the two releases arc by arc.
+The model writer starts each load axis at the pin's own capacitance, which
+the new wires move, so each table of release 2.1 is read at the points of
+the table of release 2.0. The functional models keep their 250 arcs. At slow,
+41 change by more than 1 ps, 158 by less, and 51 not at all. At fast the
+counts are 35, 164 and 51. The table gives the largest change of any entry
+of the arcs that matter to the chip (``build/eco2/compare/liberty_diff.txt``).
+A clock-to-output change is given for a rising and a falling output, on the
+late arc. The early arcs of the flags grow less, by up to 620 ps at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc of the functional model
+     - Slow
+     - Fast
+   * - ``clk`` to ``m_axis_tuser``
+     - +844 ps, +737 ps
+     - +287 ps, +253 ps
+   * - ``clk`` to ``m_axis_tlast``
+     - +798 ps, +698 ps
+     - +273 ps, +242 ps
+   * - ``clk`` to ``m_axis_tvalid``
+     - +464 ps, +395 ps
+     - +146 ps, +122 ps
+   * - ``paddr[5]`` setup
+     - +197 ps
+     - +63 ps
+   * - ``paddr[2]``, ``paddr[3]`` setup
+     - +108 ps, +91 ps
+     - +32 ps, +32 ps
+   * - ``paddr[11:6]`` setup
+     - +94 to +98 ps
+     - +34 ps
+   * - ``paddr[4]`` setup
+     - +28 ps
+     - +19 ps
+   * - ``pwdata[0]`` setup
+     - +53 ps
+     - +16 ps
+   * - ``penable``, ``pwrite``, ``psel`` hold
+     - -128 ps, -118 ps, -80 ps
+     - -50 ps, -43 ps, -29 ps
+   * - ``paddr[5]``, ``paddr[4]`` hold
+     - -75 ps, -50 ps
+     - -25 ps, -22 ps
+   * - ``paddr[6]``, ``paddr[11:7]`` hold
+     - +44 ps, +18 ps
+     - +18 ps, +1 ps
+   * - ``m_axis_tready`` hold
+     - +23 ps
+     - +3 ps
+
+The flags now pass a NAND, an inverter and a buffer of a spare group about
+210 um west of the output registers, and ``valid_q`` drives the NANDs of both
+groups, so the arcs of the three ports grow. With an ideal clock edge and the
+least load, the clock-to-output of ``m_axis_tuser`` at slow rises from 2.20
+to 3.04 ns and that of ``m_axis_tvalid`` from 2.26 to 2.72 ns. The block's
+own sign-off slack on ``m_axis_*`` at 148.5 MHz and slow falls from +1.630 to
++0.806 ns, and the output budget of 4.2 ns still holds. The ``REVISION``
+decode reads the APB decode terms of ``paddr[11:2]``, ``psel``, ``penable``
+and ``pwrite``, and the next state of ``prdata[0]``, so the setup of those
+inputs grows and most of their holds fall. The worst setup among them,
+``paddr[5]`` at slow, rises from 4.30 to 4.50 ns at zero input slew, well
+inside what the APB budget of 9.0 ns leaves of the 20 ns period. Every other
+arc changes by 10 ps or less, but for ``clk`` to ``scan_out[4]`` in the shift
+model at slow (+21 ps). The output pins ``m_axis_*`` gain up to
+0.05 fF of capacitance and ``pclk`` loses 0.02 fF.
+
+Masks
+~~~~~
+
+``flow/mask_list.py`` (``make mask-list-eco2``) compares the two GDS files
+layer by layer and lists the layers that differ
+(``build/eco2/checks/reports/mask_list.tsv``). The chip team remakes the
+masks of the eight layers that the change draws on and reuses every other
+mask:
+
+=========  ===============  ============================
+Layer      GDS layer        Area changed (um2)
+=========  ===============  ============================
+Metal2     10/0             53.9
+Via1       19/0             0.7
+Via2       29/0             3.5
+Metal3     30/0             117.8
+Via3       49/0             1.2
+Metal4     50/0             251.2
+Via4       66/0             1.0
+Metal5     67/0             346.2
+=========  ===============  ============================
+
+The area changed is that of the difference of the two layers. Cont, Metal1,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are equal, and so is every layer
+below Metal1. That the base layers are unchanged is the rule of the sign-off
+of the ECO levels (``[frozen]`` ``base_layers``), and the list is given for
+the hand-off only.
+
+Spare cells
+~~~~~~~~~~~
+
+The change takes 13 of the 170 logic cells of the 17 spare groups, in three
+groups (``build/eco2/layout/spares_used.tsv``). The inputs of the cells used
+are moved off their tie cells, and the tie cells stay.
+
+=====  ====================  =========================================  ===========================================
+Group  Lower left (um)       Cells used                                 Cells left
+=====  ====================  =========================================  ===========================================
+1      1494.72, 253.26       2 nand2_1, 2 nor2_1, 2 inv_1, 1 mux2_1     1 buf_2, 2 dfrbpq_1
+                             (``REVISION``)
+8      1746.72, 502.74       1 nand2_1, 1 inv_1, 1 buf_2                2 dfrbpq_1, 1 inv_1, 1 mux2_1, 1 nand2_1,
+                             (``m_axis_tlast``)                         2 nor2_1
+13     1745.28, 752.22       1 nand2_1, 1 inv_1, 1 buf_2                2 dfrbpq_1, 1 inv_1, 1 mux2_1, 1 nand2_1,
+                             (``m_axis_tuser``)                         2 nor2_1
+=====  ====================  =========================================  ===========================================
+
+The 14 other groups keep all their cells. A later metal-only change has 157
+spare cells left: 15 buf_2, 34 dfrbpq_1, 30 inv_1, 16 mux2_1, 30 nand2_1 and
+32 nor2_1. Near the video outputs only the inverters, NANDs, NORs,
+multiplexers and flops of groups 8 and 13 remain, and no buffer.
+
+Trial integration
+~~~~~~~~~~~~~~~~~
+
+``make trial-eco2`` ran the trial integration on the views of release 2.1 at
+both grades and passed. The figures of release 2.0 are those of run 014,
+which the same trial gave again on views that ``make handoff-eco2`` wrote
+from release 2.0's layout:
+
+==============================================  ====================  ====================
+Figure                                          Release 2.0           Release 2.1
+==============================================  ====================  ====================
+Router, check_drc markers, antennas             0, 0, 0               0, 0, 0
+VDD / VSS straps joined at both ends            20 of 20 / 21 of 21   20 of 20 / 21 of 21
+func at 118 MHz, slow: setup, hold (ns)         +2.337, +0.402        +2.335, +0.403
+func at 148.5 MHz, slow: setup, hold (ns)       +0.601, +0.402        +0.599, +0.403
+func at both grades, fast: hold (ns)            +0.128                +0.128
+shift slow: setup, hold (ns)                    +23.841, +0.382       +23.837, +0.383
+``m_axis_*`` setup at 148.5 MHz, slow (ns),     +1.618 / +1.630       +0.833 / +0.806
+trial / block
+``m_axis_*`` setup at 118 MHz, slow (ns),       +3.354 / +3.366       +2.569 / +2.542
+trial / block
+APB in setup at slow, trial / block (ns)        +4.841 / +4.872       +4.837 / +4.869
+``clk`` and ``pclk`` register means, slow (ns)  1.698, 1.026          1.698, 1.027
+==============================================  ====================  ====================
+
+The worst path at the top is still ``m_axis_tready`` into the output FIFO.
+The video outputs lose 0.785 ns at the top and 0.824 ns in the block, and
+keep more than 0.8 ns at 148.5 MHz.
+
+The whole sign-off of the two ECO levels had not run on this layout when
+these views were taken, and their SDC check was made against the slack-only
+runs above. Power and IR drop were not run again for release 2.1.
 
 Release 2.0
 -----------
