@@ -8,8 +8,9 @@ ECO_FINAL_FILES := $(addprefix $(ECO_FINAL_DIR)/,final.odb final.def final.v fin
 
 # The sub-make points the 2.0 rules at the ECO's folder. The final files there are the
 # ECO's own, so each is given with -o, or the 2.0 stage rules behind them would build the
-# whole 2.0 layout in that folder. Stamps and logs go to the views folder, so that nothing
-# is written beside the ECO's database.
+# whole 2.0 layout in that folder. The sub-make warns that the ECO's rules override the 2.0
+# recipes of these files, and with -o neither runs. Stamps and logs go to the views folder,
+# so that nothing is written beside the ECO's database.
 ECO_HANDOFF_ARGS = --no-print-directory $(addprefix -o ,$(ECO_FINAL_FILES)) \
   LAYOUT_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
   LAYOUT_STAMPS=$(ECO_VIEWS_DIR)/stamps LAYOUT_LOGS=$(ECO_VIEWS_DIR)/logs STAMPS=$(ECO_VIEWS_DIR)/stamps \
