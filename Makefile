@@ -35,6 +35,8 @@ include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
 include flow/eco2.mk
+include flow/eco2_checks.mk
+include tools/eco2_sim.mk
 include tools/eco2.mk
 include flow/eco2_handoff.mk
 include flow/trial.mk
