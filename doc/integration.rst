@@ -606,7 +606,8 @@ Group  Lower left (um)       Cells used                                 Cells le
 The 14 other groups keep all their cells. A later metal-only change has 157
 spare cells left: 15 buf_2, 34 dfrbpq_1, 30 inv_1, 16 mux2_1, 30 nand2_1 and
 32 nor2_1. Near the video outputs only the inverters, NANDs, NORs,
-multiplexers and flops of groups 8 and 13 remain, and no buffer.
+multiplexers and flops of groups 8 and 13 remain, and no buffer. The physical
+plan lists every group with the cells it has left (Release 2.1 ECO).
 
 Trial integration
 ~~~~~~~~~~~~~~~~~
