@@ -24,7 +24,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-all: synthesis ci-flow equivalence layout views
+all: synthesis ci-flow equivalence layout views eco2 eco2-synthesis views-eco2
 
 .DELETE_ON_ERROR:
 .PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
@@ -62,7 +62,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function_1080p120
 
-ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
+ci: model-test function function-eco2 xcheck xcheck-eco2 ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
 
 signoff: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
@@ -73,10 +73,18 @@ signoff: all
 	}; \
 	run_signoff() { \
 	  name=$$1; config=$$2; out=$$3; \
-	  echo "running the sign-off command on $$config into $$out"; \
 	  if signoff run $$config --out $$out $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
-	  echo "$$result  $$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
+	    > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$$name.verdict; \
+	}; \
+	signoff_pair() { \
+	  echo "running the sign-off command on $$2 into $$3 and on $$5 into $$6"; \
+	  rm -f $(SIGNOFF_LOGS)/$$1.verdict $(SIGNOFF_LOGS)/$$4.verdict; \
+	  run_signoff $$1 $$2 $$3 & run_signoff $$4 $$5 $$6 & wait; \
+	  for name in $$1 $$4; do \
+	    result=$$(cat $(SIGNOFF_LOGS)/$$name.verdict 2>/dev/null || echo FAIL); \
+	    [ "$$result" = PASS ] || failed=1; \
+	    echo "$$result  $$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
+	  done; \
 	}; \
 	check scan-shift $(SCAN_DIR)/scan_shift.log $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	check xcheck $(XCHECK_DIR)/xcheck.log $(MAKE) xcheck; \
@@ -85,10 +93,23 @@ signoff: all
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	check spare-table $(LAYOUT_LOGS)/spare_table_check.log $(MAKE) spare-table-check; \
-	run_signoff signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT); \
-	run_signoff signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
+	check eco2-start $(SIGNOFF_LOGS)/eco2-start.log $(MAKE) eco2-start-check; \
+	check eco2-equivalence $(ECO_EQUIV_DIR)/run.log $(MAKE) eco2-equivalence; \
+	check eco2-ports $(SIGNOFF_LOGS)/eco2-ports.log $(MAKE) eco2-ports; \
+	check scan-shift-eco2 $(ECO2_SCAN_DIR)/scan_shift.log $(MAKE) scan-shift-eco2; \
+	check xcheck-eco2 $(XCHECK_ECO2_DIR)/xcheck.log $(MAKE) xcheck-eco2; \
+	check xcheck-netlist-eco2 $(XCHECK_ECO2_NETLIST_DIR)/xcheck.log $(MAKE) xcheck-netlist-eco2; \
+	check clock-report-eco2 $(ECO_CHECK_LOGS)/clock_report.log $(MAKE) clock-report-eco2; \
+	check slice-report-eco2 $(ECO_CHECK_LOGS)/slices.log $(MAKE) slice-report-eco2; \
+	check floorplan-check-eco2 $(ECO_CHECK_LOGS)/floorplan_check.log $(MAKE) floorplan-check-eco2; \
+	check spare-table-eco2 $(ECO_CHECK_LOGS)/spare_table_check.log $(MAKE) spare-table-eco2-check; \
+	check mask-list-eco2 $(SIGNOFF_LOGS)/mask-list-eco2.log $(MAKE) mask-list-eco2; \
+	signoff_pair signoff-eco2 $(ECO_CONFIG) $(ECO_SIGNOFF_OUT) signoff-eco2-1080p120 $(ECO_GRADE_CONFIG) $(ECO_GRADE_SIGNOFF_OUT); \
+	signoff_pair signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT) signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
 	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	  GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
+	check handoff-eco2 $(SIGNOFF_LOGS)/handoff-eco2.log $(MAKE) -k handoff-eco2; \
+	check compare-eco2 $(SIGNOFF_LOGS)/compare-eco2.log $(MAKE) -k compare-eco2; \
 	exit $$failed
 
 clean:
