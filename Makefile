@@ -93,9 +93,9 @@ signoff: all
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	check spare-table $(LAYOUT_LOGS)/spare_table_check.log $(MAKE) spare-table-check; \
-	check eco2-start $(SIGNOFF_LOGS)/eco2-start.log $(MAKE) eco2-start-check; \
+	check eco2-start $(SIGNOFF_LOGS)/eco2-start.log $(MAKE) --no-print-directory eco2-start-check; \
 	check eco2-equivalence $(ECO_EQUIV_DIR)/run.log $(MAKE) eco2-equivalence; \
-	check eco2-ports $(SIGNOFF_LOGS)/eco2-ports.log $(MAKE) eco2-ports; \
+	check eco2-ports $(ECO_LAYOUT)/reports/ports_compare.txt $(MAKE) --no-print-directory eco2-ports; \
 	check scan-shift-eco2 $(ECO2_SCAN_DIR)/scan_shift.log $(MAKE) scan-shift-eco2; \
 	check xcheck-eco2 $(XCHECK_ECO2_DIR)/xcheck.log $(MAKE) xcheck-eco2; \
 	check xcheck-netlist-eco2 $(XCHECK_ECO2_NETLIST_DIR)/xcheck.log $(MAKE) xcheck-netlist-eco2; \
@@ -103,13 +103,13 @@ signoff: all
 	check slice-report-eco2 $(ECO_CHECK_LOGS)/slices.log $(MAKE) slice-report-eco2; \
 	check floorplan-check-eco2 $(ECO_CHECK_LOGS)/floorplan_check.log $(MAKE) floorplan-check-eco2; \
 	check spare-table-eco2 $(ECO_CHECK_LOGS)/spare_table_check.log $(MAKE) spare-table-eco2-check; \
-	check mask-list-eco2 $(SIGNOFF_LOGS)/mask-list-eco2.log $(MAKE) mask-list-eco2; \
+	check mask-list-eco2 $(ECO_CHECK_LOGS)/mask_list.log $(MAKE) --no-print-directory mask-list-eco2; \
 	signoff_pair signoff-eco2 $(ECO_CONFIG) $(ECO_SIGNOFF_OUT) signoff-eco2-1080p120 $(ECO_GRADE_CONFIG) $(ECO_GRADE_SIGNOFF_OUT); \
 	signoff_pair signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT) signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
 	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	  GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
-	check handoff-eco2 $(SIGNOFF_LOGS)/handoff-eco2.log $(MAKE) -k handoff-eco2; \
-	check compare-eco2 $(SIGNOFF_LOGS)/compare-eco2.log $(MAKE) -k compare-eco2; \
+	check handoff-eco2 $(SIGNOFF_LOGS)/handoff-eco2.log $(MAKE) --no-print-directory -k handoff-eco2; \
+	check compare-eco2 $(SIGNOFF_LOGS)/compare-eco2.log $(MAKE) --no-print-directory -k compare-eco2; \
 	exit $$failed
 
 clean:
