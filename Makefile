@@ -108,8 +108,8 @@ signoff: all
 	signoff_pair signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT) signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
 	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	  GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
-	check handoff-eco2 $(SIGNOFF_LOGS)/handoff-eco2.log $(MAKE) --no-print-directory -k handoff-eco2; \
-	check compare-eco2 $(SIGNOFF_LOGS)/compare-eco2.log $(MAKE) --no-print-directory -k compare-eco2; \
+	check handoff-eco2 $(ECO_VIEWS_DIR)/view_checks.txt $(MAKE) --no-print-directory -k handoff-eco2; \
+	check compare-eco2 $(ECO_COMPARE_DIR)/lef.txt $(MAKE) --no-print-directory -k compare-eco2; \
 	exit $$failed
 
 clean:
