@@ -49,10 +49,13 @@ ci-flow: $(CI_FLOW_NETLIST) $(CI_FLOW_CHECKS)
 
 equivalence: $(EQUIV_DIR)/passed
 
-# both grades read the one layout
+# both grades read the one layout, and release 2.1's levels the same placed database,
+# whose routed form the ECO changes only in metal
 early: $(CI_FLOW_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
 	signoff run $(GRADE_CONFIG) --early $(CI_FLOW_DEF)
+	signoff run $(ECO_CONFIG) --early $(CI_FLOW_DEF)
+	signoff run $(ECO_GRADE_CONFIG) --early $(CI_FLOW_DEF)
 
 # the checks of every landing
 model-test:
