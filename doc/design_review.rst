@@ -6,7 +6,8 @@ working concrete cases through it. Each fault that a case showed is listed
 below with the change it caused and the test or run that covers it. A second
 reading of the plan added cases R1 to R5, the review of the RADIUS 2 change
 cases C1 to C4, the review of the release 1.1 ECO plan cases 16 to 20, and
-the review of the release 2.0 plan cases 21 to 27.
+the review of the release 2.0 plan cases 21 to 27, and the review of the
+release 2.1 plan cases 28 to 31.
 Bench runs are named by their plusargs (tb/espalier_shp_tb.sv).
 
 Findings
@@ -284,6 +285,55 @@ staged data.
      - The bound is set from a trial ECO and given with its reason. The
        trial touched 77 nets and the router rerouted 89; the bound is 120.
      - Goals of the ECO level (runs/008)
+   * - 28
+     - The floorplan check fails on the ECO's database. Its walk back from
+       each ``m_axis_*`` pin follows only buffers and inverters to a flop,
+       so with the pin driven by ``buf_2``, ``inv_1`` and ``nand2_1`` it
+       stops at the NAND and reports ``m_axis_tuser`` and ``m_axis_tlast``
+       as not driven by a register.
+     - serious
+     - The check reads the ECO's report of used spares. Its walk passes
+       through the spare gates that the report names for that pin, and the
+       60 um rule applies to the registers behind them (``beat_q[20]``,
+       ``beat_q[21]``, ``valid_q``).
+     - ``make signoff``'s floorplan check on the ECO's final DEF
+       (runs/017, release run 018b); a copy of the report without
+       ``spare_13_nand2_0`` fails it (``make floorplan-check-eco2-fault``),
+       and the check without the report fails the ECO's DEF as the case
+       says
+   * - 29
+     - Putting the revision into ID bits 7:4 breaks software written to
+       release 2.0: a driver reads RADIUS 18 from 0x5348_5012 and rejects
+       the block, and one that compares ID whole does not find it.
+     - serious
+     - ID keeps its value. The revision is a new read-only register
+       ``REVISION`` at 0x028, which reads 1. Older releases answer 0x028
+       with PSLVERR and zero.
+     - The patched bench reads ID unchanged and ``REVISION`` as 1 without
+       PSLVERR, as the first access after ``presetn``, and writes it
+       expecting PSLVERR, in every run; the sign-off fault
+       ``revision_not_decoded`` fails all twelve runs at both ECO levels
+       (runs/017)
+   * - 30
+     - A mask comparison that fails when a layer below Metal1 differs
+       repeats sign-off's ``[frozen]`` ``base_layers`` check.
+     - minor
+     - The comparison only lists the metal and via layers that differ, for
+       the hand-off, and fails only on a GDS it cannot read. The base
+       layers are left to ``[frozen]``.
+     - ``frozen`` of both ECO levels (runs/017, release run 018b);
+       ``make mask-list-eco2`` lists Via1 to Metal5, in the integration
+       notes (Release 2.1)
+   * - 31
+     - ``valid_q`` must reach both spare groups, about 430 um of new wire on
+       the net that drives ``m_axis_tvalid``, so its arc changes too, not
+       only the flags'.
+     - minor
+     - The plan and the integration notes say that the ``m_axis_tvalid``
+       arc changes, and its slack is reported beside the flags'.
+     - Trial ECO (runs/016): ``m_axis_tvalid`` +1.557 to +1.069 ns at
+       148.5 MHz; sign-off port slack of both ECO levels (runs/017); trial
+       integration on the 2.1 views at both grades
 
 The plan was also worked through for the following, and no case showed a
 fault: the pass-through path to the output (the unclamped centre sample

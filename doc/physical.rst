@@ -569,3 +569,64 @@ Release 1.1 ECO
 Release 1.1 was made as an ECO on the routed database of release 1.0
 (run 008). Its stages (``flow/eco1_*.tcl``) are not in the head, and they
 build, with the ECO level and its hand-off views, from commit e00533d.
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 is wired on release 2.0's final routed database from its spare
+cells, by the metal and via layers alone (doc/specification.rst, Release
+2.1). No cell is added, removed, moved or resized, and fill, decap, tie
+cells and the clock tree stay as they are. ``make eco2`` first checks that
+the release 2.0 final DEF it starts from has the released sha256
+(dd99a24424ba5ae5...), then runs three stages into ``build/eco2/layout``.
+
+================  ==========================  ===========================================
+Stage             Script                      Work
+================  ==========================  ===========================================
+terms             ``flow/eco2_terms.py``      finds the register file's decode nets by
+                                              their function over the APB inputs
+1_connect         ``flow/eco2_connect.tcl``   takes a spare group for each change and
+                                              wires it
+2_route           ``flow/eco2_route.tcl``     routes the touched nets again
+final             ``flow/eco2_final.tcl``     writes the database, DEF and netlist
+================  ==========================  ===========================================
+
+The changes are written in ``flow/eco2_connect.tcl`` as lists of spare cells
+by role and type, the net each of their pins joins, and the existing pins
+that move onto their outputs. The registers and ports are found by name and
+the decode terms by function, so no net name of the 2.0 netlist is written
+in the script. Each change takes the spare group that has its cells free
+and adds the least wire, counted from the group to the driver of each net it
+reads and to each pin it moves. A term net that already drives eight inputs,
+the library's fanout limit, is not used, and the stage fails if any net it
+touches ends above the limit.
+
+==============  =====  ============================================  ===============
+Change          Group  Spare cells                                   Added wire
+==============  =====  ============================================  ===============
+m_axis_tuser    13     nand2_0, inv_0, buf_0                         about 930 um
+m_axis_tlast    8      nand2_0, inv_0, buf_0                         about 1,150 um
+REVISION        1      nand2_0, nand2_1, nor2_0, nor2_1, inv_0,      about 620 um
+                       inv_1, mux2_0
+==============  =====  ============================================  ===============
+
+Each flag is the NAND of its output register and ``valid_q``, inverted, and
+the group's ``buf_2`` drives the return to the port's output buffer. A group
+has one buffer, so the flags take two groups. The REVISION read is
+``read & paddr[11:6] == 0 & paddr[5:4] == 2'b10 & paddr[3:2] == 2'b10``,
+built from nets that release 2.0 already has. The multiplexer makes
+``prdata[0]``'s next state the old one or the REVISION read, and a NOR with
+the inverted old next state takes the read out of ``pslverr``'s.
+``spares_used.tsv`` lists every pin that the ECO connected, with its net and
+change, and the floorplan check reads it.
+
+The route stage destroys the wires of every touched net, marks the nets for
+the incremental global route, and routes in detail with the layer settings
+of release 2.0's routing stage. The router left no violation and no antenna
+violation, so no antenna needed a jump to a higher layer. In run 016 exactly
+the 28 touched nets changed (13 new nets and 15 whose pins changed) and no
+neighbour moved. Timing needed no repair: the flags keep +0.733 ns at
+148.5 MHz, from +1.618 ns in release 2.0 (runs/016_eco_trial.rst).
+
+The spare groups that remain for a later change are listed in
+``spare_cells_2_1.inc``, written from the ECO's database.
