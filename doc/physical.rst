@@ -628,5 +628,11 @@ the 28 touched nets changed (13 new nets and 15 whose pins changed) and no
 neighbour moved. Timing needed no repair: the flags keep +0.733 ns at
 148.5 MHz, from +1.618 ns in release 2.0 (runs/016_eco_trial.rst).
 
-The spare groups that remain for a later change are listed in
-``spare_cells_2_1.inc``, written from the ECO's database.
+The spare cells that remain for a later change are listed below by group.
+The table is written from the ECO's database and its report of used spares
+by ``flow/spare_table.tcl`` (``make spare-table-eco2``), and ``make
+signoff`` compares it with the ECO's layout (``make spare-table-eco2-check``,
+and ``make spare-table-eco2-fault`` shows the comparison failing). Tie cells
+are listed as free, since the ECO left each of them in place.
+
+.. include:: spare_cells_2_1.inc
