@@ -628,6 +628,10 @@ the 28 touched nets changed (13 new nets and 15 whose pins changed) and no
 neighbour moved. Timing needed no repair: the flags keep +0.733 ns at
 148.5 MHz, from +1.618 ns in release 2.0 (runs/016_eco_trial.rst).
 
+A picture of the ECO's final DEF, drawn like the README's picture of release
+2.0, shows no change that can be seen at that scale, so the README keeps
+release 2.0's picture.
+
 The spare cells that remain for a later change are listed below by group.
 The table is written from the ECO's database and its report of used spares
 by ``flow/spare_table.tcl`` (``make spare-table-eco2``), and ``make
