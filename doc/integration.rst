@@ -451,6 +451,11 @@ sign-off runs of that layout, one for each ECO level:
     signoff run signoff/espalier_shp_eco2.toml --only slack -j 2 --out build/signoff/views_eco2
     signoff run signoff/espalier_shp_1080p120_eco2.toml --only slack -j 2 --out build/signoff/views_eco2_1080p120
 
+The release run 018b built the same ECO layout (the same final DEF) from a
+fresh clone, wrote the views again and passed every view check against the
+whole sign-off runs of both ECO levels, and the trial was run again against
+the reports of run 018a (runs/018_release_2_1.rst).
+
 Every view check passed. Each hand-off SDC gave the worst setup and hold of
 its mode and corner within 1.1 ps of the run of its grade's level. The
 slack figures of both runs are those of release 2.0 within 1.1 ps (setup

@@ -6,7 +6,53 @@ checked out at that commit, with an empty build folder, then
 ``make signoff``. That builds the release's layout from its RTL, runs the
 project's own checks and the sign-off command on each of its levels, and
 writes its hand-off views. The head of the repository builds release 2.0's
-layout only.
+layout and release 2.1's ECO on it.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two changes of function, made on release
+2.0's routed layout by the metal and via layers alone (specification,
+Release 2.1):
+
+* ``m_axis_tuser`` and ``m_axis_tlast`` are low in every cycle in which
+  ``m_axis_tvalid`` is low. Release 2.0 left them meaningless then.
+* ``REVISION`` at 0x028 is a read-only register that reads 1. Earlier
+  releases answer 0x028 with PSLVERR and zero. ID keeps its value.
+
+Contents
+~~~~~~~~
+
+* Release 2.0's RTL, bench, cases, flow, constraints and ``make`` targets as
+  they stand at commit a338c8b, so that ``make`` rebuilds release 2.0's final
+  DEF byte for byte (sha256 dd99a24424ba5ae5..., checked by ``make
+  eco2-start-check`` before the ECO reads it).
+* The change as patches in ``eco/`` against the RTL (``rtl.patch``), the
+  bench (``tb.patch``) and the case generator (``cases.patch``), which ``make
+  eco-source`` applies to a copy of the tree in ``build/eco2/src``. That copy
+  is synthesized as the ECO levels' equivalence reference.
+* The ECO stages ``flow/eco2_*`` (``make eco2``), which wire 13 spare cells
+  of groups 1, 8 and 13, route the 28 nets they touch again, and write the
+  layout of release 2.1 into ``build/eco2/layout`` with a report of the
+  spares used (doc/physical.rst, Release 2.1 ECO; runs/016).
+* The two sign-off levels ``espalier_shp_eco2`` (118 MHz) and
+  ``espalier_shp_1080p120_eco2`` (148.5 MHz), with their grades' limits, a
+  ``[frozen]`` table whose start is release 2.0's final DEF and which keeps
+  ports, pins, pin order, outline, placement, base layers and the clock tree,
+  and goals of no cell added, removed, resized or moved and at most 30 nets
+  rerouted.
+* The hand-off views of both grades in ``build/eco2/handoff``, with the LEF
+  equal to release 2.0's and the masks to remake listed (doc/integration.rst,
+  Release 2.1).
+
+Sign-off
+~~~~~~~~
+
+Record run 018a is ``make signoff SIGNOFF_ARGS="--record -j 7"`` at commit
+4dc4eb5 in the working build. Release 2.1 is commit 4f78aa3. The
+release run 018b is ``make signoff SIGNOFF_ARGS="--release -j 7"`` at the
+release commit, in a fresh clone with an empty build folder and an empty
+HOME. All four levels gave ``SIGNOFF PASS`` at the release bars with nothing open, and every own check and every check of the hand-off views of both releases passed. The release run built release 2.0's final DEF byte for byte and the same ECO layout as the recorded run. The record is runs/018_release_2_1.rst.
 
 Release 2.0
 -----------

@@ -280,6 +280,42 @@ own record of the last whole run.
      - none
      - 0
      - 737,837 um2
+   * - 016
+     - release 2.1 trial ECO on release 2.0's final layout
+     - spare cells wired, 28 nets routed again, port slack in sign-off's view
+     - +0.733 (148.5 MHz, ``m_axis_tuser``), +2.487 (118 MHz)
+     - 0
+     - +0.338 (ports)
+     - none
+     - 0 (router)
+     - 737,837 um2, no cell added
+   * - 017
+     - release 2.1, first full pass of both ECO levels
+     - whole sign-off, both levels, extra DRC rules included
+     - +0.560 (148.5 MHz), +1.947 (118 MHz)
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,837 um2
+   * - 018a
+     - release 2.1, working build at 4dc4eb5
+     - make signoff, four levels, recorded; views of both releases checked
+     - +0.560 (148.5 MHz), +1.947 (118 MHz); SIGNOFF PASS on all four levels
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,837 um2
+   * - 018b
+     - release 2.1, fresh clone at 4f78aa3
+     - make signoff with --release, four levels; views of both releases checked
+     - +0.560 (148.5 MHz), +1.947 (118 MHz); SIGNOFF PASS at the release bars on all four levels
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 737,837 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -294,4 +330,7 @@ their record, and 005d is the closure. Run 008 is the ECO of release 1.1 on
 its area is the placed standard-cell area of the ECO level. Runs 010 to 012
 belong to release 2.0: run 010 maps release 1.1's layout at 6.734 ns, run
 011 judges the 2.0 flow on release 1.1's netlist, and run 012 is the first
-full pass of the 2.0 RTL, with setup given at each grade's period.
+full pass of the 2.0 RTL, with setup given at each grade's period. Runs 016
+to 018 belong to release 2.1, the metal-only ECO on release 2.0's final
+layout: run 016 is the trial ECO, run 017 the first whole sign-off of its two
+levels, and run 018 the record and release runs.
