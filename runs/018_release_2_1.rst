@@ -23,6 +23,11 @@ levels ran the kit's extra DRC rules, as in run 017, and passed them. The
 release run was started once the ECO levels' rows were committed, while the
 recorded run's second pair was still running.
 
+Between 4dc4eb5 and the release commit 4f78aa3 the commits change only
+documents, run records, the tools' notes, ``runs/signoff.csv`` and the
+``early`` target, which ``make signoff`` does not run (ab20cf2, 22dba31,
+1e8bc6b, b111729, d4c2c45, 4f78aa3).
+
 018b: the release run
 ---------------------
 
