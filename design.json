@@ -53,18 +53,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=sectors",
-      "+test=commits_eco1",
-      "+test=flush",
-      "+test=errors",
-      "+test=reset",
-      "+test=apb_reset",
-      "+test=random +seed=1",
-      "+test=bypass_switch",
-      "+test=bypass_reset"
+      "+test=workload +cases=tests/cases",
+      "+test=stalls +seed=1 +cases=tests/cases",
+      "+test=stalls +seed=2 +cases=tests/cases",
+      "+test=sectors +cases=tests/cases",
+      "+test=commits_eco1 +cases=tests/cases",
+      "+test=flush +cases=tests/cases",
+      "+test=errors +cases=tests/cases",
+      "+test=reset +cases=tests/cases",
+      "+test=apb_reset +cases=tests/cases",
+      "+test=random +seed=1 +cases=tests/cases",
+      "+test=bypass_switch +cases=tests/cases",
+      "+test=bypass_reset +cases=tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -94,8 +94,8 @@ module stream_out (
   assign next_beat = empty_q ? {in_eol, in_sof, in_data} : fifo_q[read_pointer_q];
 
   assign m_axis_tdata = beat_q[19:0];
-  assign m_axis_tuser = beat_q[20];
-  assign m_axis_tlast = beat_q[21];
+  assign m_axis_tuser = beat_q[20] && valid_q;
+  assign m_axis_tlast = beat_q[21] && valid_q;
   assign m_axis_tvalid = valid_q;
   assign credit_return = credit_return_q;
 

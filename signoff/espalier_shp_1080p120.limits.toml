@@ -78,3 +78,7 @@ min = 297
 [[goal]]
 figure = "die_area_um2"
 max = 2535000
+
+[[goal]]
+figure = "power_mw"
+max = 76.1

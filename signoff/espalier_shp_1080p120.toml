@@ -91,3 +91,15 @@ fails = "bench"
 name = "bypass_first_pair_old_mode"
 build = '''sed -i 's/bypass_q\[1\]\[lane\] <= bypass_mode ||/bypass_q[1][lane] <= bypass_mode_q ||/' rtl/tracer.sv && grep -q "bypass_q\[1\]\[lane\] <= bypass_mode_q ||" rtl/tracer.sv'''
 fails = "bench"
+
+# release 2.1's flags taken straight from beat_q, as in release 2.0
+[[fault]]
+name = "flags_not_gated"
+build = '''sed -i -e 's/assign m_axis_tuser = beat_q\[20\] && valid_q;/assign m_axis_tuser = beat_q[20];/' -e 's/assign m_axis_tlast = beat_q\[21\] && valid_q;/assign m_axis_tlast = beat_q[21];/' rtl/stream_out.sv && grep -q "assign m_axis_tuser = beat_q\[20\];" rtl/stream_out.sv && grep -q "assign m_axis_tlast = beat_q\[21\];" rtl/stream_out.sv'''
+fails = "bench"
+
+# 0x028 decoded as in release 2.0, so REVISION is refused
+[[fault]]
+name = "revision_not_decoded"
+build = '''sed -i -e 's/ | select_revision//' -e '/ADDR_REVISION: read_value/d' rtl/regfile.sv && grep -qF "| (pwrite & (select_id | select_frame_count))" rtl/regfile.sv && ! grep -q "ADDR_REVISION:" rtl/regfile.sv'''
+fails = "bench"
