@@ -24,7 +24,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-all: synthesis ci-flow equivalence layout views eco2 eco2-synthesis views-eco2
+all: synthesis ci-flow equivalence layout views
 
 .DELETE_ON_ERROR:
 .PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
@@ -34,11 +34,6 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
-include flow/eco2.mk
-include flow/eco2_checks.mk
-include tools/eco2_sim.mk
-include tools/eco2.mk
-include flow/eco2_handoff.mk
 include flow/trial.mk
 
 synthesis: $(NETLIST)
@@ -49,13 +44,10 @@ ci-flow: $(CI_FLOW_NETLIST) $(CI_FLOW_CHECKS)
 
 equivalence: $(EQUIV_DIR)/passed
 
-# both grades read the one layout, and release 2.1's levels the same placed database,
-# whose routed form the ECO changes only in metal
+# both grades read the one layout
 early: $(CI_FLOW_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
 	signoff run $(GRADE_CONFIG) --early $(CI_FLOW_DEF)
-	signoff run $(ECO_CONFIG) --early $(CI_FLOW_DEF)
-	signoff run $(ECO_GRADE_CONFIG) --early $(CI_FLOW_DEF)
 
 # the checks of every landing
 model-test:
@@ -65,7 +57,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function_1080p120
 
-ci: model-test function function-eco2 xcheck xcheck-eco2 ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
+ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
 
 signoff: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
@@ -96,23 +88,9 @@ signoff: all
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	check spare-table $(LAYOUT_LOGS)/spare_table_check.log $(MAKE) spare-table-check; \
-	check eco2-start $(SIGNOFF_LOGS)/eco2-start.log $(MAKE) --no-print-directory eco2-start-check; \
-	check eco2-equivalence $(ECO_EQUIV_DIR)/run.log $(MAKE) eco2-equivalence; \
-	check eco2-ports $(ECO_LAYOUT)/reports/ports_compare.txt $(MAKE) --no-print-directory eco2-ports; \
-	check scan-shift-eco2 $(ECO2_SCAN_DIR)/scan_shift.log $(MAKE) scan-shift-eco2; \
-	check xcheck-eco2 $(XCHECK_ECO2_DIR)/xcheck.log $(MAKE) xcheck-eco2; \
-	check xcheck-netlist-eco2 $(XCHECK_ECO2_NETLIST_DIR)/xcheck.log $(MAKE) xcheck-netlist-eco2; \
-	check clock-report-eco2 $(ECO_CHECK_LOGS)/clock_report.log $(MAKE) clock-report-eco2; \
-	check slice-report-eco2 $(ECO_CHECK_LOGS)/slices.log $(MAKE) slice-report-eco2; \
-	check floorplan-check-eco2 $(ECO_CHECK_LOGS)/floorplan_check.log $(MAKE) floorplan-check-eco2; \
-	check spare-table-eco2 $(ECO_CHECK_LOGS)/spare_table_check.log $(MAKE) spare-table-eco2-check; \
-	check mask-list-eco2 $(ECO_CHECK_LOGS)/mask_list.log $(MAKE) --no-print-directory mask-list-eco2; \
-	signoff_pair signoff-eco2 $(ECO_CONFIG) $(ECO_SIGNOFF_OUT) signoff-eco2-1080p120 $(ECO_GRADE_CONFIG) $(ECO_GRADE_SIGNOFF_OUT); \
 	signoff_pair signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT) signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
 	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	  GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
-	check handoff-eco2 $(ECO_VIEWS_DIR)/view_checks.txt $(MAKE) --no-print-directory -k handoff-eco2; \
-	check compare-eco2 $(ECO_COMPARE_DIR)/lef.txt $(MAKE) --no-print-directory -k compare-eco2; \
 	exit $$failed
 
 clean:
