@@ -76,6 +76,21 @@ $(XCHECK_DIR)/passed: $(STAMPS)/xcheck.sha
 	grep -x 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 	touch $@
 
+# valid_q drives TVALID and gates both flags, so a copy whose valid_q has lost its
+# asynchronous clear must fail
+.PHONY: xcheck-fault
+xcheck-fault: $(RTL_FILES) tb/xcheck_tb.sv
+	rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault
+	sed "s/valid_q <= 1'b0;/valid_q <= valid_q;/" rtl/stream_out.sv > $(XCHECK_DIR)/fault/stream_out.sv
+	grep -q 'valid_q <= valid_q;' $(XCHECK_DIR)/fault/stream_out.sv
+	if $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+	  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(patsubst rtl/stream_out.sv,$(XCHECK_DIR)/fault/stream_out.sv,$(RTL_FILES)) tb/xcheck_tb.sv \
+	  > $(XCHECK_DIR)/fault/valid_no_reset.log 2>&1; then \
+	  echo "the RTL without the valid_q reset passed the four-state check"; exit 1; \
+	fi
+	grep -m1 'XCHECK FAIL' $(XCHECK_DIR)/fault/valid_no_reset.log
+
 # the same check on the routed netlist, with the kit's cell models
 XCHECK_NETLIST_DIR := $(BUILD)/xcheck_netlist
 XCHECK_NETLIST_SIM := $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
