@@ -5,8 +5,19 @@ Each release is named by its commit, and is rebuilt from it: a fresh clone
 checked out at that commit, with an empty build folder, then
 ``make signoff``. That builds the release's layout from its RTL, runs the
 project's own checks and the sign-off command on each of its levels, and
-writes its hand-off views. The head of the repository builds release 2.0's
-layout and release 2.1's ECO on it.
+writes its hand-off views. The head of the repository builds release 2.2, a
+new layout of release 2.1's function, which is not yet released.
+
+Release 2.2 (in progress)
+-------------------------
+
+Release 2.2 keeps release 2.1's function bit for bit and builds a new layout
+for less power, at most 76.1 mW at 148.5 MHz and 60.7 mW at 118 MHz (goal
+``power_mw`` of both grades), with every other target as before. Release
+2.1's changes of function moved from the patches in ``eco/`` into ``rtl/``,
+the bench and the case generator, whose cases equal the released ones byte
+for byte. The ECO levels, their patches and their stages left the head and
+build from commit 4f78aa3, as release 2.0 builds from a338c8b.
 
 Release 2.1
 -----------

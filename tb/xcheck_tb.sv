@@ -22,6 +22,7 @@ module xcheck_tb;
   localparam logic [11:0] REG_EDGE_THRESHOLD = 12'h01C;
   localparam logic [11:0] REG_CONTRAST_THRESHOLD = 12'h020;
   localparam logic [11:0] REG_MODE = 12'h024;
+  localparam logic [11:0] REG_REVISION = 12'h028;
   localparam logic [11:0] REG_RATIO = 12'h100;
 
   logic clk;
@@ -266,6 +267,7 @@ module xcheck_tb;
 
     // idle after reset, then two frames
     clk_cycles(100);
+    apb_expect(REG_REVISION, 32'h1);
     apb_expect(REG_ID, 32'h5348_5002);
     apb_expect(REG_STATUS, NO_CONFIG);
     apb_expect(REG_MODE, 32'h0);
@@ -308,6 +310,7 @@ module xcheck_tb;
     // decoded at the edge that ends the reset, so NO_CONFIG and BYPASS_ACTIVE have not crossed yet
     apb_expect(REG_STATUS, NO_CONFIG);
     apb_expect(REG_MODE, 32'h0);
+    apb_expect(REG_REVISION, 32'h1);
     send_frame(FRAME_BEATS);
     clk_cycles(300);
     apb_expect(REG_STATUS, BYPASS_ACTIVE);
