@@ -77,7 +77,7 @@ $(XCHECK_DIR)/passed: $(STAMPS)/xcheck.sha
 	touch $@
 
 # valid_q drives TVALID and gates both flags, so a copy whose valid_q has lost its
-# asynchronous clear must fail
+# asynchronous clear must fail, and so must a copy that refuses REVISION
 .PHONY: xcheck-fault
 xcheck-fault: $(RTL_FILES) tb/xcheck_tb.sv
 	rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault
@@ -90,6 +90,15 @@ xcheck-fault: $(RTL_FILES) tb/xcheck_tb.sv
 	  echo "the RTL without the valid_q reset passed the four-state check"; exit 1; \
 	fi
 	grep -m1 'XCHECK FAIL' $(XCHECK_DIR)/fault/valid_no_reset.log
+	sed -e 's/ | select_revision//' -e '/ADDR_REVISION: read_value/d' rtl/regfile.sv > $(XCHECK_DIR)/fault/regfile.sv
+	! grep -q 'ADDR_REVISION:' $(XCHECK_DIR)/fault/regfile.sv
+	if $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+	  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(patsubst rtl/regfile.sv,$(XCHECK_DIR)/fault/regfile.sv,$(RTL_FILES)) tb/xcheck_tb.sv \
+	  > $(XCHECK_DIR)/fault/revision_refused.log 2>&1; then \
+	  echo "the RTL without REVISION passed the four-state check"; exit 1; \
+	fi
+	grep -m1 'XCHECK FAIL' $(XCHECK_DIR)/fault/revision_refused.log
 
 # the same check on the routed netlist, with the kit's cell models
 XCHECK_NETLIST_DIR := $(BUILD)/xcheck_netlist
