@@ -10,7 +10,7 @@ long edge, Metal1 to Metal4 blocked) stand in two strips at the west end of
 the core and face one channel. The read registers, the window, the Sobel unit
 and the front of the tracer lie in that channel, and the rest of the logic
 east of the window. The layout scripts are in ``flow/`` and find every object
-by query: SRAMs by master, numbered by the line index in their instance names
+by query: SRAMs by master, numbered by the SRAM index in their instance names
 (``u_linebuf.g_line[k]``), and slice registers by their RTL names.
 
 Figures in this document come from run 012a, the first full layout of the
@@ -123,10 +123,16 @@ freeze becomes the die-area goal of both levels.
 SRAM arrangement
 ----------------
 
-SRAM k holds line y+1-k while the window works on output line y, and feeds
-window row 3-k. Row 4 is the live input. The Sobel unit reads rows 1 to 3,
-that is SRAMs 2, 1 and 0. SRAM k is written with the word read from SRAM k-1
-(the cascade), and SRAM 0 with the packed input word.
+Each SRAM holds one of the four lines above the live one, and a new line is
+written into the SRAM of the oldest line (specification, Line buffers). The
+line that an SRAM holds, and the window row that it feeds, therefore move on
+by one every line. Row 4 is the live input. The packed input word
+(``write_word_q``) drives the data pins of all four SRAMs, and only the write
+enable of the written SRAM rises. The held words (``next_word_q``) take each
+window row from any of the four read registers through the rotation select.
+Up to release 2.1, SRAM k held line y+1-k and was written with the word read
+from SRAM k-1 (the cascade), and the arrangement below was made for that
+schedule.
 
 The SRAMs stand two to a column, from the west end, with the north strip
 rotated R0 (pins facing south) and the south strip mirrored MX (pins facing
@@ -135,31 +141,35 @@ faces all four pin edges and no row is cut into slivers behind an SRAM. The
 columns snake: SRAM 0 north and SRAM 1 south in the west column, SRAM 2 south
 and SRAM 3 north in the east column.
 
-===========  ===========  =======  ======  ===========  ==========  =====================
-SRAM         Line held    Column   Strip   Orientation  Window row  Origin (um)
-===========  ===========  =======  ======  ===========  ==========  =====================
-0            y+1          west     north   R0           3           (30.24, 1058.40)
-1            y            west     south   MX           2           (30.24, 11.34)
-2            y-1          east     south   MX           1           (835.20, 11.34)
-3            y-2          east     north   R0           0           (835.20, 1058.40)
-===========  ===========  =======  ======  ===========  ==========  =====================
+===========  =======  ======  ===========  =====================
+SRAM         Column   Strip   Orientation  Origin (um)
+===========  =======  ======  ===========  =====================
+0            west     north   R0           (30.24, 1058.40)
+1            west     south   MX           (30.24, 11.34)
+2            east     south   MX           (835.20, 11.34)
+3            east     north   R0           (835.20, 1058.40)
+===========  =======  ======  ===========  =====================
 
 Origins are from ``macros.txt``. The arrangement follows the data flow:
 
 * Every read register is at its own SRAM's data pins, so that the read,
   whose clock to ``A_DOUT`` alone fills a period, adds little wire to it
   (Stage budget).
-* Each cascade write runs straight: SRAM 0 to 1 across the channel in the west
-  column, SRAM 1 to 2 along the south strip, and SRAM 2 to 3 across the
-  channel in the east column. No 60-bit write bus crosses the channel
-  diagonally.
-* The window lies in the west column, whose SRAMs hold two of the three Sobel
-  rows. It is centred in the channel, so that the rows of SRAMs 0 and 1 travel
-  alike (about 430 um), and it sits beside the video input pins, which feed
-  its live row.
-* Rows 1 and 0 reach the window from the east column as two 20-bit pixel
-  pairs a cycle. The 60-bit words and their pair copies stay in registers at
-  their own SRAM.
+* The write word is a single 60-bit bus from ``write_word_q`` to the
+  ``A_DIN`` pins of all four SRAMs. It replaces the three cascade buses of
+  release 2.1 (SRAM 0 to 1, 1 to 2 and 2 to 3), and its bits change only
+  once per word slot.
+* The window lies in the west column, whose SRAMs held two of the three Sobel
+  rows in the cascade. It is centred in the channel, so that the rows of
+  SRAMs 0 and 1 travel alike (about 430 um), and it sits beside the video
+  input pins, which feed its live row.
+* In release 2.1 rows 1 and 0 reached the window from the east column as two
+  20-bit pixel pairs a cycle, and the 60-bit words and their pair copies
+  stayed in registers at their own SRAM. With the rotation select each held
+  word takes its bits from the read registers of all four SRAMs, so 120 read
+  bits of the east column reach the held words of the west column and the
+  other way round. The slice stacks of the held words (Bit slices) follow the
+  cascade and have not yet been laid out for the select.
 
 The same rule places any even number of SRAMs, a column per pair. Six SRAMs
 would need three columns, 2,414 um from the core's west edge to the east end

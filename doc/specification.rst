@@ -264,10 +264,12 @@ With every ratio at 1024 the output equals the input.
 Line buffers
 ------------
 
-SRAM k (k = 0 to 2 RADIUS - 1) holds line L-1-k while line L enters. Each
-holds one line of up to 1920 pixels in 320 words of six pixels. Word w holds
-columns 6w to 6w+5, as pixel 2 ph + j of the word for phase ph (0 to 2) and
-lane j (0 even, 1 odd). Pixel bit i of that pixel is word bit::
+The 2 RADIUS SRAMs hold the last 2 RADIUS lines, one line of up to 1920
+pixels each, in 320 words of six pixels. A new line is written into the SRAM
+that holds the oldest line, and the others keep theirs, so the SRAM of a given
+window row changes from line to line. Word w holds columns 6w to 6w+5, as
+pixel 2 ph + j of the word for phase ph (0 to 2) and lane j (0 even, 1 odd).
+Pixel bit i of that pixel is word bit::
 
     6 i + 3 j + ph          for i below 5
     6 i + 3 j + ph + 2      for i of 5 and above
@@ -277,21 +279,54 @@ occupies three adjacent data pins on one side of the SRAM's central control
 pins.
 
 A word slot is three beats of the input line, phases 0 to 2. In every slot
-each SRAM is read once and written once:
+each SRAM is read once, and one SRAM is written:
 
 * Phase 0 reads word w+2 of every SRAM (two slots ahead of the line's word
   w). Reads past the line's last word wrap to words 0 and 1 of the next line.
-* Phase 1 writes, with the read enable low, the word read from SRAM k-1 in
-  the previous slot into SRAM k at that slot's address (the cascade), and
-  writes the input word completed in the previous slot into SRAM 0.
-* The read registers capture the read words on the second clock edge after
-  the read, whatever the steps between. The SRAM's clock to ``A_DOUT`` at the
-  slow corner, 6.42 ns, is longer than the 148.5 MHz period, and ``A_DOUT``
-  changes only on a read, so the word is stable at that edge. The next read
-  comes at least three edges after a read.
-* At the phase 0 step each line's captured word moves into a held word, with
-  a copy of its second and third pixel pairs, from which the window takes its
-  pairs in phases 0, 1 and 2 of the next slot.
+* Phase 1 writes the input word completed in the previous slot into the SRAM
+  of the oldest line, with the read enable low. The word is on the data pins
+  of every SRAM, and only that SRAM's memory and write enables rise. The
+  other SRAMs are idle in phase 1.
+* The read registers (``read_word_q``) capture the read words on the second
+  clock edge after the read, whatever the steps between. The SRAM's clock to
+  ``A_DOUT`` at the slow corner, 6.42 ns, is longer than the 148.5 MHz period,
+  and ``A_DOUT`` changes only on a read, so the word is stable at that edge.
+  The next read comes at least three edges after a read.
+* At the phase 0 step the captured words pass a rotation select that puts
+  them back in line order, and move into the held words (``next_word_q``),
+  with a copy of their second and third pixel pairs. Held word r feeds window
+  row 2 RADIUS - 1 - r (held word 0 is the newest line), and the window takes
+  its pairs from it in phases 0, 1 and 2 of the next slot. The Sobel
+  look-ahead register reads the held words too, so the window and the Sobel
+  unit see the lines in the order of release 2.1.
+
+Two rotation indexes count the SRAMs modulo 2 RADIUS:
+
+======================  =====  ==========================================  ===============================================
+Register                Reset  Advances by one                             Selects
+======================  =====  ==========================================  ===============================================
+``read_rotation_q``     0      at the phase 2 step of the slot that reads   held word r takes the word of SRAM
+                               word 0, the line's second-last slot          ``read_rotation_q`` - r
+``write_rotation_q``    0      at the phase 2 step of the line's slot 0     the SRAM written in phase 1
+======================  =====  ==========================================  ===============================================
+
+The reads for a line begin two slots before it, with its words 0 and 1, and
+their words enter the held words one slot after the read. The read index
+therefore turns after the read of word 0, so that the word read then is the
+first to pass the new order. The write of a line's last word falls in phase 1
+of the next line's slot 0, after the reads of the line after it have begun,
+so the write side keeps its own index, which turns after that write. The
+first line after ``rst_n`` is written into SRAM 1.
+
+A word of the oldest line is read in phase 0 of slot a-2 (in the line's last
+two slots before, for words 0 and 1) and is overwritten by the new line's
+word at the same address in phase 1 of slot a+1. The assertion
+``read_before_overwrite`` in the RTL checks this order at every write. The
+written SRAM must either hold the oldest line of the reads under way, and
+then the written address is below the address read in that slot, or hold
+their newest line, whose reads of the oldest line are over. The reads under
+way belong to ``read_rotation_q``, or to the next index in the slot that
+reads word 0.
 
 An assertion in the RTL (``capture_after_read``) checks that each capture
 comes exactly two edges after its own read, with no other read of that SRAM
@@ -300,9 +335,13 @@ is stable for at least a whole cycle on both sides of the write edge, which
 the SRAM's 1.02 ns data hold at the slow corner needs. The reads of words 0
 and 1 of the next line happen in a line's last two slots, after the writes to
 those addresses in its slots 1 and 2, which needs at least four words per
-line, hence the minimum width of 24 pixels. Release 1.x captured the read
-words at phase 1 and wrote at phase 2; the window sees the same pairs in the
-same cycles with either schedule.
+line, hence the minimum width of 24 pixels.
+
+Up to release 2.1 the SRAMs formed a cascade, in which every SRAM was
+written in every slot with the word that the SRAM before it had read, so
+that SRAM k held line L-1-k while line L entered. Release 1.x captured the
+read words at phase 1 and wrote at phase 2. The window sees the same pairs in
+the same cycles with each of these schedules.
 
 Window
 ------
@@ -600,6 +639,42 @@ both are 1, and ``clk`` and ``pclk`` run at 25 MHz. Scan outputs are gated by
 ``scan_en``, so they are constant in the functional mode. The pixel domain's
 flip-flops lie on chains 0 to 6 and the APB domain's on chain 7.
 
+Clock gates
+-----------
+
+Register banks that hold in most cycles are clocked through the
+``clock_gate`` wrapper (sg13g2_slgcp_1) and load on every edge of their gated
+clock, with no hold multiplexer. Each gate drives at most eight registers of
+one bank, consecutive data bits, and is placed at the centre of its cluster
+as the cluster's leaf driver. Its test enable is ``scan_en``, so in scan
+shift every gated register is clocked and shifts.
+
+============================  =========  =====  ==============================================
+Bank                          Registers  Gates  Enable
+============================  =========  =====  ==============================================
+``u_linebuf.read_word_q``     240        32     ``capture_q``, two edges after the read
+``u_linebuf.next_word_q``     240        32     the phase 0 step (the read)
+``u_linebuf.middle_pair_q``   80         12     the phase 0 step
+``u_linebuf.last_pair_q``     80         12     the phase 0 step
+``u_linebuf.write_word_q``    60         8      ``word_done_q``, after the phase 2 step
+``u_stream_out.fifo_q``       704        96     ``in_valid`` and the write pointer at the entry
+============================  =========  =====  ==============================================
+
+A gate's clock arrives ahead of its registers' clock, so every enable is a
+register or one gate behind registers, and each is defined from ``rst_n`` on.
+The phase 0 step is the AND of ``credit_ok_q``, ``beat_ready_q`` and the
+phase. ``beat_ready_q`` in stream_in is loaded with the next state of the
+terms that say a beat can step (a beat in the input register that belongs to
+a frame or starts one, or a flush line), and the assertion
+``beat_ready_registered`` checks that it equals them in every cycle. The FIFO
+enable of an entry is the AND of ``in_valid``, a register of the
+reconstruction stage, and the decode of the 5-bit write pointer.
+
+The Sobel look-ahead register (``sobel_ahead_q``) loads on every beat, the
+output register of stream_out on almost every cycle, and the pipeline stages
+on ``valid``, whose input is busy in about 90% of the workload's cycles. A
+gate costs about one register clock pin per cycle, so these are not gated.
+
 Release 2.1
 -----------
 
@@ -623,3 +698,13 @@ The read-only register ``REVISION`` at 0x028 gives the revision of the design
 every other read, so PRDATA and PSLVERR still leave flip-flops. ID keeps the
 value of release 2.0, because software written for release 2.0 may take
 ``RADIUS`` from its low bits or compare it whole.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps the function of release 2.1 bit for bit and lowers its
+power. The line buffers write each new line only into the SRAM of the oldest
+line, which gives four reads and one write per word slot instead of four of
+each (Line buffers), and the word registers of the line buffers and the
+output FIFO are clock gated (Clock gates). The latency stays at 20 cycles and
+the rate at two pixels per clock.

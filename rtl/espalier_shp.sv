@@ -216,6 +216,7 @@ module espalier_shp #(
   ) u_linebuf (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .beat_step    (beat_step),
     .phase        (phase),
     .word         (word),
@@ -402,6 +403,7 @@ module espalier_shp #(
   stream_out u_stream_out (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .in_valid      (out_valid),
     .in_sof        (out_sof),
     .in_eol        (out_eol),

@@ -3,6 +3,7 @@ module linebuf #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    beat_step,
   input  logic [1:0]              phase,
   input  logic [8:0]              word,
@@ -13,6 +14,18 @@ module linebuf #(
 );
 
   localparam int LINES = 2*RADIUS;
+  localparam int INDEX = $clog2(LINES);
+  localparam int GROUP = 8;
+  localparam int WORD_GROUPS = (60 + GROUP - 1) / GROUP;
+  localparam int PAIR_GROUPS = (20 + GROUP - 1) / GROUP;
+
+  function automatic logic [INDEX-1:0] rotate(logic [INDEX-1:0] index, int distance);
+    return INDEX'((int'(index) + distance + LINES) % LINES);
+  endfunction
+
+  function automatic int group_size(int width, int group);
+    return (width - GROUP*group < GROUP) ? width - GROUP*group : GROUP;
+  endfunction
 
   // data bit d = 6i+3j+ph (pixel bit i, lane j, phase ph) sits on sram bit d
   // below 30 and on d+2 above, which leaves bits 30, 31, 62 and 63 at zero
@@ -63,12 +76,19 @@ module linebuf #(
   logic                   word_done_q;
   logic [8:0]             done_address_q;
   logic [8:0]             write_address_q;
-  logic [8:0]             cascade_address_q;
+  logic [8:0]             address;
+  logic [INDEX-1:0]       read_rotation_q;
+  logic [INDEX-1:0]       write_rotation_q;
+  logic [59:0]            packed_word;
   logic [59:0]            write_word_q;
   logic [LINES-1:0][63:0] read_data;
+  logic [LINES-1:0][59:0] read_word;
   logic [LINES-1:0][59:0] read_word_q;
+  logic [LINES-1:0][59:0] ordered_word;
   logic [LINES-1:0][59:0] next_word_q;
+  logic [LINES-1:0][19:0] middle_pair;
   logic [LINES-1:0][19:0] middle_pair_q;
+  logic [LINES-1:0][19:0] last_pair;
   logic [LINES-1:0][19:0] last_pair_q;
 
   // word slot schedule
@@ -95,12 +115,10 @@ module linebuf #(
       word_done_q <= 1'b0;
       done_address_q <= '0;
       write_address_q <= '0;
-      cascade_address_q <= '0;
     end else begin
       word_done_q <= beat_step && (phase == 2'd2);
       if (beat_step && (phase == 2'd2)) begin
         done_address_q <= word;
-        cascade_address_q <= read_address;
       end
       if (word_done_q) begin
         write_address_q <= done_address_q;
@@ -108,28 +126,63 @@ module linebuf #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_done_q) begin
-      write_word_q <= pack_word(live_word);
+  // write word
+  assign packed_word = pack_word(live_word);
+
+  for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_write_gate
+    localparam int LOW = GROUP*g;
+    localparam int SIZE = group_size(60, g);
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_done_q),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      write_word_q[LOW +: SIZE] <= packed_word[LOW +: SIZE];
     end
   end
 
-  // sram cascade
-  // each sram writes in phase 1 the word that the one before it read in the
-  // previous slot, at that slot's address
-  for (genvar k = 0; k < LINES; k++) begin : g_line
-    logic [8:0]  address;
-    logic [63:0] write_data;
-
-    if (k == 0) begin : g_first
-      assign address = (phase == 2'd1) ? write_address_q : read_address;
-      assign write_data = to_sram(write_word_q);
-    end else begin : g_next
-      assign address = (phase == 2'd1) ? cascade_address_q : read_address;
-      assign write_data = to_sram(next_word_q[k-1]);
+  // line rotation
+  // Held word r comes from SRAM read_rotation_q - r, and a new line goes into SRAM
+  // read_rotation_q + 1, the oldest line's. The reads of a line begin two slots early
+  // with its words 0 and 1, so the read side turns after the read of word 0, and the
+  // write side only after the last word of the line before has been written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_rotation_q <= '0;
+      write_rotation_q <= '0;
+    end else begin
+      if (beat_step && (phase == 2'd2) && (read_address == 9'd0)) begin
+        read_rotation_q <= rotate(read_rotation_q, 1);
+      end
+      if (beat_step && (phase == 2'd2) && (word == 9'd0)) begin
+        write_rotation_q <= rotate(write_rotation_q, 1);
+      end
     end
+  end
 
+  assign address = (phase == 2'd1) ? write_address_q : read_address;
+
+  // srams
+  // every SRAM is read in phase 0, and only the one of the oldest line is
+  // written in phase 1
+  for (genvar k = 0; k < LINES; k++) begin : g_line
+    logic line_write;
+
+    assign line_write = write && (write_rotation_q == INDEX'(k));
     assign capture[k] = capture_q;
+
+    // The reads of the next line begin with word 0, before read_rotation_q turns. A
+    // written SRAM must hold the oldest line of the reads under way, whose word at
+    // this address was read in an earlier slot, or else already their newest line.
+    read_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+      line_write |-> ((INDEX'(k) == rotate(read_rotation_q, (read_address == 9'd0) ? 2 : 1))
+                      ? (write_address_q < read_address)
+                      : (INDEX'(k) == rotate(read_rotation_q, (read_address == 9'd0) ? 1 : 0))));
 
     // every capture comes exactly two edges after its own read, with no read between
     capture_after_read: assert property (@(posedge clk) disable iff (!rst_n)
@@ -137,32 +190,100 @@ module linebuf #(
 
     sram_512x64 u_sram (
       .clk        (clk),
-      .enable     (read || write),
-      .write      (write),
+      .enable     (read || line_write),
+      .write      (line_write),
       .read       (read),
       .address    (address),
-      .write_data (write_data),
+      .write_data (to_sram(write_word_q)),
       .read_data  (read_data[k])
     );
-  end
 
-  // read registers and the words held for the window
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LINES; k++) begin
-      if (capture[k]) begin
-        read_word_q[k] <= from_sram(read_data[k]);
+    // read registers
+    assign read_word[k] = from_sram(read_data[k]);
+
+    for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_read_gate
+      localparam int LOW = GROUP*g;
+      localparam int SIZE = group_size(60, g);
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (capture[k]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        read_word_q[k][LOW +: SIZE] <= read_word[k][LOW +: SIZE];
       end
     end
-    if (read) begin
-      for (int k = 0; k < LINES; k++) begin
-        next_word_q[k] <= read_word_q[k];
-        middle_pair_q[k] <= pair_of(next_word_q[k], 1);
-        last_pair_q[k] <= pair_of(next_word_q[k], 2);
+  end
+
+  // words back in line order
+  always_comb begin
+    for (int r = 0; r < LINES; r++) begin
+      ordered_word[r] = read_word_q[rotate(read_rotation_q, -r)];
+    end
+  end
+
+  // words held for the window
+  for (genvar r = 0; r < LINES; r++) begin : g_held
+    assign middle_pair[r] = pair_of(next_word_q[r], 1);
+    assign last_pair[r] = pair_of(next_word_q[r], 2);
+
+    for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_next_gate
+      localparam int LOW = GROUP*g;
+      localparam int SIZE = group_size(60, g);
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        next_word_q[r][LOW +: SIZE] <= ordered_word[r][LOW +: SIZE];
+      end
+    end
+
+    for (genvar g = 0; g < PAIR_GROUPS; g++) begin : g_middle_gate
+      localparam int LOW = GROUP*g;
+      localparam int SIZE = group_size(20, g);
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        middle_pair_q[r][LOW +: SIZE] <= middle_pair[r][LOW +: SIZE];
+      end
+    end
+
+    for (genvar g = 0; g < PAIR_GROUPS; g++) begin : g_last_gate
+      localparam int LOW = GROUP*g;
+      localparam int SIZE = group_size(20, g);
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        last_pair_q[r][LOW +: SIZE] <= last_pair[r][LOW +: SIZE];
       end
     end
   end
 
-  // window row r comes from sram 2R-1-r
+  // window row r comes from held word 2R-1-r
   always_comb begin
     for (int r = 0; r < LINES; r++) begin
       case (phase)

@@ -130,6 +130,9 @@ module stream_in #(
   logic [10:0]   next_width;
   logic [10:0]   next_height;
   logic          start_allowed_q;
+  logic          start_allowed_next;
+  logic          beat_ready_q;
+  logic          input_user_next;
   logic          in_frame_next;
   logic          out_active_next;
   logic          fill;
@@ -186,10 +189,12 @@ module stream_in #(
     end else begin
       pending_q <= commit_pending;
       width_match_q <= !commit_pending || (staged_width == active_width_q);
-      start_allowed_q <= !in_frame_next && !flush_busy_next && (!out_active_next || !commit_pending || (staged_width == active_width_q))
-                         && (!no_config_q || commit_pending);
+      start_allowed_q <= start_allowed_next;
     end
   end
+
+  assign start_allowed_next = !in_frame_next && !flush_busy_next && (!out_active_next || !commit_pending || (staged_width == active_width_q))
+                              && (!no_config_q || commit_pending);
 
   assign next_width = pending_q ? staged_width : active_width_q;
   assign next_height = pending_q ? staged_height : active_height_q;
@@ -201,9 +206,11 @@ module stream_in #(
   assign discard = input_valid_q && !in_frame_q && (!input_user_q || (no_config_q && !start_allowed_q));
 
   // window steps, each with a credit in hand
-  assign beat_ready = frame_beat || start_beat || flush_busy_q;
+  // beat_ready is formed from the next state of its terms, so that beat_step is a
+  // gate behind flip-flops, as the line buffer's clock gate enables need
+  assign beat_ready = beat_ready_q;
   assign step = (beat_ready || (tail_pairs_q != 2'd0)) && credit_ok_q;
-  assign beat_step = step && beat_ready;
+  assign beat_step = beat_ready && credit_ok_q;
   assign frame_start = step && start_beat;
   assign take_input = (step && frame_beat && !input_user_q) || frame_start;
 
@@ -214,6 +221,7 @@ module stream_in #(
   assign accept = s_axis_tvalid && ready_q;
   assign input_load = input_free && (skid_valid_q || accept);
   assign skid_valid_next = skid_valid_q ? !input_free : (accept && !input_free);
+  assign input_user_next = input_load ? (skid_valid_q ? skid_user_q : s_axis_tuser) : input_user_q;
   assign s_axis_tready = ready_q;
 
   // after rst_n the input waits until a commit request still set in pclk has
@@ -225,6 +233,7 @@ module stream_in #(
       skid_valid_q <= 1'b0;
       input_valid_q <= 1'b0;
       input_fresh_q <= 1'b0;
+      beat_ready_q <= 1'b0;
     end else begin
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
@@ -233,8 +242,12 @@ module stream_in #(
       skid_valid_q <= skid_valid_next;
       input_valid_q <= input_load || !input_free;
       input_fresh_q <= input_load;
+      beat_ready_q <= ((input_load || !input_free) && (in_frame_next || (input_user_next && start_allowed_next))) || flush_busy_next;
     end
   end
+
+  beat_ready_registered: assert property (@(posedge clk) disable iff (!rst_n)
+    beat_ready_q == (frame_beat || start_beat || flush_busy_q));
 
   always_ff @(posedge clk) begin
     if (accept && !input_free) begin

@@ -1,6 +1,7 @@
 module stream_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_sof,
   input  logic        in_eol,
@@ -14,6 +15,8 @@ module stream_out (
 );
 
   localparam int DEPTH = 32;
+  localparam int GROUP = 8;
+  localparam int ENTRY_GROUPS = (22 + GROUP - 1) / GROUP;
 
   logic [DEPTH-1:0][21:0] fifo_q;
   logic [4:0]             read_pointer_q;
@@ -24,6 +27,7 @@ module stream_out (
   logic                   credit_return_q;
 
   logic                   empty_q;
+  logic [21:0]            in_beat;
   logic [21:0]            next_beat;
   logic                   push_taken;
   logic                   push_held;
@@ -82,16 +86,38 @@ module stream_out (
   // every incoming beat is written at the write pointer, which moves only on a
   // push, so m_axis_tready stays off the write enables, and the credit limit
   // keeps that entry free
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      fifo_q[write_pointer_q] <= {in_eol, in_sof, in_data};
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+
+    assign entry_write = in_valid && (write_pointer_q == 5'(entry));
+
+    for (genvar g = 0; g < ENTRY_GROUPS; g++) begin : g_gate
+      localparam int LOW = GROUP*g;
+      localparam int SIZE = (22 - LOW < GROUP) ? 22 - LOW : GROUP;
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        fifo_q[entry][LOW +: SIZE] <= in_beat[LOW +: SIZE];
+      end
     end
+  end
+
+  assign in_beat = {in_eol, in_sof, in_data};
+
+  always_ff @(posedge clk) begin
     if (m_axis_tready || !valid_q) begin
       beat_q <= next_beat;
     end
   end
 
-  assign next_beat = empty_q ? {in_eol, in_sof, in_data} : fifo_q[read_pointer_q];
+  assign next_beat = empty_q ? in_beat : fifo_q[read_pointer_q];
 
   assign m_axis_tdata = beat_q[19:0];
   assign m_axis_tuser = beat_q[20] && valid_q;

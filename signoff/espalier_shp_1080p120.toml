@@ -86,6 +86,12 @@ name = "capture_one_edge_early"
 build = '''sed -i 's/assign capture\[k\] = capture_q;/assign capture[k] = (k == 2) ? (beat_step \&\& phase == 2'"'"'d1) : capture_q;/' rtl/linebuf.sv && grep -q "k == 2" rtl/linebuf.sv'''
 fails = "bench"
 
+# each new line written into the SRAM after the one that holds the oldest line
+[[fault]]
+name = "new_line_wrong_sram"
+build = '''sed -i 's/assign line_write = write \&\& (write_rotation_q == INDEX'"'"'(k));/assign line_write = write \&\& (rotate(write_rotation_q, 1) == INDEX'"'"'(k));/' rtl/linebuf.sv && grep -q "rotate(write_rotation_q, 1) == INDEX" rtl/linebuf.sv'''
+fails = "bench"
+
 # a frame's first pixel pair taken in the old mode, the hazard of the release 1.1 plan's first version
 [[fault]]
 name = "bypass_first_pair_old_mode"
