@@ -118,7 +118,33 @@ Utilization of the final layout                 54.5% (``final_floorplan_check.l
 The final figure counts every cell but the decap and fill cells. Release 1.x
 had a frozen die of 1969.44 by 1239.84 um. The outline of release 2.0 follows
 the netlist until its RTL is frozen, and the die area of the layout at that
-freeze becomes the die-area goal of both levels.
+freeze becomes the die-area goal of both levels, at most 2,535,000 um2.
+
+Release 2.2 derives the outline again in the same way, and no script holds
+the core or die of an earlier release. The floorplan check reads
+``floorplan.txt``, fails unless its core is the DEF's core and its SRAM area
+is that of the DEF's SRAMs, and computes the utilization of the outline again
+from the recorded cell and SRAM areas over the DEF's core. That figure must be
+52% within 0.5 points, and the placed figure, which counts the placement
+buffers and the spare cells, must lie between 50% and 58%. The flow of release
+2.2 gave these outlines on the release 2.1 netlist at commit 9858265 and on
+the release 2.2 RTL, with the rotating line buffer and the leaf clock gates
+(``floorplan.txt`` and the floorplan check's logs of each build; the second
+is the layout of final DEF sha256 54bb9cc77a19c6ba...):
+
+=====================================  ==========================  ==========================
+Quantity                               Release 2.1 netlist         Release 2.2 RTL
+=====================================  ==========================  ==========================
+Scan flops                             6,907                       6,903
+Clock gates                            38                          230
+Standard cells, flops as scan flops    675,706 um2                 661,452 um2
+Core                                   1981.44 x 1239.84 um        1970.40 x 1232.28 um
+Die                                    2001.60 x 1262.52 um        1990.56 x 1254.96 um
+Die area                               2,527,060 um2               2,498,073 um2
+Utilization of the outline             51.94%                      51.97%
+Utilization after placement            53.1%                       53.3%
+Utilization of the final layout        54.4%                       55.9%
+=====================================  ==========================  ==========================
 
 SRAM arrangement
 ----------------
@@ -241,22 +267,44 @@ SRAM therefore has 20 bands, one per lane bit, and no band straddles the
 control pins. Inside a band, registers take one row each, at alternate sides,
 so half of every row stays free for the logic between them.
 
-=========================================  =====  ======================================
-Registers (``6_slices.log``)               Count  Stack
-=========================================  =====  ======================================
-``u_linebuf.read_word_q``                  240    at the pins of their SRAM
-``u_linebuf.write_word_q``                 60     at the pins of SRAM 0
-``u_linebuf.next_word_q``                  240    at the pins of their SRAM
-``u_linebuf.middle_pair_q``                80     at the pins of their SRAM
-``u_linebuf.last_pair_q``                  80     at the pins of their SRAM
-``u_linebuf.g_ahead.sobel_ahead_q``        30     window stack, beside its row
-``u_window.window_q``                      300    window stack, live row first
-``u_window.pair_window_q``                 300    window stack, beside the row it copies
-``u_tracer.sample_row_q``                  340    window stack, by sample
-``u_tracer.sample_q``                      100    window stack, after its rows
-``u_tracer.pixel_q[3]``                    20     window stack
-``u_tracer.kept_q[3]``                     80     window stack
-=========================================  =====  ======================================
+The read registers stand at the pins of their own SRAM in either line buffer.
+Where the others stand follows from the netlist, which the step reads before
+it places anything:
+
+* A held word (``next_word_q``) whose input logic reaches the read registers
+  of more than one SRAM is behind a rotation select. The held words and their
+  pair copies then take the window's bands, beside the window row that each
+  feeds, because no one SRAM owns them. Otherwise they stand at the pins of
+  their SRAM, as in the cascade.
+* The write word stands at the pins of the one SRAM whose A_DIN it reaches. A
+  write word that reaches several SRAMs takes the window's bands beside the
+  live row, which feeds it.
+
+=========================================  =====  ============================  ====================================
+Registers (``6_slices.log``)               Count  Cascade (release 2.1)         Rotation select
+=========================================  =====  ============================  ====================================
+``u_linebuf.read_word_q``                  240    at the pins of their SRAM     at the pins of their SRAM
+``u_linebuf.write_word_q``                 60     at the pins of SRAM 0         window stack, beside the live row
+``u_linebuf.next_word_q``                  240    at the pins of their SRAM     window stack, beside the row it feeds
+``u_linebuf.middle_pair_q``                80     at the pins of their SRAM     window stack, beside the row it feeds
+``u_linebuf.last_pair_q``                  80     at the pins of their SRAM     window stack, beside the row it feeds
+``u_linebuf.g_ahead.sobel_ahead_q``        30     window stack, beside its row  window stack, beside its row
+``u_window.window_q``                      300    window stack, live row first  window stack, live row first
+``u_window.pair_window_q``                 300    window stack, beside the row  window stack, beside the row
+                                                  it copies                     it copies
+``u_tracer.sample_row_q``                  340    window stack, by sample       window stack, by sample
+``u_tracer.sample_q``                      100    window stack, after its rows  window stack, after its rows
+``u_tracer.pixel_q[3]``                    20     window stack                  window stack
+``u_tracer.kept_q[3]``                     80     window stack                  window stack
+=========================================  =====  ============================  ====================================
+
+The step prints which plan it found (``line buffer:`` in ``6_slices.log``).
+With the rotation select each of the 20 bands takes 12 more rows of held
+words, 4 of middle pairs, 4 of last pairs and 3 of the write word, so the
+window stack grows from 60 to 83 rows (313.7 um), and each SRAM keeps only
+its three rows of read registers. The select's 240 inputs are then the wires
+where the four lines meet, in the window stack, and 120 of them come from the
+east column along the channel.
 
 The middle pair copy is new in release 2.0 and stands beside the last pair
 copy. The direction stage's copy of the window (``pair_window_q``) is also
@@ -267,8 +315,8 @@ The window stack lies in the bands of the west column, centred in the channel.
 Window columns alternate between the lanes, so each lane-bit band holds three
 columns of all five rows, and the two lanes of one pixel bit are adjacent
 bands. The tracer's sample multiplexers for a bit therefore draw on 67 um of
-width. Each band of SRAM 0 holds 71 or 68 registers, and each band of SRAMs 1
-to 3 holds 8.
+width. In the cascade each band of SRAM 0 holds 71 or 68 registers, and each
+band of SRAMs 1 to 3 holds 8.
 
 ==========================================  =========
 Slice figure (``slices_final.rpt``)         Value
@@ -281,7 +329,34 @@ Limit on the band                           40 um
 ==========================================  =========
 
 ``make slice-report SLICE_DB=...`` reports the same figures from any other
-database.
+database, and ``make slice-report-fault`` shows the report failing on a copy
+of the final DEF with one slice register moved by a site.
+
+The congestion where the lines meet is read on the placed design by ``make
+place-congestion``. The router's global route, with the routing stage's
+layers and capacity cuts, gives the usage and overflow of each layer
+(``place_congestion.txt``). The router draws no map, so openroad routes the
+placed DEF again with the same settings, draws its congestion map
+(``place_congestion.png``) and compares the window stack with the rest of the
+core off the SRAMs. Its map counts the cut capacity as used, so an empty gcell
+reads 40% or more, and only the comparison between areas is meaningful. The
+builds of the Outline section gave these readings, with the clock still an
+ideal net:
+
+================================================  =====================  ===================
+Global route of the placed design                 Release 2.1 netlist    Release 2.2 RTL
+================================================  =====================  ===================
+Resources used, all layers (router)               19.59%                 20.16%
+Metal2 and Metal3 used (router)                   30.47%, 27.94%         30.88%, 29.05%
+Overflow after the router's iterations            0                      0
+Window stack, mean of the map                     72.4%                  75.3%
+Window stack, gcells at 90% or more               2.6%                   5.1%
+Rest of the core off the SRAMs, mean of the map   59.6%                  59.2%
+Rest of the core, gcells at 90% or more           1.6%                   2.2%
+================================================  =====================  ===================
+
+The window stack is the most crowded part of the core with the rotation
+select, and no gcell of the router's global route overflows there.
 
 Output registers
 ----------------
@@ -296,6 +371,12 @@ register's. This keeps the path from the register to its pin a short wire within
 fails if an output register lies more than 60 um from the core's east edge,
 and the clock report fails if its clock is more than 0.3 ns from the mean
 arrival.
+
+Since release 2.1, ``m_axis_tuser`` and ``m_axis_tlast`` are ANDed with
+``valid_q``, so two registers stand behind each of these pins. Both the step
+and the check walk back from a pin through logic to every register behind it.
+``valid_q`` is placed once, for ``m_axis_tvalid``, and the flag's own
+register goes into the row of the flag's pin.
 
 Scan
 ----
@@ -368,6 +449,20 @@ every register that reaches a gate's enable through two gates or fewer is
 moved beside the gates it enables if placement left it more than 25 um from
 them. Run 012a found 38 such registers and moved 13 (``9_place.log``). The
 spare cells are placed next, and detailed placement legalizes everything.
+
+A ``clk`` gate with at most eight registers drives them as a leaf of the
+tree. After global placement it is put at the centre of its registers, before
+the enable registers are moved and before legalization. No step fixes a
+clock gate, also where all its registers are fixed slices, and the slices
+leave half of every row free for it. The floorplan check counts the clock
+gates apart from the flops, fails if one is on a chain, and fails if a leaf
+gate stands more than 25 um from the centre of the registers behind it,
+through any tree buffers under it. A gate with more registers, such as the
+remap table's, keeps its own tree and is not held to a place. In the release
+2.2 build of the Outline section, 192 of the 230 gates are ``clk`` leaves and
+96 of them drive only slice registers. After legalization the median leaf
+stands 3.9 um from the centre of its registers and the farthest, a gate of
+the write word, 17.3 um (``floorplan_check.log``).
 
 =========================================  =========
 Figure (``place_summary.txt``)             Value
@@ -556,9 +651,13 @@ written from the routed database by ``flow/spare_table.tcl`` (``make
 spare-table``), and ``make spare-table-check``, which ``make signoff`` runs,
 fails when the committed table is not that of the layout just built. A copy of
 the table with one group moved fails it (``make spare-table-fault``). The
-table below was written from the final layout of run 012b (final DEF sha256
-dd99a24424ba5ae5...), and the release run 015b, which built the same DEF,
-compared it with its own layout.
+table of release 2.0 (run 012b, 17 groups) does not match a new layout. The
+table below was written from the routed layout of the release 2.2 RTL, with
+the rotating line buffer and the leaf clock gates, built with the release 2.1
+clock tree and routing stages (final DEF sha256 54bb9cc77a19c6ba...). That
+layout kept 13 of the 28 grid points. Its clock tree fails the clock report,
+so the leaf nets in the table will change, and the table must be written
+again from the final layout of release 2.2.
 
 .. include:: spare_cells.inc
 
@@ -567,11 +666,38 @@ holds exactly the cells of the plan, every spare cell is placed inside the
 core, every input other than a clock is on a tie cell and on no port, every
 spare clock pin traces back to ``clk``, no spare output drives a load or a
 port, and no tie cell holds more than eight inputs. The number of spare cells
-must equal the number that the placement stage recorded. Two broken copies
-of the placed DEF, with a spare input untied and with a spare output given a
-load, must fail it (``make floorplan-check-faults``). They did in run 011 and
-have not yet been run on run 012a. On the final layout of run 012a the check
-passed with 17 groups and 221 spare cells (``final_floorplan_check.log``).
+must equal the number that the placement stage recorded. On the final layout
+of run 012a the check passed with 17 groups and 221 spare cells
+(``final_floorplan_check.log``).
+
+Floorplan check faults
+----------------------
+
+``make floorplan-check-faults`` writes broken copies of the placed DEF
+(``flow/break_def.py``), and each must fail the floorplan check:
+
+=======================  ==================================================
+Fault                    Change to the placed DEF
+=======================  ==================================================
+sram_orientation         one SRAM of the south strip turned R0
+video_in_east            ``s_axis_tdata[0]`` moved to the east edge
+pin_on_top_metal         ``m_axis_tdata[3]`` on TopMetal1
+broken_chain             one SCD pin taken off its chain
+cell_in_keepout          one cell moved into the keep-out of SRAM 0
+spare_untied             a spare input taken off its tie cell
+spare_output_loaded      a spare output given a load
+outline_shrunk           the rows of the top 150 um of the core removed
+flag_register_west       the register behind ``m_axis_tuser``, behind its
+                         gate with ``valid_q``, moved 1,000 um west
+gate_away                a ``clk`` leaf gate moved 300 um from its registers
+=======================  ==================================================
+
+A netlist without a ``clk`` gate of eight registers or fewer, such as that of
+release 2.1, cannot have the last fault. It is then not written, and
+``break_def.py`` says so on its error output, so the leaf gate rule is shown
+failing only on a netlist that has such gates. In the builds of the Outline
+section every written copy failed the check, nine on the release 2.1 netlist
+and all ten on the release 2.2 RTL.
 
 Release 1.1 ECO
 ---------------

@@ -35,6 +35,65 @@ def spare_output_loaded(text):
     return re.sub(r"(- _\d+_ \( )", r"\g<1>spare_0_nor2_0 Y ) ( ", text, count=1)
 
 
+def nets_of(text):
+    body = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    nets = {}
+    for record in body.split(";")[1:]:
+        match = re.match(r"\s*- (\S+)", record)
+        if match:
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", record)
+    return nets
+
+
+def move_component(text, name, dx, dy):
+    pattern = re.compile(r"(- " + re.escape(name) + r" \S+ \+ (?:FIXED|PLACED) \( )(\d+) (\d+) ")
+    return pattern.sub(lambda m: f"{m.group(1)}{int(m.group(2)) + dx} {int(m.group(3)) + dy} ", text, count=1)
+
+
+def units(text):
+    return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def outline_shrunk(text):
+    rows = re.findall(r"^ROW \S+ \S+ \d+ (\d+) ", text, flags=re.M)
+    top = max(int(y) for y in rows)
+    cut = top - 150 * units(text)
+    return re.sub(r"^ROW \S+ \S+ \d+ (\d+) [^\n]*\n", lambda m: "" if int(m.group(1)) > cut else m.group(0), text, flags=re.M)
+
+
+# the register behind m_axis_tuser, through its gate with valid_q, 1000 um west
+def flag_register_west(text):
+    nets = nets_of(text)
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM)", text, flags=re.M))
+    driver = next(inst for inst, pin in nets["m_axis_tuser"] if inst != "PIN")
+    if masters[driver].startswith("sg13g2_sdf"):
+        return move_component(text, driver, -1000 * units(text), 0)
+    for name, pins in nets.items():
+        if (driver, "X") in pins or name == "m_axis_tuser" or driver not in [inst for inst, pin in pins]:
+            continue
+        if ("PIN", "m_axis_tvalid") in pins:
+            continue
+        for inst, pin in pins:
+            if pin == "Q" and masters.get(inst, "").startswith("sg13g2_sdf"):
+                return move_component(text, inst, -1000 * units(text), 0)
+    return text
+
+
+# a clk gate of eight registers or fewer, 300 um from them
+def gate_away(text):
+    nets = nets_of(text)
+    clock = next((pins for pins in nets.values() if ("PIN", "clk") in pins), [])
+    for inst, pin in clock:
+        if pin != "CLK":
+            continue
+        gated = [pins for pins in nets.values() if (inst, "GCLK") in pins]
+        if gated and len(gated[0]) - 1 <= 8:
+            return move_component(text, inst, 300 * units(text), 0)
+    return text
+
+
+OPTIONAL = {"gate_away": "the DEF has no clk gate of eight registers or fewer"}
+
 FAULTS = {
     "sram_orientation": flip_sram,
     "video_in_east": video_in_east,
@@ -43,6 +102,9 @@ FAULTS = {
     "cell_in_keepout": cell_in_keepout,
     "spare_untied": spare_untied,
     "spare_output_loaded": spare_output_loaded,
+    "outline_shrunk": outline_shrunk,
+    "flag_register_west": flag_register_west,
+    "gate_away": gate_away,
 }
 
 if __name__ == "__main__":
@@ -51,6 +113,9 @@ if __name__ == "__main__":
     text = source.read_text()
     for name, fault in FAULTS.items():
         broken = fault(text)
+        if broken == text and name in OPTIONAL:
+            print(f"fault {name} not built: {OPTIONAL[name]}", file=sys.stderr)
+            continue
         if broken == text:
             sys.exit(f"fault {name} changed nothing")
         (folder / f"{name}.def").write_text(broken)

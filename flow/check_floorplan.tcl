@@ -19,7 +19,10 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
-# outline and utilization; placement buffers may add a few points to the floorplan's 52%
+# outline and utilization
+# The outline is sized on the netlist's cells, flops counted as scan flops, as the
+# floorplan stage recorded them. The record must belong to this outline, and placement
+# buffers and spares may add a few points to the placed figure.
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.6) > 0.03} {
   fail [format "core aspect %.3f, not 1.6 east-west" $aspect]
@@ -34,15 +37,41 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $cell_area / ($core_width * $core_height)}]
 if {$utilization < 50 || $utilization > 58} {
-  fail [format "utilization %.1f%%, outside 50 to 58%%" $utilization]
+  fail [format "placed utilization %.1f%%, outside 50 to 58%%" $utilization]
 }
-puts [format "core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
 set record [open $reports/floorplan.txt]
-set sized [dict create {*}[read $record]]
-close $record
-if {abs([dict get $sized utilization_pct] - 52.0) > 0.5} {
-  fail "the floorplan was sized for [dict get $sized utilization_pct]%, not 52%"
+set sized [dict create]
+foreach line [split [string trim [read $record]] \n] {
+  dict set sized [lindex $line 0] [lrange $line 1 end]
 }
+close $record
+foreach {key missing} {cell_area_um2 0 macro_area_um2 0 core_um {0 0}} {
+  if {![dict exists $sized $key]} {
+    fail "floorplan.txt has no $key"
+    dict set sized $key $missing
+  }
+}
+lassign [dict get $sized core_um] sized_width sized_height
+if {abs($sized_width - $core_width) > 0.01 || abs($sized_height - $core_height) > 0.01} {
+  fail [format "core %.2f x %.2f um, but the floorplan sized %.2f x %.2f um" $core_width $core_height $sized_width $sized_height]
+}
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+if {abs($sram_area - [dict get $sized macro_area_um2]) > 1.0} {
+  fail [format "SRAMs of %.0f um2, but the floorplan counted %.0f um2" $sram_area [dict get $sized macro_area_um2]]
+}
+set outline_utilization [expr {100 * ([dict get $sized cell_area_um2] + [dict get $sized macro_area_um2]) / ($core_width * $core_height)}]
+if {abs($outline_utilization - 52.0) > 0.5} {
+  fail [format "utilization of the outline %.2f%%, not 52 +/- 0.5%%" $outline_utilization]
+}
+set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+puts [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, utilization %.2f%% sized, %.1f%% placed" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area $core_width $core_height $outline_utilization $utilization]
 
 # SRAMs: column, strip and orientation of the plan, strips facing each other at the west end
 set srams [sram_instances]
@@ -77,10 +106,11 @@ if {[dict exists $strip_y north] && [dict exists $strip_y south] &&
     [dict get $strip_y north] <= [dict get $strip_y south]} {
   fail "the north strip lies below the south strip"
 }
+set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
 set previous {}
 foreach column [lsort -integer [dict keys $column_x]] {
   set x [dict get $column_x $column]
-  if {$previous eq {} ? $x - $core_x0 > 100 : $x - $previous < 784.48} {
+  if {$previous eq {} ? $x - $core_x0 > 100 : $x - $previous < $sram_width} {
     fail "SRAM column $column is not in line at the west end"
   }
   set previous $x
@@ -388,19 +418,90 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   puts "chain $chain: $length flops"
 }
+
+proc centre {inst} {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# registers behind a clock gate, through the buffers of a tree under it
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend found $inst
+        } elseif {[set output [output_net $inst]] ne {}} {
+          lappend further $output
+        }
+      }
+    }
+    set nets $further
+  }
+  return $found
+}
+
+# flops and clock gates
+# A clock gate is sequential but no flop and on no chain. A clk gate with at most eight
+# registers drives them as a leaf of the tree, so it must stand at their centre.
+set gate_reach 25.0
 set flops 0
+set gates 0
+set leaf_gates 0
+set gate_distances {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     continue
   }
-  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    incr flops
-    if {![dict exists $on_chain $inst]} {
-      fail "[$inst getName] is on no chain"
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    incr gates
+    if {[dict exists $on_chain $inst]} {
+      fail "clock gate [$inst getName] is on chain [dict get $on_chain $inst]"
     }
+    set registers [gated_registers $inst]
+    if {[llength $registers] == 0 || [llength $registers] > 8 || [clock_root [$inst findITerm CLK]] ne "clk"} {
+      continue
+    }
+    incr leaf_gates
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $registers {
+      lassign [centre $register] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $sum_x / [llength $registers]) + abs($y - $sum_y / [llength $registers])}]
+    lappend gate_distances $distance
+    if {$distance > $gate_reach} {
+      fail [format "clock gate %s stands %.1f um from the centre of its %d registers" [$inst getName] $distance [llength $registers]]
+    }
+    continue
+  }
+  incr flops
+  if {![dict exists $on_chain $inst]} {
+    fail "[$inst getName] is on no chain"
   }
 }
 puts "$flops flops, [dict size $on_chain] on chains"
+set gate_distances [lsort -real $gate_distances]
+if {[llength $gate_distances]} {
+  puts [format "%d clock gates, %d of them clk leaf gates, from their registers' centre %.1f um median and %.1f um at most" \
+    $gates $leaf_gates [lindex $gate_distances [expr {[llength $gate_distances] / 2}]] [lindex $gate_distances end]]
+} else {
+  puts "$gates clock gates, none of them a clk leaf gate"
+}
 
 # spare cells that an ECO connected, from its report (SPARE_REPORT)
 set spare_uses {m_axis_tuser m_axis_tlast revision}
@@ -450,8 +551,9 @@ if {[info exists ::env(SPARE_REPORT)]} {
 }
 
 # output registers at the east edge
-# The walk back from each pin passes buffers, inverters and the spare gates that the ECO
-# report names for that pin, and every register that it ends on must lie near the edge.
+# The walk back from each pin passes logic, such as the AND that gates a flag with
+# valid_q, and only the spare gates that the ECO report names for that pin. Every
+# register that it ends on must lie near the edge, and an input port or a tie ends it.
 set output_reach 60.0
 set output_registers 0
 foreach bterm [$block getBTerms] {
@@ -490,8 +592,13 @@ foreach bterm [$block getBTerms] {
             lappend further [$iterm getNet]
           }
         }
-      } elseif {$driver ne {} && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-        lappend further [[$driver findITerm A] getNet]
+      } elseif {$driver ne {} && ![[$driver getMaster] isBlock] && ![string match sg13g2_tie* [[$driver getMaster] getName]] &&
+                "INPUT" ni [lmap term [$net getBTerms] {$term getIoType}]} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend further [$iterm getNet]
+          }
+        }
       } else {
         set driven 0
       }
@@ -642,8 +749,8 @@ foreach script [glob [file dirname [info script]]/*.tcl] {
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] failures"
 }
-set summary [format "floorplan check passed: utilization %.1f%%, %d SRAMs, %d of %d flops on 8 chains, %d output registers, %d spare groups" \
-  $utilization [llength $srams] [dict size $on_chain] $flops $output_registers [dict size $spare_groups]]
+set summary [format "floorplan check passed: utilization %.2f%% sized, %.1f%% placed, %d SRAMs, %d of %d flops on 8 chains, %d clock gates (%d leaves), %d output registers, %d spare groups" \
+  $outline_utilization $utilization [llength $srams] [dict size $on_chain] $flops $gates $leaf_gates $output_registers [dict size $spare_groups]]
 if {[info exists ::env(SPARE_REPORT)]} {
   append summary [format ", %d used spare gates with %d pins as reported" [dict size $used_for] $used_rows]
 }

@@ -12,7 +12,7 @@ CI_FLOW_CHECKS := $(LAYOUT_DIR)/floorplan_check.passed $(LAYOUT_DIR)/slices.pass
 SLICE_SCRIPT := flow/slices.tcl
 PLACE_PICTURE := $(LAYOUT_DIR)/place.png
 
-.PHONY: floorplan place place-picture slice-report floorplan-check-faults
+.PHONY: floorplan place place-picture place-congestion slice-report floorplan-check-faults
 
 # one stage: its name, its script and the files it reads besides the common ones
 define layout_stage
@@ -87,6 +87,25 @@ $(PLACE_PICTURE): $(LAYOUT_STAMPS)/picture.sha
 	test -s $@
 
 place-picture: $(PLACE_PICTURE)
+
+# global route of the placed design, with the routing stage's layers and capacity cuts:
+# the router's usage and overflow by layer, and a congestion map drawn by openroad, whose
+# own global route fills the map, with the window stack's share of it
+CONGESTION_PICTURE := $(LAYOUT_DIR)/place_congestion.png
+
+$(LAYOUT_DIR)/reports/place_congestion.txt: $(LAYOUT_DIR)/9_place.odb flow/congestion.tcl $(LAYOUT_COMMON)
+	$(PNR) flow/congestion.tcl > $(LAYOUT_LOGS)/place_congestion.log 2>&1 \
+	  || { tail -5 $(LAYOUT_LOGS)/place_congestion.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/place_congestion.log
+
+$(CONGESTION_PICTURE): $(CI_FLOW_DEF) $(LAYOUT_DIR)/slices.tsv flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CI_FLOW_DEF) PICTURE=$@ SLICES=$(LAYOUT_DIR)/slices.tsv \
+	  $(OPENROAD) -no_splash -exit flow/congestion_picture.tcl > $(LAYOUT_LOGS)/place_congestion_picture.log 2>&1 \
+	  || { tail -5 $(LAYOUT_LOGS)/place_congestion_picture.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/place_congestion_picture.log
+	test -s $@
+
+place-congestion: $(LAYOUT_DIR)/reports/place_congestion.txt $(CONGESTION_PICTURE)
 
 # the README's picture of the routed layout: make layout-picture, then copy it to doc/layout.png
 LAYOUT_PICTURE := $(LAYOUT_DIR)/layout.png

@@ -8,6 +8,47 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_placement -timing_driven -density 0.62
 set block [ord::get_db_block]
 
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# leaf clock gates
+# A clk gate of eight registers or fewer drives them as a leaf of the tree, so it is put at
+# their centre here and legalized with the rest. The registers may be fixed slices.
+set leaf_gates 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  set clock [[$gate findITerm CLK] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$clock eq "NULL" || [$clock getName] ne "clk" || $gated eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {[llength $registers] == 0 || [llength $registers] > 8} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    lassign [centre_um $register] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set master [$gate getMaster]
+  $gate setLocation [expr {[dbu [expr {$sum_x / [llength $registers]}]] - [$master getWidth] / 2}] \
+    [expr {[dbu [expr {$sum_y / [llength $registers]}]] - [$master getHeight] / 2}]
+  incr leaf_gates
+}
+puts "$leaf_gates clk leaf gates put at the centre of their registers"
+
 # clock gate enables
 # Each gate is fed ahead of its registers by the clock tree stage, so its enable has less
 # of the cycle than a register path. A register that reaches a gate's enable through two
@@ -25,15 +66,10 @@ proc driver_inst {iterm} {
   return {}
 }
 
-proc centre_um {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 set enable_reach 25.0
 set enabled [dict create]
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {[[$gate getMaster] findMTerm GCLK] eq "NULL"} {
     continue
   }
   set front [list [$gate findITerm GATE]]

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_sdf* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_sdf* [$master getName]] && [$master findMTerm GCLK] eq "NULL"} {
     lappend left "[$inst getName] ([$master getName])"
   }
 }

@@ -29,24 +29,46 @@ proc read_word {index} {
   return [list [expr {$index / 60}] $i $j pins $phase]
 }
 
+# Behind a rotation select the words no longer belong to one SRAM, so they join the
+# window stack beside the row that they feed (row LINES-1-m for line m).
+proc beside_row {line rank} {
+  set row [expr {$::lines - 1 - $line}]
+  return [expr {100 * ($::window_rows - 1 - $row) + $rank}]
+}
+
 proc write_word {bit} {
   lassign [packed_bit $bit] i j phase
-  return [list 0 $i $j pins [expr {3 + $phase}]]
+  if {[llength $::write_lines] == 1} {
+    return [list [lindex $::write_lines 0] $i $j pins [expr {3 + $phase}]]
+  }
+  return [list 0 $i $j window [expr {70 + $phase}]]
 }
 
 proc next_word {index} {
   lassign [packed_bit [expr {$index % 60}]] i j phase
-  return [list [expr {$index / 60}] $i $j pins [expr {6 + $phase}]]
+  set line [expr {$index / 60}]
+  if {$::rotated} {
+    return [list 0 $i $j window [beside_row $line [expr {70 + $phase}]]]
+  }
+  return [list $line $i $j pins [expr {6 + $phase}]]
 }
 
 proc middle_pair {index} {
   set bit [expr {$index % 20}]
-  return [list [expr {$index / 20}] [expr {$bit % 10}] [expr {$bit / 10}] pins 9]
+  set line [expr {$index / 20}]
+  if {$::rotated} {
+    return [list 0 [expr {$bit % 10}] [expr {$bit / 10}] window [beside_row $line 73]]
+  }
+  return [list $line [expr {$bit % 10}] [expr {$bit / 10}] pins 9]
 }
 
 proc last_pair {index} {
   set bit [expr {$index % 20}]
-  return [list [expr {$index / 20}] [expr {$bit % 10}] [expr {$bit / 10}] pins 10]
+  set line [expr {$index / 20}]
+  if {$::rotated} {
+    return [list 0 [expr {$bit % 10}] [expr {$bit / 10}] window [beside_row $line 74]]
+  }
+  return [list $line [expr {$bit % 10}] [expr {$bit / 10}] pins 10]
 }
 
 # The live row comes first, next to the write word, then the SRAM rows in line order. With
@@ -94,6 +116,110 @@ proc centre_pixel {lane bit} {
 proc kept_difference {lane k bit} {
   return [list 0 $bit $lane window [expr {20001 + $k}]]
 }
+
+# connectivity through logic, stopping at registers and SRAMs
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc registers_behind {iterm depth} {
+  set found {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set further {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq {}} {
+        continue
+      }
+      if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        lappend found $driver
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend further [$input getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return [lsort -unique $found]
+}
+
+proc srams_ahead {iterm depth} {
+  set found {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set further {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          if {[string match A_DIN* [[$load getMTerm] getName]]} {
+            lappend found [sram_index $inst]
+          }
+        } elseif {![$master isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return [lsort -unique -integer $found]
+}
+
+proc line_of_read_register {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_linebuf\.read_word_q\[(\d+)\]} $name -> index]} {
+    return [expr {$index / 60}]
+  }
+  return {}
+}
+
+# A next_word_q bit fed from the read registers of more than one SRAM sits behind a
+# rotation select, and then the words held for the window take the window's bands.
+set rotated 0
+set write_lines {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {u_linebuf.next_word_q\[*} $name]} {
+    set lines_read {}
+    foreach source [registers_behind [$inst findITerm D] 6] {
+      lappend lines_read {*}[line_of_read_register $source]
+    }
+    if {[llength [lsort -unique $lines_read]] > 1} {
+      set rotated 1
+    }
+  } elseif {[string match {u_linebuf.write_word_q\[*} $name]} {
+    lappend write_lines {*}[srams_ahead [$inst findITerm Q] 4]
+  }
+}
+set write_lines [lsort -unique -integer $write_lines]
+if {![llength $write_lines]} {
+  error "write_word_q reaches no SRAM data input"
+}
+puts "line buffer: [expr {$rotated ? "rotation select, words held at the window" : "words held at their SRAM"}],\
+  write word to SRAM [join $write_lines {, }]"
 
 # pattern, mapper and whether the RTL must have the group at this radius
 set odd_radius [expr {$lines / 2 % 2}]
@@ -271,29 +397,37 @@ puts [format "slices: %d registers fixed, window stack of %d rows from y = %.2f"
 # output registers
 # The registers behind the m_axis outputs stand at the east edge, each in the row nearest
 # its pin and in pin order, so that the output paths are short wires from a register whose
-# clock comes from the tree like any other.
-proc output_register {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# clock comes from the tree like any other. A flag gated with valid_q has two registers
+# behind its pin, and the one already placed for another pin stays where it is.
+proc output_registers {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      if {$net eq "NULL" || "INPUT" in [lmap port [$net getBTerms] {$port getIoType}]} {
+        return {}
+      }
+      set driver [driver_of $net]
+      if {$driver eq {} || [[$driver getMaster] isBlock]} {
+        return {}
+      }
+      if {[[$driver getMaster] isSequential]} {
+        lappend found $driver
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend further [$input getNet]
+        }
       }
     }
-    if {$driver eq {}} {
-      return {}
-    }
-    set master [[$driver getMaster] getName]
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return {}
-    }
-    set net [[$driver findITerm A] getNet]
+    set nets $further
   }
-  return {}
+  if {[llength $nets]} {
+    return {}
+  }
+  return [lsort -unique $found]
 }
 
 set output_gap 10.08
@@ -305,32 +439,65 @@ foreach bterm [lsort -command {apply {{a b} {
   if {![string match m_axis_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set register [output_register $bterm]
-  if {$register eq {}} {
-    error "output [$bterm getName] is not driven by a register"
-  }
-  if {[$register getPlacementStatus] eq "FIRM"} {
-    continue
+  set registers [output_registers $bterm]
+  if {![llength $registers]} {
+    error "output [$bterm getName] is not driven by registers alone"
   }
   set box [$bterm getBBox]
   set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set row [expr {int(round(($pin_y - $core_y0) / $row_height - 0.5))}]
-  set width [microns [[$register getMaster] getWidth]]
-  set x [expr {$core_x0 + $site_width * floor(($core_x1 - $output_gap - $width - $core_x0) / $site_width)}]
-  set y [expr {$core_y0 + $row_height * $row}]
-  set y_dbu [dbu $y]
-  while {"$x $y_dbu" in $output_places} {
-    set x [expr {$x - $site_width * ceil(($width + 1.0) / $site_width)}]
+  foreach register $registers {
+    if {[$register getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set row [expr {int(round(($pin_y - $core_y0) / $row_height - 0.5))}]
+    set width [microns [[$register getMaster] getWidth]]
+    set x [expr {$core_x0 + $site_width * floor(($core_x1 - $output_gap - $width - $core_x0) / $site_width)}]
+    set y [expr {$core_y0 + $row_height * $row}]
+    set y_dbu [dbu $y]
+    while {"$x $y_dbu" in $output_places} {
+      set x [expr {$x - $site_width * ceil(($width + 1.0) / $site_width)}]
+    }
+    lappend output_places "$x $y_dbu"
+    $register setOrient [dict get $row_orient $y_dbu]
+    $register setLocation [dbu $x] $y_dbu
+    $register setPlacementStatus FIRM
+    puts [format "output register %s of %s at (%.2f, %.2f)" [$register getName] [$bterm getName] $x $y]
+    incr placed_registers
   }
-  lappend output_places "$x $y_dbu"
-  $register setOrient [dict get $row_orient $y_dbu]
-  $register setLocation [dbu $x] $y_dbu
-  $register setPlacementStatus FIRM
-  puts [format "output register %s of %s at (%.2f, %.2f)" [$register getName] [$bterm getName] $x $y]
-  incr placed_registers
 }
 if {$placed_registers == 0} {
   error "no m_axis output register found"
 }
+
+# clock gates
+# A gate is never fixed here. One whose registers are all in slices is placed at their
+# centre after global placement, in the rows that the slices leave half free.
+set gates 0
+set gates_on_slices 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  incr gates
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set fixed_loads 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    if {[[$iterm getInst] getPlacementStatus] eq "FIRM"} {
+      incr fixed_loads
+    }
+  }
+  if {$loads > 0 && $fixed_loads == $loads} {
+    incr gates_on_slices
+  }
+}
+puts "clock gates: $gates, $gates_on_slices of them with every register in a slice, none fixed"
 
 write_stage 6_slices
