@@ -34,6 +34,8 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/tools.mk
+include tools/power_sim.mk
+include flow/power.mk
 include flow/trial.mk
 
 synthesis: $(NETLIST)
