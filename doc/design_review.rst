@@ -6,8 +6,9 @@ working concrete cases through it. Each fault that a case showed is listed
 below with the change it caused and the test or run that covers it. A second
 reading of the plan added cases R1 to R5, the review of the RADIUS 2 change
 cases C1 to C4, the review of the release 1.1 ECO plan cases 16 to 20, and
-the review of the release 2.0 plan cases 21 to 27, and the review of the
-release 2.1 plan cases 28 to 31.
+the review of the release 2.0 plan cases 21 to 27, the review of the
+release 2.1 plan cases 28 to 31, and the review of the release 2.2 plan
+cases 32 to 39.
 Bench runs are named by their plusargs (tb/espalier_shp_tb.sv).
 
 Findings
@@ -436,9 +437,87 @@ kit. Its cases are numbered 21 to 27.
      - Sign-off port budgets and slack at 6.734 ns: +0.564 ns from
        ``m_axis_tready`` (runs/012), the same layout in the release run 015b,
        and +0.601 ns on the same path in the trial top (runs/014)
+   * - 32
+     - Gating the profile pipeline on pixels that are not sharpened saves
+       almost nothing on the workload: the model gives 499 of 46,080 pixels
+       (1.1%) below EDGE_THRESHOLD and 2.4% in pass-through, under 1 mW
+       against the 8.5 mW needed, while the four SRAMs' cascade takes about
+       198 pJ per cycle.
+     - serious
+     - No isolation. Each new line is written only into the SRAM of the
+       oldest line (four reads and one write per slot), and clock gates go
+       only on banks that hold in most cycles (the line buffer's word
+       registers and the output FIFO's entries).
+     - Power breakdown of release 2.1 at both grades and the gain of each
+       fix (runs/019, runs/020), goal ``power_mw`` at both grades
+   * - 33
+     - The locked bench reads its cases from the ECO's build folder unless
+       ``+cases=`` is given, and that folder is no longer made, so every
+       run fails on a clean checkout.
+     - serious
+     - Every run in both design files passes ``+cases=tests/cases``, which
+       equals the locked cases.
+     - CI's ``lock,design,bench`` on a clean checkout, and the power check
+       on the run ``test=workload,cases=tests/cases``
+   * - 34
+     - Release 2.1's outline with the smaller netlist falls near 51.0%
+       utilization, outside the floorplan check's 52 +/- 0.5%.
+     - serious
+     - The outline is derived again at 52% from the new netlist, in the same
+       shape, with the pins on the same edges and in the same order.
+     - Floorplan check in CI, goal ``die_area_um2``, the LEF check and the
+       integration notes' outline beside release 2.1's
+   * - 35
+     - Feeding each of about 40 gates from the trunk through its own buffer
+       exceeds the trunk's fanout, and a gate at the root of a 64-register
+       subtree takes the skew to about 0.72 ns.
+     - serious
+     - A gate is the leaf driver of at most eight registers, at their centre.
+       Only the remap table's gate keeps its feed. The clock stage fails on a
+       clock net with more than eight loads.
+     - Clock report on the routed layout, sign-off ``electrical``, and
+       ``make clock-fanout-fault``
+   * - 36
+     - A Sobel-stage flag from the tracer's copy of EDGE_THRESHOLD takes a
+       frame's first pair with the old threshold.
+     - minor
+     - Moot: no isolation (case 32).
+     - None needed
+   * - 37
+     - The sign-off faults ``capture_one_edge_early`` and
+       ``bypass_first_pair_old_mode`` find their place by the RTL's text,
+       so an edit there breaks their build.
+     - minor
+     - Both are kept with the RTL, and the new fault
+       ``new_line_wrong_sram`` writes each new line into the wrong SRAM.
+     - Sign-off ``faults`` at 148.5 MHz
+   * - 38
+     - Skew over the registers of ``clk`` alone drops the SRAM clock pins,
+       the earliest sinks.
+     - minor
+     - Skew is taken over every ``clk`` sink, the SRAM pins included, with
+       the gates' own clock pins listed apart.
+     - Clock report (flow/clock_report.tcl)
+   * - 39
+     - Survivors listed against an own activity check still count against
+       sign-off's bars, and a release run allows nothing open.
+     - minor
+     - No own activity check. Sign-off's proof replaces a mutant that holds
+       a power-saving enable high, and other survivors get an assertion or
+       stay within the bars with their reason.
+     - Sign-off ``mutants`` at both levels
 
 The plan was also worked through for the following, and no case showed a
 fault: the SRAM write on the slot's middle edge with the read enable low
 (the macro changes ``A_DOUT`` only on a read), the ``A_DIN`` hold through the
 write edge, the port delays kept in nanoseconds, the IR drop at the higher
 clock, and the latency budget of two stages.
+
+For the release 2.2 plan, the following were worked through without a
+fault: the goals (76.1 mW is 10.06% below 84.61 mW, 60.7 mW 10.07% below
+67.50 mW), the clock gating check at 148.5 MHz with the enable from a
+register or from the slot's read term, hold on the enables, scan shift with
+``test_enable`` on ``scan_en``, reset and ``test_mode`` pulses, the latency,
+the port budgets (``m_axis_tready`` drives no gate enable), ID and
+``REVISION`` under the locked bench, the power window, the die-area goal and
+the IR drop.
