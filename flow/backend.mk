@@ -12,8 +12,8 @@ FINAL_SPEF := $(LAYOUT_DIR)/final_slow.spef
 FINAL_TIMING := $(LAYOUT_DIR)/reports/final_timing.txt
 CLOCK_CHECK := $(LAYOUT_DIR)/clock.passed
 
-.PHONY: route final final-timing clock-report clock-report-fault floorplan-check-final slice-report-final \
-  slice-report-fault
+.PHONY: route final final-timing clock-report clock-report-fault clock-fanout-fault \
+  floorplan-check-final slice-report-final slice-report-fault
 
 # one stage after global placement: its name, its script and the files it reads
 define backend_stage
@@ -100,6 +100,20 @@ clock-report-fault: $(LAYOUT_DIR)/10_repair.odb
 	  echo "the database without a clock tree passed the clock check"; exit 1; \
 	fi
 	grep FAIL $(LAYOUT_LOGS)/clock_report_fault.log
+
+# the clock tree stage's database passes the fanout check, and a copy of it with one register
+# moved onto a full leaf net of clk, which then has nine loads, must fail it
+clock-fanout-fault: $(LAYOUT_DIR)/11_cts.odb
+	mkdir -p $(LAYOUT_DIR)/faults
+	CLOCK_DB=$(LAYOUT_DIR)/11_cts.odb $(PNR) flow/clock_fanout.tcl > $(LAYOUT_DIR)/faults/clock_fanout_start.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/faults/clock_fanout_start.log; exit 1; }
+	CLOCK_DB=$(LAYOUT_DIR)/11_cts.odb FAULT_DB=$(LAYOUT_DIR)/faults/clock_fanout.odb $(PNR) flow/clock_fanout_fault.tcl \
+	  > $(LAYOUT_DIR)/faults/clock_fanout_copy.log 2>&1 || { tail -5 $(LAYOUT_DIR)/faults/clock_fanout_copy.log; exit 1; }
+	if CLOCK_DB=$(LAYOUT_DIR)/faults/clock_fanout.odb $(PNR) flow/clock_fanout.tcl > $(LAYOUT_DIR)/faults/clock_fanout.log 2>&1; then \
+	  echo "a clock net with nine loads passed the fanout check"; exit 1; \
+	fi
+	grep -m1 'moved onto' $(LAYOUT_DIR)/faults/clock_fanout_copy.log
+	grep '^FAIL' $(LAYOUT_DIR)/faults/clock_fanout.log
 
 # floorplan and scan check, and band and displacement of every slice, on the routed design
 $(LAYOUT_STAMPS)/final_floorplan_check.sha: $(FINAL_DEF) flow/check_floorplan.tcl $(LAYOUT_COMMON) FORCE

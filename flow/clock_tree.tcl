@@ -19,11 +19,41 @@ foreach inst [sram_instances] {
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
 
 # clock gates and the nets behind them
+# A gate with no more loads than a leaf cluster drives its registers itself. It stays a sink
+# of its clock's tree, stands at the middle of its registers and gets no tree of its own.
+# A larger gate keeps a tree, and on clk its own feed from the trunk.
 set gated(clk) {}
 set gated(pclk) {}
+set leaf_gates(clk) {}
+set leaf_gates(pclk) {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-  set source [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == CLK"]]]
-  lappend gated($source) [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
+  set name [get_full_name $gate]
+  set source [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
+  set net [get_full_name [get_nets -of_objects [get_pins $name/GCLK]]]
+  if {$source ni {clk pclk}} {
+    error "clock gate $name is on $source, not on a clock port"
+  }
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  if {[llength $loads] > $clock_fanout_limit} {
+    lappend gated($source) $net
+    continue
+  }
+  lappend leaf_gates($source) $name
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $loads {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sum_x / [llength $loads] - [$master getWidth] / 2.0)}] \
+    [expr {round($sum_y / [llength $loads] - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+foreach source {clk pclk} {
+  puts "$source: [llength $leaf_gates($source)] leaf clock gates, [llength $gated($source)] with a tree of their own"
 }
 
 # middle of the clk sinks, gated ones included
@@ -86,6 +116,14 @@ foreach buffer $trunk_buffers {
 set tap_net [get_full_name [get_nets -of_objects [get_pins [lindex $trunk_buffers end]/X]]]
 puts "tap net $tap_net"
 
+# A clk gate with a tree of its own is fed from a trunk net, which drives the next trunk
+# stage besides, so the trunk nets ahead of the tap take seven feeds each (28 on four nets).
+set feed_limit [expr {[llength $trunk_nets] * ($clock_fanout_limit - 1)}]
+if {[llength $gated(clk)] > $feed_limit} {
+  puts "FAIL clk: [llength $gated(clk)] clock gates with more than $clock_fanout_limit loads, over the $feed_limit that the trunk can feed"
+  exit 1
+}
+
 # clock gates of clk
 # A gate fed from the tap tree would add its own tree below a full branch. Each gate is
 # fed from the trunk two stages ahead of the tap instead, through a buffer beside the tap,
@@ -146,12 +184,50 @@ if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
 }
 
 # trees below the tap, the clock gates and the pclk port
-# Every gated net is named, or the builder leaves it without a tree. Clusters of eight
-# keep the clock nets within the library's fanout limit.
-clock_tree_synthesis -clk_nets [concat $tap_net $gated(clk) pclk $pclk_direct $gated(pclk)] \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -apply_ndr root_only -no_insertion_delay {*}$::clock_tree_options
+# Every gated net with a tree is named, or the builder leaves it without one. Clusters of
+# eight keep the clock nets within the library's fanout limit.
+# The leaves already drive eight sinks each, so only their cells can shrink. A slew aim of
+# 0.15 ns, against the library's 84 ps, lets sg13g2_buf_2 drive most leaves.
+# With -no_insertion_delay the builder takes a leaf gate's CLK pin for a register, and in
+# a trial with 96 gates of eight their registers came 0.31 ns after the ungated mean, so
+# the option is left out where there are leaf gates.
+set insertion_option [expr {[llength $leaf_gates(clk)] ? {} : {-no_insertion_delay}}]
+set tree_command [list clock_tree_synthesis -clk_nets [concat $tap_net $gated(clk) pclk $pclk_direct $gated(pclk)] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -max_slew 0.15 -apply_ndr root_only {*}$insertion_option {*}$::clock_tree_options]
+{*}$tree_command
 detailed_placement
+
+# edges behind the leaf gates
+# sg13g2_slgcp_1 is a weak driver, and behind the line buffer's gates the register clock
+# pins saw up to 0.77 ns at the slow corner, where sign-off allows 150 ps at the typical
+# one. A gate whose registers see a slower edge than the tree's aim gets one buffer in
+# front of them, and the tree is built again to count the buffer's time behind the gate.
+set leaf_slew 0.15
+set leaf_buffers {}
+if {[llength $leaf_gates(clk)]} {
+  clock_timing
+  estimate_parasitics -placement
+  foreach gate $leaf_gates(clk) {
+    set net [get_nets -of_objects [get_pins $gate/GCLK]]
+    set slew 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    if {$slew > $leaf_slew} {
+      set box [[$block findInst $gate] getBBox]
+      lappend leaf_buffers [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clk_leaf -net_name clk_leaf]]
+    }
+  }
+  puts "[llength $leaf_buffers] of [llength $leaf_gates(clk)] leaf gates over $leaf_slew ns at their registers, each given a buffer"
+  if {[llength $leaf_buffers]} {
+    detailed_placement
+    set_dont_touch [get_cells $leaf_buffers]
+    {*}$tree_command
+    detailed_placement
+  }
+}
 check_placement -verbose
 
 # timing against the built tree
@@ -177,7 +253,9 @@ proc tree_sinks {net_name} {
         set inst [$iterm getInst]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm X] getNet]
-        } elseif {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } else {
           lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
         }
       }
@@ -204,7 +282,12 @@ foreach net $gated(clk) {
   set gated_arrivals [arrivals [tree_sinks $net]]
   set feed_arrival [get_property [get_pins $buffer/A] arrival_max_rise]
   set best {}
+  set feed_net [[[$block findInst $buffer] findITerm A] getNet]
   foreach stage [lrange $trunk_buffers 0 [llength $trunk]-1] {
+    set stage_net [[[$block findInst $stage] findITerm X] getNet]
+    if {$stage_net ne $feed_net && [net_loads $stage_net] >= $clock_fanout_limit} {
+      continue
+    }
     set shift [expr {[get_property [get_pins $stage/X] arrival_max_rise] - $feed_arrival}]
     set low [expr {min($tap_low, [tcl::mathfunc::min {*}$gated_arrivals] + $shift)}]
     set high [expr {max($tap_high, [tcl::mathfunc::max {*}$gated_arrivals] + $shift)}]
@@ -224,6 +307,30 @@ foreach net $gated(clk) {
   set_dont_touch [get_cells $buffer]
   puts [format "gate branch %s: tap tree %.3f to %.3f ns, fed from %s" $net $tap_low $tap_high $stage]
 }
+
+# leaf gates against the ungated registers of the tap tree
+if {[llength $leaf_gates(clk)]} {
+  set gate_pins {}
+  set leaf_pins {}
+  foreach gate $leaf_gates(clk) {
+    lappend gate_pins $gate/CLK
+    lappend leaf_pins {*}[tree_sinks [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]]
+  }
+  set ungated_pins {}
+  foreach pin [tree_sinks $tap_net] {
+    if {$pin ni $leaf_pins} {
+      lappend ungated_pins $pin
+    }
+  }
+  set gate_arrivals [arrivals $gate_pins]
+  set leaf_arrivals [arrivals $leaf_pins]
+  set ungated_arrivals [arrivals $ungated_pins]
+  puts [format "leaf gates %d: CLK %.3f to %.3f ns, their %d registers %.3f to %.3f ns (mean %.3f), ungated %.3f to %.3f ns (mean %.3f)" \
+    [llength $gate_pins] [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] \
+    [llength $leaf_pins] [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals] [mean $leaf_arrivals] \
+    [tcl::mathfunc::min {*}$ungated_arrivals] [tcl::mathfunc::max {*}$ungated_arrivals] [mean $ungated_arrivals]]
+}
+
 estimate_parasitics -placement
 report_clock_latency > $reports/11_cts_latency.rpt
 timing_summary 11_cts_before_repair
@@ -235,9 +342,27 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 
+# power recovery
+# Cells on paths with slack are sized down to 0.3 ns of setup slack. The placed estimate
+# came within 0.02 ns of the final slack in release 2.1, and the rest is kept for routing
+# and for the hold buffers that follow.
+estimate_parasitics -placement
+timing_summary 11_cts_before_recovery
+repair_timing -recover_power 100 -setup_margin 0.3
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 timing_paths 11_cts
 timing_summary 11_cts
 report_design_area
+
+# every clock net within the fanout limit
+set failed [clock_fanout_check]
+if {$failed} {
+  puts "FAIL clock tree: $failed clock nets over $clock_fanout_limit loads"
+  exit 1
+}
 
 write_stage 11_cts

@@ -4,5 +4,6 @@ read_backend_stage 13_route
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source [file dirname [info script]]/eco_round.tcl
 
-eco_round 13_route 14_eco
+# power recovery on the extracted wires, to 0.2 ns of setup slack
+eco_round 13_route 14_eco 100 0.2
 write_stage 14_eco

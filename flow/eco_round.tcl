@@ -13,7 +13,9 @@ proc read_corner_spefs {stage} {
 # parasitics of the stage before it as sign-off extracts them (flow/extract.tcl). The
 # round's own changes are timed only by the next extraction, so hold under 0.03 ns is
 # repaired to 0.05 ns.
-proc eco_round {start stage} {
+# A round given a share of paths for power recovery sizes down cells on paths with setup
+# slack first, to the recovery margin, and always routes again.
+proc eco_round {start stage {recover 0} {recover_margin 0.2}} {
   global results reports
   clock_timing
   read_corner_spefs $start
@@ -22,7 +24,7 @@ proc eco_round {start stage} {
 
   set misses [list [worst_slack -max] [worst_slack -min] [limit_violations]]
   puts [format "routed: setup %.3f ns, hold %.3f ns, %d limit violations" {*}$misses]
-  if {[lindex $misses 0] >= 0 && [lindex $misses 1] >= 0.03 && [lindex $misses 2] == 0} {
+  if {$recover == 0 && [lindex $misses 0] >= 0 && [lindex $misses 1] >= 0.03 && [lindex $misses 2] == 0} {
     return
   }
 
@@ -42,9 +44,16 @@ proc eco_round {start stage} {
     }
   }
   global_route -start_incremental
+  if {$recover > 0} {
+    repair_timing -recover_power $recover -setup_margin $recover_margin
+    timing_summary ${stage}_recovered
+  }
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.05
+  # A round that starts with hold at 0.03 ns or more keeps it there and pads no further.
+  # Padding every round to 0.05 ns took 53 hold buffers in the functional round of one
+  # layout of the gated line buffer, against 21.
+  repair_timing -hold -hold_margin [expr {[lindex $misses 1] < 0.03 ? 0.05 : 0.03}]
   set locked {}
   foreach {name master} $standing {
     set inst [[ord::get_db_block] findInst $name]
