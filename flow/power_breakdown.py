@@ -14,14 +14,14 @@ import sys
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 CLOCK_TRUNK = re.compile(r"^(clk_trunk|clk_gate_feed|pclk_delay)\d+$")
-CLOCK_TREE = re.compile(r"^clkbuf_")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clk_leaf\d+$)")
 FILL = re.compile(r"^(FILLER|DECAP|TAP|PHY|WELLTAP)_")
 SPARE = re.compile(r"^spare_\d+_")
 PORT = re.compile(r"^(input|output|port_buffer)\d+$")
 UNIT = re.compile(r"^(u_[A-Za-z0-9_]+)[.\[]")
 
 # instances named by the tools, placed by the netlist
-TOOL_NAMES = re.compile(r"^(_\d+_|rebuffer\d+|fanout\d+|hold\d+|load_slew\d+|remap\d+|scan_out_gate_\d+|split\d+|wire\d+|max_length\d+)$")
+TOOL_NAMES = re.compile(r"^(_\d+_|rebuffer\d+|fanout\d+|hold\d+|load_slew\d+|remap\d+|scan_out_gate_\d+|split\d+|wire\d+|max_length\d+|max_cap\d+)$")
 
 LOGIC = re.compile(
     r"^sg13g2_(inv|buf|nand[234]b?|nor[234]b?|and[234]|or[234]|xor2|xnor2|a21oi|a21o|a22oi|a221oi|"
