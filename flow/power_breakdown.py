@@ -25,7 +25,7 @@ TOOL_NAMES = re.compile(r"^(_\d+_|rebuffer\d+|fanout\d+|hold\d+|load_slew\d+|rem
 
 LOGIC = re.compile(
     r"^sg13g2_(inv|buf|nand[234]b?|nor[234]b?|and[234]|or[234]|xor2|xnor2|a21oi|a21o|a22oi|a221oi|"
-    r"o21ai|mux2|mux4|ebufn|einvn)_\d+$")
+    r"o21ai|mux2|mux4|ebufn|einvn|dlygate4sd[123])_\d+$")
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d+$|^sg13g2_s?dfrbp_\d+$|^sg13g2_dllrq_\d+$|^sg13g2_dlhq_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_(slgcp|lgcp)_\d+$")
 HOLD_CELL = re.compile(r"^sg13g2_dlygate4sd[13]_\d+$")
