@@ -5,7 +5,10 @@ espalier_shp is delivered as a hard block for the chip's top level and
 placed as one abstract. Releases 1.0 and 1.1 are sized 1969.44 by 1239.84 um.
 Release 2.0 comes in two speed grades from one layout of 2002.08 by
 1262.52 um (Release 2.0). Release 2.1 changes two functions of release 2.0
-on that layout by its metal and via layers alone (Release 2.1). This document lists what the top must provide and
+on that layout by its metal and via layers alone (Release 2.1). Release 2.2,
+which the head builds and which is not yet released, is a new layout of
+release 2.1's function for less power, 1990.56 by 1254.96 um (Release 2.2).
+This document lists what the top must provide and
 what it receives. The function is in the
 specification (specification.rst), the ports and registers in the interface
 description (interface.rst), and the layout in the physical plan
@@ -17,7 +20,9 @@ Hand-off views
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, with a SHA256SUMS file, after the sign-off runs of the
 same layout, since the SDC check compares with them. None of them is
-committed. The views of this section are those of release 2.0. Only the
+committed. In the head it builds the views of release 2.2. The names and
+rules of this section hold from release 2.0 on, and its figures are those of
+release 2.0 unless a release section gives its own. Only the
 functional SDC depends on the grade, so it is written for each grade, with
 the grade in its name (``118mhz``, ``148p5mhz``). Every other view serves both
 grades.
@@ -89,8 +94,8 @@ Pins
 Coordinates are pin centres from the block's lower left corner, from the LEF
 of the run 005d layout, which has the frozen outline of release 1.x and the
 same pins as run 004. Release 1.1 keeps them. Release 2.0 moves them with its
-outline (Release 2.0). Every signal pin is 0.20 by 0.72 um and reaches the
-outline.
+outline (Release 2.0), and release 2.2 with its own (Release 2.2). Every
+signal pin is 0.20 by 0.72 um and reaches the outline.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +164,8 @@ VDD      20      51.34 + 60k, k = 0 to 19         2.2         10.08 to 1959.36
 
 Each net has a 60 um pitch, and the two nets alternate 30 um apart. Release
 2.0 keeps these lines and lengthens the straps with its outline (Release
-2.0). The chip
+2.0), and release 2.2 keeps them and shortens the straps with its own
+(Release 2.2). The chip
 grid of the trial integration has TopMetal2 stripes of 2.2 um on these lines,
 cut 4 um short of the outline, and a TopMetal2 bridge from each cut end 5 um
 onto the strap, at both ends of every strap.
@@ -336,7 +342,7 @@ Clock      clk     clk     clk     clk     clk     clk     clk     pclk
 Flops      761     761     761     761     761     761     758     903
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The sections on release 2.0 and release 1.1 give the lengths of those
+The sections on releases 2.2, 2.0 and 1.1 give the lengths of those
 releases.
 
 The shift protocol is as follows:
@@ -395,6 +401,395 @@ from the sign-off runs in ``build/signoff/final`` and
 006 records its result on the run 004 views, run 006b on those of run 005d,
 and run 014 on those of release 2.0 at both grades.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of release 2.1's function for less power
+(specification, Release 2.2). The function, the register map, the latency and
+the rate are those of release 2.1 bit for bit. ``REVISION`` still reads 1, so
+software cannot tell release 2.2 from release 2.1 by it. The line buffers
+write each new line only into the SRAM of the oldest line, with a rotation
+select ahead of ``next_word_q``, and 192 leaf clock gates of at most eight
+registers each gate the word banks of the line buffers and the entries of the
+output FIFO. The clock tree is rebuilt, and cells on paths with slack are
+sized down. Both grades remain, as the levels ``espalier_shp`` (118 MHz) and
+``espalier_shp_1080p120`` (148.5 MHz), with the SDCs, port budgets and view
+names of release 2.0.
+
+The chip must place the new abstract and take new masks for every layer. The
+figures of this section compare the views that the build of commit cb35d68
+wrote from its final layout (final DEF sha256 b82bc6f13c4f04c9...) with the
+hand-off views of release 2.1 from release run 018b. The build is that of
+record run 020c, and the sign-off figures are that run's (runs/020).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is derived from the netlist at 52% utilization with the same
+1.6:1 shape and margins (physical plan, Outline), so the smaller netlist gives
+a die 11.52 um (24 sites) narrower and 7.56 um (two rows) lower. The pins keep
+their edges, layers, order and size (0.20 by 0.72 um) on every edge, and the
+abstract keeps its 153 pins and 48 obstructions. Coordinates are pin centres
+from the block's lower left corner, from ``espalier_shp.lef``:
+
+==================================  ============================  ============================
+Item                                Release 2.1                   Release 2.2
+==================================  ============================  ============================
+Die (um)                            2002.08 x 1262.52             1990.56 x 1254.96
+Die area (um2)                      2,527,666                     2,498,073
+Core (um)                           1981.92 x 1239.84             1970.40 x 1232.28
+Core margin, east and west (um)     10.08                         10.08
+Core margin, north and south (um)   11.34                         11.34
+``s_axis_*``, west, Metal3          y 582.12 to 678.72, 4.20 um   y 578.34 to 674.94, 4.20 um
+``m_axis_*``, east, Metal3          y 583.38 to 679.98, 4.20 um   y 579.18 to 675.78, 4.20 um
+APB, then scan, south, Metal2       x 1643.04 to 1979.04,         x 1637.28 to 1973.28,
+                                    3.36 um                       3.36 um
+``clk``, south, Metal4              x 14.88                       x 14.88
+``rst_n``, south, Metal2            x 19.68                       x 19.68
+VDD and VSS straps, TopMetal2       x 10.08 to 1992.00            x 10.08 to 1980.48
+==================================  ============================  ============================
+
+Every pin of a row moves by the same distance:
+
+=====================  ==========  ============================  ======================================
+Row                    Pins        Move                          Row centre against the die's centre
+=====================  ==========  ============================  ======================================
+``s_axis_*``, west     24          3.78 um south                 0.84 um below in both releases
+``m_axis_*``, east     24          4.20 um south                 0.42 um above in release 2.1, on it
+                                                                 in release 2.2
+APB and scan, south    101         5.76 um west                  the last pin 23.04 um from the east
+                                                                 edge in release 2.1, 17.28 um in 2.2
+``clk``, ``rst_n``     2           none                          unchanged
+=====================  ==========  ============================  ======================================
+
+The supply straps keep their lines (VSS at 21.34 + 60k um for k = 0 to 20,
+VDD at 51.34 + 60k um for k = 0 to 19), their width of 2.2 um and their
+10.08 um inset from the west and east edges, and end 11.52 um further west.
+The antenna figures of 81 pins change with the logic behind them. The rule
+of the Pins section stands, and the top must repair antennas on every net
+into the block.
+
+Masks
+~~~~~
+
+Every cell is placed anew, so every layer changes and a full mask set is
+needed. ``flow/mask_list.py`` was started on the two GDS files, with its
+layer store on two threads. It took about three minutes for each of the
+first two of the 35 layer and datatype pairs (Activ and GatPoly, both
+different) and was stopped, because the whole list would have taken well
+over an hour. Each pair was then
+compared with KLayout by its flat shape count, its extent and the summed
+area of its shapes. Each of the three can differ only where the layer
+differs:
+
+==========  =========  ===========  ===========  ==========================
+Layer       GDS layer  Shapes 2.1   Shapes 2.2   Differs by
+==========  =========  ===========  ===========  ==========================
+Activ       1/0        2,601,377    2,590,813    shape count
+GatPoly     5/0        2,031,905    2,026,507    shape count
+Cont        6/0        6,690,794    6,601,551    shape count
+pSD         14/0       602,323      595,646      shape count
+NWell       31/0       431,333      427,973      shape count
+Metal1      8/0        4,096,045    4,076,618    shape count
+Via1        19/0       1,524,574    1,517,790    shape count
+Metal2      10/0       2,001,983    1,982,218    shape count
+Via2        29/0       777,803      772,012      shape count
+Metal3      30/0       851,362      842,030      shape count
+Via3        49/0       379,943      379,770      shape count
+Metal4      50/0       130,520      130,314      shape count
+Via4        66/0       208,641      208,389      shape count
+Metal5      67/0       51,773       51,789       shape count
+TopVia1     125/0      18,858       18,726       shape count
+TopMetal1   126/0      10,856       10,790       shape count
+TopVia2     133/0      1,359        1,359        XOR, 1,100.8 um2
+TopMetal2   134/0      1,441        1,441        summed area
+==========  =========  ===========  ===========  ==========================
+
+The marker and pin layers (SRAM 25/0, DigiBnd 16/0, prBoundary 189/4, the
+resistor markers and the pin purposes of Metal1 to TopMetal2) differ too.
+The text purposes and TEXT 63/0 are empty in both files. TopVia2, whose
+count and area are equal, was compared by an XOR of that layer alone. No
+layer of release 2.1 can be reused, which is the rule for a new layout and
+not a finding.
+
+Timing models
+~~~~~~~~~~~~~
+
+``flow/liberty_diff.py`` compares the models of the two releases arc by arc.
+They keep their pins, their 250 (``func``) and 280 (``shift``) arcs and their
+tables, and every arc differs by more than 1 ps, since the logic, the tree
+and the wires behind every port are new. At slow, 716 of the tables of the
+functional model start their load axis at a new pin capacitance and are read
+at the points of release 2.1's tables. The functional models of the two
+grades are equal in every number (``liberty_compare.txt``), so one pair is
+again handed over for both grades.
+
+The table gives, for each group of ports and kind of arc of the functional
+model, the largest rise and the largest fall of any table entry, with the
+port where each occurs. A clock-to-output change is that of the late arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports and arc
+     - Slow, rise and fall (ps)
+     - Fast, rise and fall (ps)
+   * - ``s_axis_*`` setup
+     - +648 ``s_axis_tlast``, -160 ``s_axis_tdata[12]``
+     - +290 ``s_axis_tlast``, -150 ``s_axis_tdata[18]``
+   * - ``s_axis_*`` hold
+     - +30 ``s_axis_tdata[18]``, -390 ``s_axis_tuser``
+     - +89 ``s_axis_tdata[18]``, -192 ``s_axis_tdata[13]``
+   * - ``clk`` to ``s_axis_tready``
+     - none, -109
+     - none, -15
+   * - ``clk`` to ``m_axis_*``
+     - +94 ``m_axis_tdata[19]``, -735 ``m_axis_tuser``
+     - +2 ``m_axis_tvalid``, -241 ``m_axis_tuser``
+   * - ``m_axis_tready`` setup
+     - +465, none
+     - +239, -31
+   * - ``m_axis_tready`` hold
+     - +66, -203
+     - +156, -165
+   * - APB setup
+     - +1607 ``pwdata[5]``, -2307 ``pwrite``
+     - +567 ``pwdata[5]``, -843 ``pwrite``
+   * - APB hold
+     - +399 ``pwdata[4]``, -809 ``pwdata[1]``
+     - +171 ``penable``, -361 ``pwdata[1]``
+   * - ``pclk`` to ``prdata``, ``pready``, ``pslverr``
+     - +716 ``prdata[1]``, -119 ``prdata[15]``
+     - +251 ``prdata[1]``, -26 ``prdata[15]``
+   * - ``rst_n``, ``presetn`` setup
+     - none, -456 ``rst_n``
+     - none, -189 ``rst_n``
+   * - ``clk`` minimum period
+     - +329
+     - +106
+   * - ``pclk`` minimum period
+     - +951
+     - +371
+
+At zero input slew and the least load, the values of the arcs that matter
+most to the chip are:
+
+=============================================  =====================  =====================
+Arc at zero slew and least load (ns)           Slow, 2.1 and 2.2      Fast, 2.1 and 2.2
+=============================================  =====================  =====================
+``clk`` minimum period                         6.175, 6.505           2.636, 2.742
+``pclk`` minimum period                        5.643, 6.594           2.236, 2.607
+``clk`` tree, latest sink                      1.714, 1.615           0.763, 0.723
+``clk`` tree, earliest sink                    1.464, 1.492           0.647, 0.659
+``pclk`` tree, latest sink                     1.020, 1.120           0.449, 0.494
+``pclk`` tree, earliest sink                   0.827, 0.919           0.357, 0.395
+``clk`` to ``m_axis_tuser``, rising            3.045, 2.313           1.249, 1.009
+``pwrite`` setup, rising                       3.933, 1.645           1.332, 0.501
+``pwdata[5]`` setup, rising                    0.792, 2.395           0.238, 0.800
+``pclk`` to ``prdata[1]``, rising              1.753, 2.447           0.724, 0.970
+``s_axis_tlast`` setup, rising                 -0.492, -0.012         -0.265, -0.121
+=============================================  =====================  =====================
+
+The ``clk`` minimum period at slow, 6.505 ns, leaves 0.229 ns of the 6.734 ns
+period of the faster grade. The flags ``m_axis_tuser`` and ``m_axis_tlast``
+leave their registers through the RTL's own gate with ``valid_q``
+(``rtl/stream_out.sv``), no longer through the spare cells of release 2.1's
+ECO. The clock-to-output of ``m_axis_tuser`` at slow falls to 2.31 ns,
+against 3.05 ns in release 2.1 and 2.20 ns in release 2.0, and that of
+``m_axis_tlast`` from 3.02 to 2.31 ns. The APB decode is synthesized anew, so
+setup moves between the inputs. The worst APB setup at slow rises from 4.87
+ns (``paddr[4]``) to 5.22 ns (``paddr[5]``), both for a falling input, well
+inside what the APB budget of 9.0 ns leaves of the 20 ns period, and the
+slowest read data, ``prdata[1]`` at 2.45 ns, is well inside the output
+budget. The ``pclk`` tree is new and 0.1 ns later at slow. The shift models
+change as the functional ones do at the shared ports. Their scan arcs change
+by at most 653 ps at slow (``clk`` to ``scan_out[0]``, 4.437 to 3.784 ns) and
+227 ps at fast.
+
+The input capacitance of ``pclk`` rises from 41.5 to 58.7 fF at slow (38.4 to
+52.0 fF at fast) and that of ``rst_n`` from 5.0 to 14.5 fF (5.2 to 12.6 fF).
+Every other pin changes by 1.9 fF or less, the largest at ``s_axis_tlast``
+and ``m_axis_tready``.
+
+SDCs
+~~~~
+
+``flow/sdc_compare.py`` compares the six hand-off SDCs of the two releases
+line by line. They hold the same commands in the same order, with the same
+header and comments, and every port delay moves with the new clock arrival:
+
+========  =========================  =========================
+Clock     Slow, late and early (ps)  Fast, late and early (ps)
+========  =========================  =========================
+``clk``   -112.6, -101.8             -40.9, -37.0
+``pclk``  +107.6, +97.3              +35.7, +32.3
+========  =========================  =========================
+
+The comparison fails on two lines of each functional SDC, the multicycle
+path of the SRAM read (setup 2, hold 1). Both name the same 240
+``u_linebuf.read_word_q`` registers as in release 2.1, but their instance
+names end in ``$_DFF_P_`` where release 2.1 had ``$_DFFE_PP_``, because their
+enable is now a leaf clock gate and no longer logic at D. The shift
+SDCs differ only in their port delays.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their clocks and the shift protocol. The design has four
+flops fewer than release 2.1 (6,903), because the nine bits of
+``u_linebuf.cascade_address_q`` gave way to ``u_linebuf.read_rotation_q``
+and ``u_linebuf.write_rotation_q`` (two bits each) and
+``u_stream_in.beat_ready_q``. The chains are stitched by location on the new
+layout, so the ``clk`` chains 0 to 5 keep 852 flops and chain 6 takes the
+difference (``scan_chains.tsv``):
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Chain      0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Clock      clk     clk     clk     clk     clk     clk     clk     pclk
+Flops      852     852     852     852     852     852     848     943
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.2 places 13 spare groups, against 17 in releases 2.0 and 2.1. Each
+group holds the cells of release 2.0's groups (1 buf_2, 2 dfrbpq_1, 2 inv_1,
+1 mux2_1, 2 nand2_1, 2 nor2_1 and 3 tielo), so a later metal-only change has
+130 spare logic cells: 13 buf_2, 26 dfrbpq_1, 26 inv_1, 13 mux2_1, 26 nand2_1
+and 26 nor2_1. Release 2.1 had 157 left after its own ECO. The groups nearest
+the video outputs are 6 (lower left 1739.04, 498.96 um) and 12 (1737.60,
+748.44 um). Every group is listed in the physical plan (Spare cells) with its
+place and the ``clk`` leaf net of its flops.
+
+Power
+~~~~~
+
+The power is that of the sign-off power check on the workload (typical
+corner, activity of the routed netlist). Release 2.1's figures are from the
+``report.json`` of the levels ``espalier_shp_eco2`` and
+``espalier_shp_1080p120_eco2`` in release run 018b. The goals of release 2.2
+are 76.1 mW at 148.5 MHz and 60.7 mW at 118 MHz (goal ``power_mw``).
+
+==================  ============  ============  ============  ============
+Group (mW)          2.1, 148.5    2.2, 148.5    2.1, 118      2.2, 118
+==================  ============  ============  ============  ============
+Clock               12.751        10.306        10.192        8.252
+Sequential          42.489        37.056        33.859        29.545
+Combinational       11.975        11.117        9.551         8.867
+Macro (SRAM)        17.398        7.586         13.893        6.059
+Total               84.613        66.065        67.495        52.722
+==================  ============  ============  ============  ============
+
+The leakage, 0.044 mW at both grades in both releases, is part of the
+groups. The goals are 76.1 mW and 60.7 mW. The static drop of release 2.2
+with its pins as ideal supplies is 0.132% on VDD at 148.5 MHz and 0.105% at
+118 MHz, against 0.133% and 0.106% in release 2.1.
+
+Clocks
+~~~~~~
+
+The chip balances ``clk`` on the block's mean register arrival, which is the
+same at both grades. The insertion delays of release 2.2 were taken from its
+netlist and the SPEF of each corner by ``flow/trial/clock_insertion.tcl``,
+without the variation derates, as for release 2.0, whose table stands for
+release 2.1 (Release 2.1, Views). The ``clk`` registers include the 26 spare
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``clk``, 5,986 registers and 4 SRAM clock pins
+     - slow, 1.08 V, 125 C
+     - 1.510
+     - 1.590
+     - 1.673
+     - 0.163
+   * -
+     - typical, 1.20 V, 25 C
+     - 0.964
+     - 1.021
+     - 1.075
+     - 0.110
+   * -
+     - fast, 1.32 V, -40 C
+     - 0.659
+     - 0.705
+     - 0.748
+     - 0.089
+   * - ``pclk``, 943 registers
+     - slow
+     - 1.026
+     - 1.129
+     - 1.264
+     - 0.238
+   * -
+     - typical
+     - 0.645
+     - 0.717
+     - 0.806
+     - 0.161
+   * -
+     - fast
+     - 0.420
+     - 0.475
+     - 0.543
+     - 0.124
+
+The mean of the ``clk`` registers alone is 1.591, 1.021 and 0.705 ns at
+slow, typical and fast, 107, 66 and 39 ps earlier than in release 2.0, and
+the SRAM clock pins have a mean of 1.547, 0.990 and 0.682 ns. The ``pclk``
+mean is 103, 63 and 34 ps later. The flow's clock report on the final
+database gives an insertion delay of 1.652 ns and a skew of 0.124 ns for
+``clk`` at slow (``final_clock.txt``), within the specification's 2.7 ns and
+0.6 ns.
+
+Trial integration
+~~~~~~~~~~~~~~~~~
+
+The trial integration ran on the views of release 2.2 at both grades and
+passed (``make trial`` with ``TRIAL_VIEWS`` on the build's
+``build/layout/views/`` and its ``final.v``, two threads), the files that
+``make signoff`` then copied into ``build/handoff/`` and whose checks passed
+in run 020c. The block's own worst setup slack in sign-off is +0.229 ns at
+148.5 MHz and +1.965 ns at 118 MHz, inside the block. The release 2.1
+figures are those of the trial in Release 2.1 (Trial integration).
+
+==============================================  ====================  ====================
+Figure                                          Release 2.1           Release 2.2
+==============================================  ====================  ====================
+Router, check_drc markers, antennas             0, 0, 0               0, 0, 0
+VDD / VSS straps joined at both ends            20 of 20 / 21 of 21   20 of 20 / 21 of 21
+func at 118 MHz, slow: setup, hold (ns)         +2.335, +0.403        +2.071, +0.400
+func at 148.5 MHz, slow: setup, hold (ns)       +0.599, +0.403        +0.335, +0.400
+func at both grades, fast: hold (ns)            +0.128                +0.141
+shift slow: setup, hold (ns)                    +23.837, +0.383       +23.401, +0.350
+``m_axis_*`` setup at 148.5 MHz, slow (ns)      +0.833                +1.459
+``m_axis_tready`` setup at 148.5 MHz, slow      +0.599                +0.335
+(ns)
+APB in setup at slow (ns)                       +4.837                +4.401
+==============================================  ====================  ====================
+
+The worst path at the top is still ``m_axis_tready`` into the output FIFO.
+It loses 0.264 ns at 148.5 MHz and slow, as the rise of its setup arc in the
+models shows (+465 ps at slow), and keeps +0.335 ns. The video outputs gain
+0.626 ns with the flags back behind their own gate. Every group of block pins
+meets setup and hold at both grades and corners.
+
+Not run
+~~~~~~~
+
+The trial ran before the whole sign-off of run 020c had ended, on the view
+files of its build, and was not run again after ``make handoff`` copied
+them. The SDC check of the hand-off views against both levels' sign-off runs
+passed in run 020c (``VIEW CHECKS PASS``).
+
 Release 2.1
 -----------
 
@@ -405,7 +800,9 @@ of release 2.0 keeps its master and its place, so the outline, the pins, the
 supply straps, the clock tree, the scan chains and the slices stay as they
 are, and the chip places the same abstract. Both grades remain, as the levels
 ``espalier_shp_eco2`` (118 MHz) and ``espalier_shp_1080p120_eco2``
-(148.5 MHz), with the SDCs, port budgets and view names of release 2.0.
+(148.5 MHz), with the SDCs, port budgets and view names of release 2.0. The
+ECO levels, their views and the make targets named in this section are not
+in the head, and build from commit 4f78aa3 (release notes, Release 2.2).
 
 =====================================  ===================================  ===================================
 Signal or register                     Release 2.0                          Release 2.1
@@ -653,8 +1050,9 @@ Release 2.0
 Release 2.0 is a speed grade of release 1.1 for 1080p at 120 Hz. Its
 function, register map and pass-through mode are release 1.1's, bit for bit.
 The block is built once at 6.734 ns, and that one layout is signed off at two
-levels. The chip takes the grade of the pixel clock it runs, and the views of
-that grade:
+levels. Its layout and views build from commit a338c8b, since the head
+builds release 2.2. The chip takes the grade of the pixel clock it runs, and
+the views of that grade:
 
 ==========================  =========  ===================================  ==========================================
 Level                       ``clk``    Functional SDC                       Hand-off SDC

@@ -130,7 +130,7 @@ buffers and the spare cells, must lie between 50% and 58%. The flow of release
 2.2 gave these outlines on the release 2.1 netlist at commit 9858265 and on
 the release 2.2 RTL, with the rotating line buffer and the leaf clock gates
 (``floorplan.txt`` and the floorplan check's logs of each build; the second
-is the layout of final DEF sha256 54bb9cc77a19c6ba...):
+is the layout of run 020, final DEF sha256 b82bc6f13c4f04c9...):
 
 =====================================  ==========================  ==========================
 Quantity                               Release 2.1 netlist         Release 2.2 RTL
@@ -143,7 +143,7 @@ Die                                    2001.60 x 1262.52 um        1990.56 x 125
 Die area                               2,527,060 um2               2,498,073 um2
 Utilization of the outline             51.94%                      51.97%
 Utilization after placement            53.1%                       53.3%
-Utilization of the final layout        54.4%                       55.9%
+Utilization of the final layout        54.4%                       54.4%
 =====================================  ==========================  ==========================
 
 SRAM arrangement
@@ -508,20 +508,46 @@ derates, at the slow corner on the final layout's parasitics as
 ``flow/extract.tcl`` writes them (sign-off's extraction, capacitance scaled
 by 1.12). Release 1.x read the router's nominal extraction instead.
 
+Release 2.2 adds 192 leaf clock gates of at most eight registers each
+(specification, Clock gates). A leaf gate stays a sink of the tap tree and is
+moved to the centre of its registers after global placement and again in the
+clock stage, so it replaces the leaf buffer of its cluster rather than adding
+a level. sg13g2_slgcp_1 is too weak to drive eight flops within sign-off's
+limit of 150 ps on a clock edge, so 188 of the 192 gates drive their
+registers through one sg13g2_buf_4 beside the gate, and the tree is built
+again to count it. Only the remap table's gate, with 768 registers, keeps its
+own tree and its feed from the trunk; the stage fails if more gates than the
+28 that the trunk nets can feed within the fanout limit need one. The tree
+builder now also takes sg13g2_buf_2 and aims at a 0.15 ns clock slew, so most
+leaves shrink to buf_2. The stage fails on any clock net with more than eight
+loads (``make clock-fanout-fault`` shows it on a copy with nine). Cells on
+paths with slack are sized down after the tree to 0.3 ns of setup slack and
+after routing to 0.2 ns.
+
+The flow's own report (``flow/clock_report.tcl``) traces the clock network
+from the pin and takes every sink it reaches, the SRAM clock pins and the
+registers behind the gates included, and lists the gates' own clock pins
+apart. On the routed layout of release 2.2 (run 020):
+
 ==============================================  =================================
 Figure (``clock_report.log``)                   Value
 ==============================================  =================================
-``clk`` sinks                                   6,006
-Insertion delay, latest sink                    1.750 ns (limit 2.7 ns)
-Earliest sink                                   1.500 ns, the clock pin of SRAM 0
-Skew over every sink                            0.250 ns (limit 0.6 ns)
-Mean arrival                                    1.699 ns
-Output registers, farthest from the mean        0.044 ns (limit 0.3 ns)
+``clk`` sinks                                   5,990, 2,172 of them behind gates
+Insertion delay, latest sink                    1.652 ns (limit 2.7 ns)
+Earliest sink                                   1.528 ns, the clock pin of SRAM 3
+Skew over every sink                            0.124 ns (limit 0.6 ns)
+Mean arrival                                    1.592 ns
+Registers behind the gates                      1.529 to 1.648 ns, mean 1.600 ns
+Clock pins of the 193 gates                     0.620 to 1.407 ns, not counted
+Output registers, farthest from the mean        0.030 ns (limit 0.3 ns)
+``clk`` tree buffers                            920 (41 buf_16, 111 buf_8, 282 buf_4, 486 buf_2)
+``pclk`` tree buffers                           208 (155 buf_16, 46 buf_8, 7 buf_4)
 ==============================================  =================================
 
-An SRAM clock pin is the earliest sink, 0.25 ns ahead of the latest flop,
-which helps the hold of the SRAM inputs. The sinks include the 34 spare
-flops.
+Release 2.1's tree had 932 ``clk`` buffers (31 buf_16, 210 buf_8, 691 buf_4)
+for 1.750 ns of insertion and 0.250 ns of skew over 6,002 sinks. Its report
+counted the four SRAM clock pins twice and gave 6,006. The sinks include the
+26 spare flops of release 2.2's 13 spare groups.
 
 Routing
 -------
@@ -652,12 +678,8 @@ spare-table``), and ``make spare-table-check``, which ``make signoff`` runs,
 fails when the committed table is not that of the layout just built. A copy of
 the table with one group moved fails it (``make spare-table-fault``). The
 table of release 2.0 (run 012b, 17 groups) does not match a new layout. The
-table below was written from the routed layout of the release 2.2 RTL, with
-the rotating line buffer and the leaf clock gates, built with the release 2.1
-clock tree and routing stages (final DEF sha256 54bb9cc77a19c6ba...). That
-layout kept 13 of the 28 grid points. Its clock tree fails the clock report,
-so the leaf nets in the table will change, and the table must be written
-again from the final layout of release 2.2.
+table below was written from the routed layout of release 2.2 (run 020, final
+DEF sha256 b82bc6f13c4f04c9...), which kept 13 of the 28 grid points.
 
 .. include:: spare_cells.inc
 

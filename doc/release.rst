@@ -8,8 +8,8 @@ project's own checks and the sign-off command on each of its levels, and
 writes its hand-off views. The head of the repository builds release 2.2, a
 new layout of release 2.1's function, which is not yet released.
 
-Release 2.2 (in progress)
--------------------------
+Release 2.2
+-----------
 
 Release 2.2 keeps release 2.1's function bit for bit and builds a new layout
 for less power, at most 76.1 mW at 148.5 MHz and 60.7 mW at 118 MHz (goal
@@ -17,7 +17,36 @@ for less power, at most 76.1 mW at 148.5 MHz and 60.7 mW at 118 MHz (goal
 2.1's changes of function moved from the patches in ``eco/`` into ``rtl/``,
 the bench and the case generator, whose cases equal the released ones byte
 for byte. The ECO levels, their patches and their stages left the head and
-build from commit 4f78aa3, as release 2.0 builds from a338c8b.
+build from commit 4f78aa3, as release 2.0 builds from a338c8b. ``REVISION``
+still reads 1, since software sees the same function.
+
+Contents
+~~~~~~~~
+
+* The rotating line buffer: each new line is written only into the SRAM that
+  holds the oldest line, and a rotation select puts the words back in line
+  order before the held words (specification, Line buffers).
+* 192 leaf clock gates of at most eight registers on the line buffer's word
+  banks and the output FIFO's entries, with ``scan_en`` as their test enable
+  (specification, Clock gates).
+* A new outline at 52% from the smaller netlist, 1990.56 x 1254.96 um, pins
+  on the same edges in the same order, slices derived again for the rotation
+  select, and a clock tree with the gates as leaf drivers and smaller
+  buffers; cells on paths with slack sized down after the tree and after
+  routing (physical plan).
+* The hand-off views of both grades in ``build/handoff``, as for release 2.0,
+  with a new abstract and a full mask set (integration notes, Release 2.2).
+
+Sign-off
+~~~~~~~~
+
+Record run 020c is ``make signoff SIGNOFF_ARGS="--record -j 7"`` at commit
+cb35d68 in the working build, with the kit's extra DRC rules. Both levels gave
+``SIGNOFF PASS``, at 66.07 mW and 52.72 mW, and every own check and every
+check of the hand-off views passed (runs/020_release_2_2_layout.rst). The
+release run 021 is ``make signoff SIGNOFF_ARGS="--release -j 7"`` at the
+release commit, in a fresh clone with an empty build folder and an empty
+HOME.
 
 Release 2.1
 -----------

@@ -284,7 +284,9 @@ That last check was not seen to fail.
 What was not run
 ----------------
 
-No layout of release 2.2 was made and no sign-off ran. The flow stops at the
+No layout of release 2.2 was made and no sign-off ran in this run; run 020
+builds and signs off the layout, after the slice stage was mended. At the time
+of this run the flow stopped at the
 slice stage (``6_slices``) on the head's RTL and on release 2.2's alike, with
 ``output m_axis_tuser is not driven by a register``, since release 2.1's flag
 gating drives that output through logic. The estimate was therefore not run on

@@ -316,6 +316,42 @@ own record of the last whole run.
      - none
      - 0
      - 737,837 um2
+   * - 019
+     - release 2.1, build of release run 018b
+     - power breakdown by group, unit and class; flow estimate against sign-off
+     - 84.61 mW (148.5 MHz), 67.50 mW (118 MHz); estimate -0.5%
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - 020a
+     - release 2.2 RTL, release 2.1's clock stage
+     - routed; clock report, sign-off power at 148.5 MHz
+     - clock report FAIL (insertion 3.198 ns, skew 1.758 ns); 75.44 mW
+     - not timed
+     - not timed
+     - none
+     - 0 (router)
+     - not taken
+   * - 020b
+     - release 2.2 RTL, leaf gates, smaller tree, downsizing
+     - routed; sign-off slack, electrical, clocks, power
+     - +0.229 (148.5 MHz), +1.966 (118 MHz); 66.07 and 52.72 mW
+     - 0
+     - +0.072
+     - none
+     - 0 (router)
+     - 719,831 um2
+   * - 020c
+     - release 2.2, working build at cb35d68
+     - make signoff, both levels, recorded, extra DRC rules; views checked
+     - +0.229 (148.5 MHz), +1.965 (118 MHz); SIGNOFF PASS on both levels
+     - 0
+     - +0.072
+     - none
+     - 0
+     - 719,831 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -334,3 +370,6 @@ full pass of the 2.0 RTL, with setup given at each grade's period. Runs 016
 to 018 belong to release 2.1, the metal-only ECO on release 2.0's final
 layout: run 016 is the trial ECO, run 017 the first whole sign-off of its two
 levels, and run 018 the record and release runs.
+Runs 019 to 021 belong to release 2.2, a new layout of release 2.1's function
+for less power: run 019 divides release 2.1's power, run 020 builds the new
+layout and records its sign-off, and run 021 is the release run.

@@ -1,55 +1,38 @@
 name,figure,value
 espalier_shp,bench_latency_cycles,20
 espalier_shp,bench_pixels_per_cycle,2
-espalier_shp,cell_area_um2,737837
-espalier_shp,core_area_um2,2.45726e+06
-espalier_shp,die_area_um2,2.52767e+06
-espalier_shp,excepted_endpoints,4472
+espalier_shp,cell_area_um2,719831
+espalier_shp,core_area_um2,2.42808e+06
+espalier_shp,die_area_um2,2.49807e+06
+espalier_shp,excepted_endpoints,4476
 espalier_shp,exceptions,16
-espalier_shp,hold_slack_ns,0.063066
+espalier_shp,hold_slack_ns,0.072259
 espalier_shp,max_delays_ns,6.734
 espalier_shp,multicycles,3
 espalier_shp,period_ns,8.47
 espalier_shp,pixel_rate_mps,236.128
-espalier_shp,power_mw,67.5361
-espalier_shp,setup_slack_ns,1.94694
-espalier_shp,synth_cells,32221
-espalier_shp,timed_endpoints,29594
-espalier_shp,wire_length_um,2.18534e+06
+espalier_shp,power_mw,52.7221
+espalier_shp,setup_slack_ns,1.96549
+espalier_shp,synth_cells,29868
+espalier_shp,timed_endpoints,29958
+espalier_shp,wire_length_um,2.21281e+06
 espalier_shp_1080p120,bench_latency_cycles,20
 espalier_shp_1080p120,bench_pixels_per_cycle,2
-espalier_shp_1080p120,cell_area_um2,737837
-espalier_shp_1080p120,core_area_um2,2.45726e+06
-espalier_shp_1080p120,die_area_um2,2.52767e+06
-espalier_shp_1080p120,excepted_endpoints,4472
+espalier_shp_1080p120,cell_area_um2,719831
+espalier_shp_1080p120,core_area_um2,2.42808e+06
+espalier_shp_1080p120,die_area_um2,2.49807e+06
+espalier_shp_1080p120,excepted_endpoints,4476
 espalier_shp_1080p120,exceptions,16
-espalier_shp_1080p120,hold_slack_ns,0.063066
+espalier_shp_1080p120,hold_slack_ns,0.072259
 espalier_shp_1080p120,max_delays_ns,6.734
 espalier_shp_1080p120,multicycles,3
 espalier_shp_1080p120,period_ns,6.734
 espalier_shp_1080p120,pixel_rate_mps,297
-espalier_shp_1080p120,power_mw,84.6776
-espalier_shp_1080p120,setup_slack_ns,0.559699
-espalier_shp_1080p120,synth_cells,32221
-espalier_shp_1080p120,timed_endpoints,29594
-espalier_shp_1080p120,wire_length_um,2.18534e+06
-espalier_shp_1080p120_eco2,bench_latency_cycles,20
-espalier_shp_1080p120_eco2,bench_pixels_per_cycle,2
-espalier_shp_1080p120_eco2,cell_area_um2,737837
-espalier_shp_1080p120_eco2,core_area_um2,2.45726e+06
-espalier_shp_1080p120_eco2,die_area_um2,2.52767e+06
-espalier_shp_1080p120_eco2,excepted_endpoints,4472
-espalier_shp_1080p120_eco2,exceptions,16
-espalier_shp_1080p120_eco2,hold_slack_ns,0.063063
-espalier_shp_1080p120_eco2,max_delays_ns,6.734
-espalier_shp_1080p120_eco2,multicycles,3
-espalier_shp_1080p120_eco2,period_ns,6.734
-espalier_shp_1080p120_eco2,pixel_rate_mps,297
-espalier_shp_1080p120_eco2,power_mw,84.6133
-espalier_shp_1080p120_eco2,setup_slack_ns,0.559699
-espalier_shp_1080p120_eco2,synth_cells,32202
-espalier_shp_1080p120_eco2,timed_endpoints,29594
-espalier_shp_1080p120_eco2,wire_length_um,2.18765e+06
+espalier_shp_1080p120,power_mw,66.0647
+espalier_shp_1080p120,setup_slack_ns,0.229493
+espalier_shp_1080p120,synth_cells,29868
+espalier_shp_1080p120,timed_endpoints,29958
+espalier_shp_1080p120,wire_length_um,2.21281e+06
 espalier_shp_eco1,bench_latency_cycles,19
 espalier_shp_eco1,bench_pixels_per_cycle,2
 espalier_shp_eco1,cell_area_um2,686224
@@ -66,20 +49,3 @@ espalier_shp_eco1,setup_slack_ns,1.01554
 espalier_shp_eco1,synth_cells,31722
 espalier_shp_eco1,timed_endpoints,26871
 espalier_shp_eco1,wire_length_um,2.0513e+06
-espalier_shp_eco2,bench_latency_cycles,20
-espalier_shp_eco2,bench_pixels_per_cycle,2
-espalier_shp_eco2,cell_area_um2,737837
-espalier_shp_eco2,core_area_um2,2.45726e+06
-espalier_shp_eco2,die_area_um2,2.52767e+06
-espalier_shp_eco2,excepted_endpoints,4472
-espalier_shp_eco2,exceptions,16
-espalier_shp_eco2,hold_slack_ns,0.063063
-espalier_shp_eco2,max_delays_ns,6.734
-espalier_shp_eco2,multicycles,3
-espalier_shp_eco2,period_ns,8.47
-espalier_shp_eco2,pixel_rate_mps,236.128
-espalier_shp_eco2,power_mw,67.4953
-espalier_shp_eco2,setup_slack_ns,1.94688
-espalier_shp_eco2,synth_cells,32202
-espalier_shp_eco2,timed_endpoints,29594
-espalier_shp_eco2,wire_length_um,2.18765e+06
