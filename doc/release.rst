@@ -5,8 +5,7 @@ Each release is named by its commit, and is rebuilt from it: a fresh clone
 checked out at that commit, with an empty build folder, then
 ``make signoff``. That builds the release's layout from its RTL, runs the
 project's own checks and the sign-off command on each of its levels, and
-writes its hand-off views. The head of the repository builds release 2.2, a
-new layout of release 2.1's function, which is not yet released.
+writes its hand-off views. The head of the repository builds release 2.2.
 
 Release 2.2
 -----------
@@ -43,10 +42,19 @@ Sign-off
 Record run 020c is ``make signoff SIGNOFF_ARGS="--record -j 7"`` at commit
 cb35d68 in the working build, with the kit's extra DRC rules. Both levels gave
 ``SIGNOFF PASS``, at 66.07 mW and 52.72 mW, and every own check and every
-check of the hand-off views passed (runs/020_release_2_2_layout.rst). The
-release run 021 is ``make signoff SIGNOFF_ARGS="--release -j 7"`` at the
-release commit, in a fresh clone with an empty build folder and an empty
-HOME.
+check of the hand-off views passed (runs/020_release_2_2_layout.rst). Release
+2.2 is commit 1ed3d34. The release run 021 is ``make signoff
+SIGNOFF_ARGS="--release -j 7"`` at that commit, in a fresh clone with an
+empty build folder and an empty HOME. Both levels gave ``SIGNOFF PASS`` at
+the release bars with nothing open, and every own check and every check of
+the hand-off views passed. It rebuilt run 020c's final DEF byte for byte. The
+trial integration on its views passed at both grades
+(runs/021_release_2_2.rst).
+
+The RTL of release 2.2 is frozen at commit 1e411c8, the rotating line buffer
+and the clock gates. Run 020b's layout of it met the power goals at both
+grades with positive slack at 6.734 ns, and no later commit changes
+``rtl/``.
 
 Release 2.1
 -----------

@@ -19,7 +19,17 @@ file mkdir $out
 
 read_constraints $::env(POWER_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+
+# Before the tree, clk drives every register on one net, whose edge would give each flop
+# several times its clock-pin energy. The clocks then stay ideal with the tree's slew aim,
+# and the tree's own power is left out.
+set clock_loads [llength [get_pins -of_objects [get_nets clk] -filter "direction == input"]]
+if {$clock_loads > 8} {
+  set_clock_transition 0.15 [all_clocks]
+  puts "no clock tree: $clock_loads loads on clk, clocks ideal at 0.15 ns, tree power left out"
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 # routed stages read the extracted SPEF, earlier ones the placement estimate
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {

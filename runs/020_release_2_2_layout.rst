@@ -54,6 +54,12 @@ resized 558 cells and gave up 0.203 ns (from +0.431 to +0.228 ns at
 gave up 0.144 and 0.223 ns for about 0.4 mW in the flow's estimate. The gain
 of downsizing on the release 2.2 layout was not measured apart.
 
+Hold repair adds 48 hold buffers in all (0.13% of the logic cells, 0.017 mW),
+against 71 in release 2.1. The scan chains, stitched by location, cost
+little: the shift mode's hold stage added 2 buffers and its round after
+routing 2 more, and the ECO round that starts at 0.03 ns of hold or better
+now pads only to 0.03 ns (53 buffers fell to 21 in one round).
+
 With this stage the same placement gave 66.07 mW at 148.5 MHz and
 52.72 mW at 118 MHz in sign-off's ``power`` check, and the ``slack``,
 ``electrical`` and ``clocks`` checks passed (``--only`` runs in the clock
@@ -300,6 +306,31 @@ name.
     signoff help checks
 
 
+Flow estimate on release 2.2
+----------------------------
+
+``make power-estimate`` (run 019) was run on release 2.2's placed and
+clock-tree databases of run 020c's build, with the workload dumped on the
+placed netlist. Its first run on the placed database gave 350.04 mW at
+118 MHz, 322 mW of it in the flip-flops: before the tree ``clk`` drives 4,011
+pins on one net, and the propagated edge on it gave each flop several times
+its clock-pin energy. The estimate now keeps the clocks ideal with a 0.15 ns
+edge, the tree's slew aim, where ``clk`` has more than eight loads, and
+leaves the tree's own power out there.
+
+====================  =========  =======
+Stage (mW)            148.5 MHz  118 MHz
+====================  =========  =======
+Placed, no tree       56.73      45.23
+Clock tree            67.19      53.61
+Sign-off, routed      66.07      52.72
+====================  =========  =======
+
+At the clock-tree stage the estimate is 1.7% above sign-off at both grades,
+as on release 2.0's clock-tree stage (+1.6%, run 019). The placed figure
+lacks the tree, whose buffers sign-off puts at 9.40 mW and 7.52 mW, and is
+within 0.1 mW of sign-off once they are added.
+
 What failed or went unchecked
 -----------------------------
 
@@ -309,9 +340,9 @@ What failed or went unchecked
   its registers alone.
 * Downsizing's own gain on release 2.2 was not measured apart from the
   clock tree's.
-* The flow's power estimate (run 019) was not run on release 2.2's placed or
-  clock-tree database; its offset from sign-off was measured on release
-  2.1's routed layout (-0.5%) and release 2.0's clock-tree stage (+1.6%).
+* The flow's power estimate on a placed database first counted the
+  unbuffered clock net's edge into every flop (350 mW); it now keeps the
+  clocks ideal before the tree, as above.
 * ``flow/mask_list.py`` was stopped after two of 35 layer pairs, since a full
   comparison would take over an hour; the layers were compared by count,
   extent and area instead (integration notes, Release 2.2).

@@ -352,6 +352,15 @@ own record of the last whole run.
      - none
      - 0
      - 719,831 um2
+   * - 021
+     - release 2.2, fresh clone at 1ed3d34
+     - make signoff with --release, both levels; views checked; trial at both grades
+     - +0.229 (148.5 MHz), +1.965 (118 MHz); SIGNOFF PASS at the release bars on both levels
+     - 0
+     - +0.072
+     - none
+     - 0
+     - 719,831 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
