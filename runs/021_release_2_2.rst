@@ -53,4 +53,6 @@ CI
 --
 
 ``.ci/run`` in a fresh clone with an empty HOME gave ``9 passed, 0 failed`` in
-10.5 minutes at 04808bb, whose CI inputs equal the release commit's. CI_TEXT
+10.5 minutes at 04808bb, whose CI inputs equal the release commit's, and
+again ``9 passed, 0 failed`` in 10.4 minutes at bdd9351, which adds
+only the flow's power estimate script and documents.
