@@ -329,7 +329,9 @@ Sign-off, routed      66.07      52.72
 At the clock-tree stage the estimate is 1.7% above sign-off at both grades,
 as on release 2.0's clock-tree stage (+1.6%, run 019). The placed figure
 lacks the tree, whose buffers sign-off puts at 9.40 mW and 7.52 mW, and is
-within 0.1 mW of sign-off once they are added.
+within 0.1 mW of sign-off once they are added. Given a dump with no scope of
+the block, the estimate stops with ``no pin activity was read from
+/tmp/pefault/empty.vcd``, the check that run 019 had not seen fail.
 
 What failed or went unchecked
 -----------------------------
@@ -340,6 +342,9 @@ What failed or went unchecked
   its registers alone.
 * Downsizing's own gain on release 2.2 was not measured apart from the
   clock tree's.
+* The clock stage's check that at most 28 gates need a trunk feed has not
+  been seen to fail, since no netlist of the block has more than one such
+  gate. The fanout check after the tree has (``make clock-fanout-fault``).
 * The flow's power estimate on a placed database first counted the
   unbuffered clock net's edge into every flop (350 mW); it now keeps the
   clocks ideal before the tree, as above.
