@@ -22,7 +22,7 @@ part of that time::
 Both levels passed at the release bars with nothing open, ``lock``,
 ``goals`` (``power_mw`` 66.065 of at most 76.1 and 52.722 of at most 60.7)
 and ``record`` among the passed checks, and ``faults`` (five of five) at
-148.5 MHz. ``tb/pending`` and ``signoff/pending`` hold no row. The fresh
+148.5 MHz. ``tb/pending`` is empty, and there is no ``signoff/pending``. The fresh
 build made the final DEF of run 020c byte for byte (sha256
 b82bc6f13c4f04c953d244adf57327cb8ed0d0848627462e1c3f709236929a9f), so every
 figure of run 020c's table stands for the release. The hand-off views equal
