@@ -1,5 +1,7 @@
 set output [lindex $argv 0]
-set sources [lrange $argv 1 end]
+set top [lindex $argv 1]
+set constraints [lindex $argv 2]
+set sources [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -19,8 +21,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top espalier_shp {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func_1080p120.sdc
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -stages $output/stages
 
@@ -32,4 +34,4 @@ report_estimate -path_count 20 > $output/estimate.txt
 report_checks -path_count 20 > $output/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/electrical.txt
 
-write_netlist $output/espalier_shp.v
+write_netlist $output/$top.v

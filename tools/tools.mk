@@ -8,11 +8,11 @@ SIM := poppy sim --threads 4
 
 # synthesis
 $(STAMPS)/synthesis.sha: $(RTL_FILES) $(SDC_FILES) tools/synthesis.tcl tools/tools.mk FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell gatesyn --version))
+	@$(call content_stamp,$@,$(filter-out FORCE,$^),$(shell gatesyn --version) $(DESIGN) $(SDC))
 
 $(NETLIST) $(SYNTH_DIR)/reference.v &: $(STAMPS)/synthesis.sha
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synthesis.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synthesis.log 2>&1 \
+	gatesyn tools/synthesis.tcl $(SYNTH_DIR) $(DESIGN) $(SDC) $(RTL_FILES) > $(SYNTH_DIR)/synthesis.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(SYNTH_DIR)/reference_findings.txt -o $(SYNTH_DIR)/reference.v $(RTL_FILES) \
