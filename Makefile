@@ -1,5 +1,28 @@
 DESIGN := espalier_shp
+
+# levels
+# The RADIUS 2 build gives release 2.2's layout, which both of its grades read. The
+# derivative at RADIUS 3 builds in its own folder, and its wrapper puts the core one
+# instance down, so every name that a script or constraint gives inside the core starts
+# with CORE_PATH. The level's functional SDC sets the same prefix as core_path.
+ifeq ($(DESIGN),espalier_shp_radius3)
+BUILD := build/radius3
+DESIGN_FILE := designs/espalier_shp_radius3.json
+CORE_PATH := u_core.
+SDC := constraints/func_radius3.sdc
+SIGNOFF_CONFIGS := signoff/espalier_shp_radius3.toml
+CASES := tests/cases/radius3
+else ifeq ($(DESIGN),espalier_shp)
 BUILD := build
+DESIGN_FILE := design.json
+CORE_PATH :=
+SDC := constraints/func_1080p120.sdc
+SIGNOFF_CONFIGS := signoff/espalier_shp.toml signoff/espalier_shp_1080p120.toml
+CASES := tests/cases
+else
+$(error DESIGN is espalier_shp or espalier_shp_radius3)
+endif
+
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
@@ -9,11 +32,11 @@ HANDOFF_DIR := $(BUILD)/handoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 GRADE_CONFIG := signoff/$(DESIGN)_1080p120.toml
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FILES := constraints/common.sdc constraints/func_common.sdc constraints/func.sdc constraints/func_1080p120.sdc \
-  constraints/shift.sdc
+  $(if $(CORE_PATH),constraints/func_radius3.sdc) constraints/shift.sdc
 
-export NETLIST LAYOUT_DIR
+export NETLIST LAYOUT_DIR CORE_PATH DESIGN
 
 # build/ may be a link whose folder is not made yet
 $(shell mkdir -p "$$(readlink -f $(BUILD))")
@@ -24,7 +47,8 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-all: synthesis ci-flow equivalence layout views
+# the hand-off views are release 2.2's, and the derivative's follow with its closure
+all: synthesis ci-flow equivalence layout $(if $(CORE_PATH),,views)
 
 .DELETE_ON_ERROR:
 .PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
@@ -46,42 +70,44 @@ ci-flow: $(CI_FLOW_NETLIST) $(CI_FLOW_CHECKS)
 
 equivalence: $(EQUIV_DIR)/passed
 
-# both grades read the one layout
+# both RADIUS 2 grades read the one layout
 early: $(CI_FLOW_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_FLOW_DEF)
-	signoff run $(GRADE_CONFIG) --early $(CI_FLOW_DEF)
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $(CI_FLOW_DEF) || exit 1; done
 
 # the checks of every landing
 model-test:
 	python3 model/test_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
-	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function_1080p120
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --only lock,design,bench,coverage,mutants -j 8 \
+	    --out $(BUILD)/signoff/function_$$(basename $$config .toml) || exit 1; \
+	done
 
 ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
 
-signoff: all
+# every level from a clean checkout: release 2.2's layout and the derivative's, each with
+# the project's own checks and the sign-off command on its levels
+.PHONY: signoff-level
+signoff:
+	@$(MAKE) --no-print-directory DESIGN=espalier_shp signoff-level > $(BUILD)/signoff_radius2.log 2>&1 & \
+	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 signoff-level > $(BUILD)/signoff_radius3.log 2>&1 & \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep -hE '^(PASS|FAIL|OPEN) ' $(BUILD)/signoff_radius2.log $(BUILD)/signoff_radius3.log; \
+	exit $$failed
+
+signoff-level: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
 	check() { \
 	  name=$$1; result=$$2; shift 2; \
-	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS  $$name: $$(tail -1 $$result)"; \
-	  else echo "FAIL  $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS  $(DESIGN) $$name: $$(tail -1 $$result)"; \
+	  else echo "FAIL  $(DESIGN) $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
 	}; \
 	run_signoff() { \
-	  name=$$1; config=$$2; out=$$3; \
-	  if signoff run $$config --out $$out $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(SIGNOFF_ARGS) \
-	    > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$$name.verdict; \
-	}; \
-	signoff_pair() { \
-	  echo "running the sign-off command on $$2 into $$3 and on $$5 into $$6"; \
-	  rm -f $(SIGNOFF_LOGS)/$$1.verdict $(SIGNOFF_LOGS)/$$4.verdict; \
-	  run_signoff $$1 $$2 $$3 & run_signoff $$4 $$5 $$6 & wait; \
-	  for name in $$1 $$4; do \
-	    result=$$(cat $(SIGNOFF_LOGS)/$$name.verdict 2>/dev/null || echo FAIL); \
-	    [ "$$result" = PASS ] || failed=1; \
-	    echo "$$result  $$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
-	  done; \
+	  config=$$1; name=$$(basename $$config .toml); \
+	  if signoff run $$config --out $(BUILD)/signoff/final$${name#$(DESIGN)} $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+	    $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1; then echo PASS; else echo FAIL; fi \
+	    > $(SIGNOFF_LOGS)/signoff_$$name.verdict; \
 	}; \
 	check scan-shift $(SCAN_DIR)/scan_shift.log $(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
 	check xcheck $(XCHECK_DIR)/xcheck.log $(MAKE) xcheck; \
@@ -90,9 +116,19 @@ signoff: all
 	check slice-report $(LAYOUT_LOGS)/final_slices.log $(MAKE) slice-report-final; \
 	check floorplan-check $(LAYOUT_LOGS)/final_floorplan_check.log $(MAKE) floorplan-check-final; \
 	check spare-table $(LAYOUT_LOGS)/spare_table_check.log $(MAKE) spare-table-check; \
-	signoff_pair signoff $(SIGNOFF_CONFIG) $(SIGNOFF_OUT) signoff-1080p120 $(GRADE_CONFIG) $(GRADE_SIGNOFF_OUT); \
-	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
-	  GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
+	echo "running the sign-off command on $(SIGNOFF_CONFIGS)"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  rm -f $(SIGNOFF_LOGS)/signoff_$$(basename $$config .toml).verdict; \
+	  run_signoff $$config & \
+	done; wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  result=$$(cat $(SIGNOFF_LOGS)/signoff_$$name.verdict 2>/dev/null || echo FAIL); \
+	  [ "$$result" = PASS ] || failed=1; \
+	  echo "$$result  $$name sign-off: $$(tail -1 $(SIGNOFF_LOGS)/signoff_$$name.log)"; \
+	done; \
+	$(if $(CORE_PATH),,check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json;) \
 	exit $$failed
 
 clean:

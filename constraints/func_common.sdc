@@ -45,6 +45,6 @@ set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
 # No other read of that SRAM falls between, and DOUT changes only on a read. The assertion
 # capture_after_read in linebuf holds this in every bench run. Hold stays at the read edge.
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name == A_CLK"]
-set read_registers [get_pins {u_linebuf.read_word_q*/D}]
+set read_registers [get_pins ${core_path}u_linebuf.read_word_q*/D]
 set_multicycle_path 2 -setup -from $sram_clocks -to $read_registers
 set_multicycle_path 1 -hold -from $sram_clocks -to $read_registers

@@ -2,7 +2,6 @@ LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 LAYOUT_COMMON := flow/setup.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SDC := constraints/func_1080p120.sdc
 OPENROAD ?= openroad
 export PLATFORM_DIR SDC
 
