@@ -5,10 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault that a case showed is listed
 below with the change it caused and the test or run that covers it. A second
 reading of the plan added cases R1 to R5, the review of the RADIUS 2 change
-cases C1 to C4, the review of the release 1.1 ECO plan cases 16 to 20, and
-the review of the release 2.0 plan cases 21 to 27, the review of the
-release 2.1 plan cases 28 to 31, and the review of the release 2.2 plan
-cases 32 to 39.
+cases C1 to C4, the review of the release 1.1 ECO plan cases 16 to 20, the
+review of the release 2.0 plan cases 21 to 27, the review of the release 2.1
+plan cases 28 to 31, the review of the release 2.2 plan cases 32 to 39, and
+the review of the release 3.0 plan cases 40 to 46.
 Bench runs are named by their plusargs (tb/espalier_shp_tb.sv).
 
 Findings
@@ -506,6 +506,89 @@ kit. Its cases are numbered 21 to 27.
        a power-saving enable high, and other survivors get an assertion or
        stay within the bars with their reason.
      - Sign-off ``mutants`` at both levels
+   * - 40
+     - In ``espalier_shp_radius3`` every flattened name starts with
+       ``u_core.``, so the SDC's two-cycle read path to
+       ``u_linebuf.read_word_q``, the slice step's patterns anchored at
+       ``^u_linebuf``, ``^u_window`` and ``^u_tracer``, sign-off's crossings
+       (``u_regfile.commit_req`` and the rest) and the power scripts' paths
+       match nothing. The slice step then places none of the window stack's
+       registers. A lost two-cycle path would not even show in slack, since
+       the 6.42 ns read with its 5% derate fits one 8.47 ns cycle.
+     - serious
+     - The core's instance path is one setting, empty at ``RADIUS`` = 2,
+       taken by the SDC, the slice, floorplan, clock, scan and power scripts
+       and the derivative's sign-off configuration. A constraint or slice
+       pattern that matches nothing fails its stage.
+     - * The CI flow through global placement at both tops
+         (``make DESIGN=espalier_shp_radius3 ci-flow`` and that of
+         ``RADIUS`` = 2), which fails on a constraint or slice pattern that
+         matches nothing
+       * The slice report's count of placed registers on the derivative
+       * Sign-off ``crossings`` and ``timing`` on ``espalier_shp_radius3``
+       * A run of the derivative with the core path left empty, which fails
+   * - 41
+     - The floorplan check admits ``s_axis_*`` pins only between the highest
+       MX top and the lowest R0 bottom. With a back-to-back pair at
+       mid-height that range is empty (about 913 um down to 520 um), so every
+       pin facing the north half-channel fails. The rule of R0 on the north
+       edge and MX on the south fails both SRAMs of the pair, and the macro
+       step stops on six SRAMs.
+     - minor
+     - The macro step and the floorplan check take their rules per column
+       and half-channel, the orientation from the pin edge and the
+       ``s_axis_*`` window from the half-channel that the pins face, with a
+       broken-DEF fault for each rule.
+     - Floorplan check on the derivative's placed and final DEF, and its
+       broken-DEF faults (``make DESIGN=espalier_shp_radius3
+       floorplan-check-faults``)
+   * - 42
+     - The cell estimate scaled run 001's cascade design, which had no
+       rotation select. The select grows from 240 bits of 4:1 to 360 bits of
+       6:1, about 1,080 cells where about 300 were allowed, which gives about
+       37,950 cells against a first estimate of 37,500 and about 8,440
+       flip-flops rather than 8,200.
+     - minor
+     - The select and the window stack are counted apart, which gives about
+       38,000 cells and 8,400 flip-flops. The limits set ``cells`` to
+       38,000.
+     - Sign-off ``size`` on the derivative, and the cell counts by class in
+       the run record of its first synthesis (runs/022)
+   * - 43
+     - The rotation fault was described as reading a stale SRAM on two lines
+       in six. An index that wraps at eight takes codes 6 and 7 on two lines
+       in eight instead, and on those no SRAM is written and the select
+       reads a register that does not exist.
+     - minor
+     - The description is corrected, and the fault is named by its edit
+       (``% LINES`` replaced by ``% 8`` in ``rotate``).
+     - Sign-off ``faults`` on ``espalier_shp_radius3`` (fault
+       ``rotation_wraps_at_eight``)
+   * - 44
+     - The window stack grows about 1.66 times rather than 1.5, to about
+       2,750 registers counted by bank, or about 139 rows (525 um) over 20
+       bands. That still fits the east column's channel of about 1,040 um.
+     - minor
+     - The slice plan uses the counted figure.
+     - Slice report on the routed database
+   * - 45
+     - An outline of 2,320 x 1,450 um was a core sized from the placed cell
+       area but was given as the die. The project's outline rule starts from
+       the scan netlist's area (661,452 um2 in release 2.2) and gives a core
+       of about 2,292 x 1,433 um in a die of about 2,312 x 1,456 um.
+     - minor
+     - The outline is derived by the project's rule, with core and die given
+       apart.
+     - Floorplan check (52% sized), and the die-area goal, which joins the
+       derivative's limits at its RTL freeze
+   * - 46
+     - The fixed decap target of 1.5 nF is short of the project's rule of
+       four times the charge switched per cycle. At the derivative's 65 mW,
+       1.2 V and 118 MHz that charge is about 0.38 nF, so the target is about
+       1.53 nF.
+     - minor
+     - The decap target is computed from the derivative's power.
+     - Decap report of the power grid stage on the derivative
 
 The plan was also worked through for the following, and no case showed a
 fault: the SRAM write on the slot's middle edge with the read enable low
@@ -521,3 +604,18 @@ register or from the slot's read term, hold on the enables, scan shift with
 the port budgets (``m_axis_tready`` drives no gate enable), ID and
 ``REVISION`` under the locked bench, the power window, the die-area goal and
 the IR drop.
+
+For the release 3.0 plan, which adds the derivative ``espalier_shp_radius3``
+at ``RADIUS`` = 3, the cases were worked by reading, by running the model at
+``RADIUS`` = 3 and by linting the RTL at ``RADIUS`` = 3. No fault was shown in
+the schedule and overwrite order of six SRAMs at widths 24 and 1920, the
+rotation modulo six, window shifting and the Sobel columns, the latency
+bound of 21 cycles by both measures, the rate over back-to-back frames and
+flush lines, the FIFO credit, the minimum height, the moment widths and the width
+shift of 7, pass-through, commits and resets, scan shift and chain lengths,
+the rejection of three SRAM columns, the channel heights, the pin counts and
+pitches on every edge, the 40 um bands, the SRAM read, write-word and address
+paths at 8.47 ns, the clock insertion and skew, the IR drop, the SRAM
+energies behind the 65 mW estimate, the existing faults at ``RADIUS`` = 3 and
+the lock. Whether CI stays within 20 minutes with the derivative's checks
+could not be shown either way.

@@ -1,11 +1,36 @@
 Release notes
 =============
 
-Each release is named by its commit, and is rebuilt from it: a fresh clone
-checked out at that commit, with an empty build folder, then
-``make signoff``. That builds the release's layout from its RTL, runs the
+Each release is named by its commit and is rebuilt from it with
+``make signoff``, which builds the release's layout from its RTL, runs the
 project's own checks and the sign-off command on each of its levels, and
-writes its hand-off views. The head of the repository builds release 2.2.
+writes its hand-off views.
+
+Release run
+-----------
+
+A release run starts from a fresh clone checked out at the release commit.
+``build`` is made a link to an empty folder on a disk with room for the whole
+build, and HOME is an empty folder, so that nothing from an earlier build or
+session is read. For release 2.2 the commands are::
+
+    git clone <repository> espalier_shp
+    cd espalier_shp
+    git checkout 1ed3d34
+    ln -s <empty folder> build
+    export HOME=$(mktemp -d)
+    make signoff SIGNOFF_ARGS="--release -j 7"
+
+Release 3.0
+-----------
+
+Release 3.0 is in progress. It adds the level ``espalier_shp_radius3``, the
+design at ``RADIUS`` = 3 with six SRAMs on a layout of its own at 118 MHz
+(specification, Derivative at RADIUS 3), beside release 2.2's two levels
+``espalier_shp`` and ``espalier_shp_1080p120``. Their layout is release
+2.2's, which the head must rebuild byte for byte. The head does not yet build
+a signed-off release 3.0, and no sign-off of the derivative is recorded.
+Release 2.2 is still built from commit 1ed3d34.
 
 Release 2.2
 -----------
@@ -53,8 +78,8 @@ trial integration on its views passed at both grades
 
 The RTL of release 2.2 is frozen at commit 1e411c8, the rotating line buffer
 and the clock gates. Run 020b's layout of it met the power goals at both
-grades with positive slack at 6.734 ns, and no later commit changes
-``rtl/``.
+grades with positive slack at 6.734 ns, and no commit between it and the
+release commit changes ``rtl/``.
 
 Release 2.1
 -----------

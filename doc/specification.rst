@@ -6,8 +6,11 @@ It takes two 10-bit pixels per clock on an AXI4-Stream input, rebuilds each
 pixel from the gradient profile along the edge normal through it, and returns
 two pixels per clock on an AXI4-Stream output. The profile is narrowed by a
 64-entry ratio table indexed by the profile's width. The block is built on IHP
-SG13G2 in two speed grades from one layout, 118 MHz and 148.5 MHz, holds its
-line buffers in four 512x64 single-port SRAMs, and is hardened flat.
+SG13G2 and hardened flat, with its line buffers in 512x64 single-port SRAMs.
+At ``RADIUS`` = 2 it has four SRAMs and is built in two speed grades from one
+layout, 118 MHz and 148.5 MHz. The derivative ``espalier_shp_radius3`` is the
+same design at ``RADIUS`` = 3, with six SRAMs, on a layout of its own at
+118 MHz (Derivative at RADIUS 3).
 
 Ports and registers are listed in the interface description (interface.rst).
 The floorplan and clocking are in the physical plan (physical.rst). This
@@ -19,11 +22,13 @@ Parameters
 
 The search radius along the normal is ``RADIUS``, from 2 to 4. The block
 holds ``2*RADIUS`` line buffers and a window of ``2*RADIUS+1`` rows by
-``2*RADIUS+2`` columns. The delivered design uses ``RADIUS`` = 2, which gives
-four SRAMs and a 5x6 window. The value was chosen by cell count: the first
-synthesis gave 39,752 cells at ``RADIUS`` = 3 and 31,865 at 2, against a plan of
-about 32,000 (runs/001_first_synthesis.rst). Figures in this document are for
-``RADIUS`` = 2 unless stated otherwise.
+``2*RADIUS+2`` columns. The levels ``espalier_shp`` and
+``espalier_shp_1080p120`` use ``RADIUS`` = 2, which gives four SRAMs and a 5x6
+window. The value was chosen by cell count: the first synthesis gave 39,752
+cells at ``RADIUS`` = 3 and 31,865 at 2, against a plan of about 32,000
+(runs/001_first_synthesis.rst). The derivative ``espalier_shp_radius3`` uses
+``RADIUS`` = 3. Figures in this document are for ``RADIUS`` = 2 unless stated
+otherwise.
 
 Video stream
 ------------
@@ -171,9 +176,18 @@ out. The moments are::
 
     m0 = sum h[k]         m1 = sum h[k] X[k]         m2 = sum h[k] X[k]^2
 
-Every kept difference is positive and at most 1023. For ``RADIUS`` = 2, m0
-is therefore at most 4092, m1 lies within plus or minus 4092 and m2 is at most
-20460. For ``RADIUS`` = 4 the bounds are 8184, 16368 and 171864.
+Every kept difference is positive and at most 1023, and the differences on
+one side of the pixel lie at doubled positions 1, 3, ..., 2 RADIUS - 1. The
+moments are therefore bounded as follows, and the moment registers are sized
+from these bounds:
+
+=========  ==================================  ===========  ===========  ===========
+Moment     Bound                               RADIUS = 2   RADIUS = 3   RADIUS = 4
+=========  ==================================  ===========  ===========  ===========
+m0         1023 x 2 RADIUS                     4092         6138         8184
+abs(m1)    1023 x RADIUS^2                     4092         9207         16368
+m2         1023 x 2 RADIUS (4 RADIUS^2 - 1)/3  20460        71610        171864
+=========  ==================================  ===========  ===========  ===========
 
 Bypass
 ~~~~~~
@@ -366,11 +380,12 @@ the SRAMs. It computes the gradients and the column extremes of a pair one
 step before that pair's window is complete and registers them with the step.
 At RADIUS = 2 the pair's column x + 2 enters the window only with that step,
 so its three Sobel pixels are taken from a register that the line buffers
-load, one beat ahead, from the SRAM words. In the next cycle, the direction
-stage, the sector, the edge strength and the 3x3 minimum and maximum are
-formed from those registers, and a copy of the window and of the pair's
-flags is taken beside them, because the next step may shift the window. The
-tracer works on that copy.
+load, one beat ahead, from the SRAM words. At a larger ``RADIUS`` the four
+Sobel columns of the pair are already in the window, and that register is
+left out. In the next cycle, the direction stage, the sector, the edge
+strength and the 3x3 minimum and maximum are formed from those registers, and
+a copy of the window and of the pair's flags is taken beside them, because
+the next step may shift the window. The tracer works on that copy.
 
 Frames and flush lines
 ----------------------
@@ -631,6 +646,64 @@ and scan shift runs at 25 MHz in both. Release 2.0's function is release
 1.1's, bit for bit; its RTL differs in the line-buffer schedule and in the
 pipeline, which take the higher clock.
 
+Derivative at RADIUS 3
+----------------------
+
+The level ``espalier_shp_radius3`` is the design at ``RADIUS`` = 3, built for
+118 MHz (8.47 ns) only. Its top module of the same name holds the core as
+``espalier_shp #(.RADIUS(3)) u_core`` and has the ports, clocks, resets, modes
+and port budgets of ``espalier_shp`` at 118 MHz. The wrapper gives the
+derivative's views a macro name of their own. Every name inside it starts
+with the core's instance path (``u_core.u_linebuf.read_word_q`` for
+``u_linebuf.read_word_q``), which the constraints and the layout scripts take
+as a setting that is empty at ``RADIUS`` = 2.
+
+The function is that of release 2.2 with ``RADIUS`` at 3. The register map,
+pass-through mode, the output flags of release 2.1, ``REVISION`` (1), the
+clock-gating rule and the frame, flush and commit rules are unchanged. The figures
+that depend on ``RADIUS`` are:
+
+==================================  ================  ================
+Figure                              ``RADIUS`` = 2    ``RADIUS`` = 3
+==================================  ================  ================
+SRAMs and line buffers              4                 6
+Rotation index                      2 bits, mod 4     3 bits, mod 6
+Window, rows by columns             5x6               7x8
+Samples each way along the normal   2                 3
+Profile differences                 4                 6
+Width shift W                       6                 7
+Flush lines after a frame           2                 3
+Look-ahead, beats                   1                 2
+ID                                  0x5348_5002       0x5348_5003
+==================================  ================  ================
+
+The window of 7 rows by 8 columns holds the two overlapping 7x7 windows of a
+pixel pair, columns 0 to 6 for the even pixel and 1 to 7 for the odd one. Row
+6 comes from the live input and rows 0 to 5 from the six SRAM words. The
+window of the pair at columns x and x+1 ends at column x + 4, the even pixel
+of its beat, so the odd pixel of the newest beat waits in the staging
+register (Window). The sample offsets are those of d = 1 to 3 in the table of
+Normal offsets, and the moments stay within the bounds given for
+``RADIUS`` = 3 in Profile and moments. With W = 7 the widest kept profiles give
+width indices 49 on the axis sectors, 58 at 22.5 degrees and 63 on the
+diagonals (``largest_indices`` of model/test_model.py at radius 3). The model
+test ``test_width_shift_at_every_radius`` checks their order at radii 3 and 4.
+
+The six SRAMs hold the last six lines, and each new line is written into the
+SRAM of the oldest line, as at ``RADIUS`` = 2 (Line buffers). Both rotation
+indexes count modulo six in three bits. Reset sets them to 0 and the rotation
+goes from 5 back to 0, so codes 6 and 7 are never used. An index at 6 or 7
+would write no SRAM and make the rotation select read a register that does
+not exist. The sign-off fault ``rotation_wraps_at_eight`` replaces
+``% LINES`` in ``rotate`` by ``% 8``, which takes codes 6 and 7 on two lines
+in eight.
+
+The latency follows from the table in Latency. The look-ahead to column
+x + 4 takes two beats, one more than at ``RADIUS`` = 2, which gives 21 cycles
+at full rate. That is the bound itself, so no pipeline stage can be added at
+``RADIUS`` = 3. A path that does not meet 8.47 ns must be closed within its
+stage.
+
 Modes
 -----
 
@@ -659,6 +732,10 @@ Bank                          Registers  Gates  Enable
 ``u_linebuf.write_word_q``    60         8      ``word_done_q``, after the phase 2 step
 ``u_stream_out.fifo_q``       704        96     ``in_valid`` and the write pointer at the entry
 ============================  =========  =====  ==============================================
+
+The table is for ``RADIUS`` = 2. At ``RADIUS`` = 3 the four line-buffer banks
+of six lines hold 360, 360, 120 and 120 registers behind 48, 48, 18 and 18
+gates, which gives 236 leaf gates with those of ``write_word_q`` and the FIFO.
 
 A gate's clock arrives ahead of its registers' clock, so every enable is a
 register or one gate behind registers, and each is defined from ``rst_n`` on.

@@ -24,11 +24,11 @@ The first ``--only slack,electrical,clocks`` run failed on two items:
 
 No output had a buffer, and the scan outputs, being constant under the
 functional case analysis, are skipped by ``buffer_ports``. Every signal port
-now gets its own sg13g2_buf_4, inserted by hand where ``buffer_ports`` leaves
-one out, and kept from later repairs. The SRAM address hold had kept the
-0.1 ns margin of the tree stage but lost it to routing. Hold is now repaired on
-the global routes with a 0.05 ns margin, and the ECO stage repairs any
-extracted hold slack under 10 ps.
+now gets its own sg13g2_buf_4, inserted by the repair stage where
+``buffer_ports`` leaves one out, and kept from later repairs. The SRAM address
+hold had kept the 0.1 ns margin of the tree stage but lost it to routing.
+Hold is now repaired on the global routes with a 0.05 ns margin, and the ECO
+stage repairs any extracted hold slack under 10 ps.
 
 The first whole run also failed ``equiv`` and ``gatesim`` because the
 synthesized netlist in ``build/synth`` predated the RTL of the layout. Both

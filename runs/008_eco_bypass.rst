@@ -117,7 +117,7 @@ second. The chains are now 761, 761, 761, 761, 764, 761, 758 and 906 flops.
 
 The repair stages found nothing to repair on the touched nets, in either
 mode, at either corner, with a hold margin of 0.02 ns in sign-off's view. The
-hold branch was exercised once by hand with a margin of 0.30 ns: it put 22
+hold branch was exercised once with a margin of 0.30 ns: it put 22
 delay cells in front of the endpoints below that margin, placed them in fill
 sites, and routed them with no violation. That run was not kept.
 

@@ -62,8 +62,8 @@ now pads only to 0.03 ns (53 buffers fell to 21 in one round).
 
 With this stage the same placement gave 66.07 mW at 148.5 MHz and
 52.72 mW at 118 MHz in sign-off's ``power`` check, and the ``slack``,
-``electrical`` and ``clocks`` checks passed (``--only`` runs in the clock
-engineer's build).
+``electrical`` and ``clocks`` checks passed (``--only`` runs in the build of
+the clock-tree change).
 
 =======================================  ============  ============  ============
 Figure, 148.5 MHz                        Release 2.1   020a          020b
@@ -97,8 +97,8 @@ and the sign-off command gave SIGNOFF PASS on both levels::
 
 It wrote both levels' figures into ``runs/signoff.csv``. The rows of release
 2.1's ECO levels, which left the head, were taken out of the file. The final
-DEF (sha256 b82bc6f13c4f04c9...) is the one that the clock engineer's build
-of 020b gave, byte for byte.
+DEF (sha256 b82bc6f13c4f04c9...) is the one that the build of 020b's
+clock-tree change gave, byte for byte.
 
 =============================================  ===============  ===============
 Sign-off figure                                148.5 MHz        118 MHz
@@ -189,7 +189,7 @@ Overflow at placement                  0                   0
 Window stack, gcells at 90% or more    2.6%                5.1%
 =====================================  ==================  ==================
 
-The placed figures are from the floorplan engineer's builds of the same flow
+The placed figures are from builds of the same floorplan and placement flow
 on the two netlists (physical plan, Bit slices). The window stack, where the
 four held lines meet behind the rotation select, is the most crowded place
 of the core, and nothing overflows there. The worst placed path of release

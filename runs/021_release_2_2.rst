@@ -2,11 +2,9 @@ Run 021: release 2.2
 ====================
 
 Release 2.2 is commit 1ed3d34. The release run is ``make signoff
-SIGNOFF_ARGS="--release -j 7"`` at that commit, in a fresh clone beside the
-lock with an empty build folder and an empty HOME
-(``/var/cache/espalier22/release.sh``, outside the repository). It took 42
-minutes, with the flow's power estimate of run 020 running beside it for
-part of that time::
+SIGNOFF_ARGS="--release -j 7"`` at that commit, in a fresh clone with an
+empty build folder and an empty HOME, by the commands of the release notes (doc/release.rst, Release run). It took 42 minutes, with the
+flow's power estimate of run 020 running beside it for part of that time::
 
     PASS  scan-shift: SCAN SHIFT PASS: 8 chains shifted 1007 cycles
     PASS  xcheck: XCHECK PASS
