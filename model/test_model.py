@@ -5,6 +5,9 @@ sys.path.insert(0, __file__.rsplit('/', 1)[0])
 
 import espalier_model as m
 
+# the released radius and the derivative's
+RADII = (2, 3)
+
 
 def test_offset_table_matches_specification():
     expected = {
@@ -56,46 +59,77 @@ def test_sector_boundaries():
 
 def test_sobel_fits_twelve_bits():
     frame = [[0, 512, 1023]] * 3
-    trace = m.pixel_trace(m.Window(frame, 1, 1, 3, 3), m.Config())
-    assert trace['gx'] == 2046
-    assert trace['sector'] == 0
+    for radius in RADII:
+        trace = m.pixel_trace(m.Window(frame, 1, 1, 3, 3, radius), m.Config(), radius)
+        assert trace['gx'] == 2046, radius
+        assert trace['sector'] == 0, radius
 
 
 def test_identity_table_passes_input():
     rng = random.Random(5)
     frame = [[rng.randrange(1024) for _ in range(24)] for _ in range(8)]
-    assert m.sharpen_frame(frame, m.Config()) == frame
+    for radius in RADII:
+        assert m.sharpen_frame(frame, m.Config(), radius) == frame, radius
 
 
 def test_thin_line_uses_rising_run_only():
     frame = [[100, 100, 100, 150, 200, 150, 101] for _ in range(7)]
-    trace = m.pixel_trace(m.Window(frame, 3, 3, 7, 7), m.Config())
-    assert trace['sector'] == 0
-    assert trace['m0'] == 100
-    assert trace['m1'] == 0
-    assert trace['m2'] == 100
+    for radius in RADII:
+        trace = m.pixel_trace(m.Window(frame, 3, 3, 7, 7, radius), m.Config(), radius)
+        assert len(trace['g']) == 2 * radius
+        assert trace['sector'] == 0
+        assert trace['m0'] == 100
+        assert trace['m1'] == 0
+        assert trace['m2'] == 100
 
 
 def test_sharpening_overshoots_within_margin():
     row = [100] * 10 + [120, 300] + [320] * 12
     frame = [list(row) for _ in range(8)]
     cfg = m.Config(ratio=[3072] * 64, width=24, height=8, margin=64)
-    result = m.sharpen_frame(frame, cfg)
-    assert result[4][9] == 60
-    assert result[4][12] == 360
-    assert result[4][0] == 100
-    assert result[4][23] == 320
+    for radius in RADII:
+        result = m.sharpen_frame(frame, cfg, radius)
+        assert result[4][9] == 60, radius
+        assert result[4][12] == 360, radius
+        assert result[4][0] == 100, radius
+        assert result[4][23] == 320, radius
+
+
+def test_radius_reaches_every_stage():
+    # a wide difference three samples out is seen at RADIUS 3 alone
+    row = [100, 100, 100, 100, 101, 102, 400, 400]
+    frame = [list(row) for _ in range(7)]
+    traces = {radius: m.pixel_trace(m.Window(frame, 3, 3, 8, 7, radius), m.Config(), radius) for radius in RADII}
+    assert sorted(traces[3]['samples']) == list(range(-3, 4))
+    assert [traces[2][key] for key in ('m0', 'm1', 'm2', 'ci')] == [2, 4, 10, 1]
+    assert [traces[3][key] for key in ('m0', 'm1', 'm2', 'ci')] == [300, 1494, 7460, 2]
+    cfg = m.Config(width=24, height=8, ratio=[2048] * 64, margin=1023)
+    picture = [[100] * 4 + [101, 102, 400] + [400] * 17 for _ in range(8)]
+    results = {}
+    for radius in RADII:
+        stream = m.Stream(radius)
+        stream.commit(cfg)
+        for y in range(8):
+            for b in range(12):
+                stream.beat(m.pack(picture[y][2 * b], picture[y][2 * b + 1]), 1 if y == 0 and b == 0 else 0,
+                            1 if b == 11 else 0)
+        expected = m.sharpen_frame(picture, cfg, radius)
+        assert [m.unpack(beat[0]) for beat in stream.outputs] == [
+            (expected[y][2 * b], expected[y][2 * b + 1]) for y in range(8) for b in range(12)], radius
+        results[radius] = stream.outputs
+    assert results[2] != results[3]
 
 
 def test_early_tuser_completes_frame():
-    stream = m.Stream()
-    stream.commit(m.Config(width=24, height=8))
-    for beat in range(12 * 3):
-        stream.beat(beat, 1 if beat == 0 else 0, 1 if beat % 12 == 11 else 0)
-    stream.beat(7, 1, 0)
-    assert stream.status & (1 << m.EVENT_TUSER_EARLY)
-    assert len(stream.outputs) == 12 * 8
-    assert stream.frame_count == 2
+    for radius in RADII:
+        stream = m.Stream(radius)
+        stream.commit(m.Config(width=24, height=8))
+        for beat in range(12 * 3):
+            stream.beat(beat, 1 if beat == 0 else 0, 1 if beat % 12 == 11 else 0)
+        stream.beat(7, 1, 0)
+        assert stream.status & (1 << m.EVENT_TUSER_EARLY)
+        assert len(stream.outputs) == 12 * 8
+        assert stream.frame_count == 2
 
 
 def step_frame(width=24, height=8):
@@ -105,12 +139,13 @@ def step_frame(width=24, height=8):
 
 def test_bypass_passes_every_pixel():
     frame = step_frame()
-    cfg = m.Config(width=24, height=8, margin=200, ratio=[512] * 64)
-    sharpened = m.sharpen_frame(frame, cfg)
-    assert sharpened[0][0] != frame[0][0] and sharpened[0][1] != frame[0][1]
-    cfg.bypass = True
-    assert m.sharpen_frame(frame, cfg) == frame
-    assert cfg.copy().bypass
+    for radius in RADII:
+        cfg = m.Config(width=24, height=8, margin=200, ratio=[512] * 64)
+        sharpened = m.sharpen_frame(frame, cfg, radius)
+        assert sharpened[0][0] != frame[0][0] and sharpened[0][1] != frame[0][1], radius
+        cfg.bypass = True
+        assert m.sharpen_frame(frame, cfg, radius) == frame, radius
+        assert cfg.copy().bypass
 
 
 def stream_frame(stream, frame):
@@ -126,7 +161,12 @@ def stream_frame(stream, frame):
 
 
 def test_bypass_applies_per_frame():
-    stream = m.Stream()
+    for radius in RADII:
+        bypass_per_frame(radius)
+
+
+def bypass_per_frame(radius):
+    stream = m.Stream(radius)
     frame = step_frame()
     sharpen = m.Config(width=24, height=8, margin=200, ratio=[512] * 64)
     passing = sharpen.copy()

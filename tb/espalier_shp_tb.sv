@@ -1,3 +1,11 @@
+// top and expected ID, those of RADIUS 2 unless the design's bench defines them
+`ifndef DUT_TOP
+`define DUT_TOP espalier_shp
+`endif
+`ifndef DUT_ID
+`define DUT_ID 53485002
+`endif
+
 module espalier_shp_tb;
 
   localparam int INPUT_DEPTH = 65536;
@@ -7,10 +15,10 @@ module espalier_shp_tb;
   localparam int POLL_LIMIT = 2000;
   localparam int ERROR_LIMIT = 50;
 
-  // identity registers, ID at RADIUS 2
+  // identity registers
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_REVISION = 12'h028;
-  localparam logic [31:0] ID_VALUE = 32'h5348_5002;
+  localparam logic [31:0] ID_VALUE = 32'h`DUT_ID;
   localparam logic [31:0] REVISION_VALUE = 32'h0000_0001;
 
   localparam logic [7:0] OP_END = 8'h00;
@@ -37,6 +45,7 @@ module espalier_shp_tb;
   localparam logic [7:0] OP_PRESETN_HIGH = 8'h23;
   localparam logic [7:0] OP_RSTN_PULSE = 8'h24;
   localparam logic [7:0] OP_TEST_MODE = 8'h25;
+  localparam logic [7:0] OP_PCLK_STOP = 8'h26;
   localparam logic [7:0] OP_STEP = 8'h30;
   localparam logic [7:0] OP_IDLE_AFTER = 8'h31;
   localparam logic [7:0] OP_ACCEPT_WITHIN = 8'h32;
@@ -72,7 +81,7 @@ module espalier_shp_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  espalier_shp dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -170,6 +179,7 @@ module espalier_shp_tb;
   int ready_low_max;
   bit scan_known;
   bit identity_checked;
+  bit pclk_stopped;
   logic [7:0] scan_first;
   logic [31:0] random_in;
   logic [31:0] random_out;
@@ -235,10 +245,11 @@ module espalier_shp_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // a script may stop pclk, which then stays low, as a system stops an idle APB clock
   initial begin
     pclk = 1'b0;
     #3.1;
-    forever #10.0 pclk = ~pclk;
+    forever #10.0 pclk = !pclk && !pclk_stopped;
   end
 
   // input stream
@@ -725,6 +736,10 @@ module espalier_shp_tb;
           apb_aligned = 1'b0;
         end
         OP_TEST_MODE: test_mode = a[0];
+        OP_PCLK_STOP: begin
+          pclk_stopped = a[0];
+          apb_aligned = 1'b0;
+        end
         OP_PRESETN_HIGH: begin
           apb_align();
           presetn = 1'b1;
@@ -790,6 +805,7 @@ module espalier_shp_tb;
     scan_known = 1'b0;
     scan_first = 8'h0;
     identity_checked = 1'b0;
+    pclk_stopped = 1'b0;
     quiet = 1'b0;
     release_offer = 1'b0;
     ready_watch = 1'b0;

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// top, that of RADIUS 2 unless defined
+`ifndef DUT_TOP
+`define DUT_TOP espalier_shp
+`endif
+
 module scan_shift_tb;
 
   // chain lengths and clocks, written from the stitch report
@@ -38,7 +43,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  espalier_shp dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),

@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// top and expected ID, those of RADIUS 2 unless defined
+`ifndef DUT_TOP
+`define DUT_TOP espalier_shp
+`endif
+`ifndef DUT_ID
+`define DUT_ID 53485002
+`endif
+
 module xcheck_tb;
 
   localparam real CLK_HALF = 4.235;
@@ -52,7 +60,7 @@ module xcheck_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  espalier_shp dut (
+  `DUT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -268,7 +276,7 @@ module xcheck_tb;
     // idle after reset, then two frames
     clk_cycles(100);
     apb_expect(REG_REVISION, 32'h1);
-    apb_expect(REG_ID, 32'h5348_5002);
+    apb_expect(REG_ID, 32'h`DUT_ID);
     apb_expect(REG_STATUS, NO_CONFIG);
     apb_expect(REG_MODE, 32'h0);
     commit(1'b1);

@@ -1,0 +1,96 @@
+{
+  "top": "espalier_shp_radius3",
+  "files": [
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/regfile.sv",
+    "rtl/cfg_bridge.sv",
+    "rtl/stream_in.sv",
+    "rtl/linebuf.sv",
+    "rtl/sobel.sv",
+    "rtl/window.sv",
+    "rtl/tracer.sv",
+    "rtl/remap.sv",
+    "rtl/recon.sv",
+    "rtl/stream_out.sv",
+    "rtl/espalier_shp.sv",
+    "rtl/espalier_shp_radius3.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "espalier_shp_tb",
+    "files": [
+      "tb/espalier_shp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/radius3"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cases=tests/cases/radius3",
+      "+test=stalls +seed=1 +cases=tests/cases/radius3",
+      "+test=stalls +seed=2 +cases=tests/cases/radius3",
+      "+test=sectors +cases=tests/cases/radius3",
+      "+test=commits_eco1 +cases=tests/cases/radius3",
+      "+test=flush +cases=tests/cases/radius3",
+      "+test=errors +cases=tests/cases/radius3",
+      "+test=reset +cases=tests/cases/radius3",
+      "+test=apb_reset +cases=tests/cases/radius3",
+      "+test=random +seed=1 +cases=tests/cases/radius3",
+      "+test=bypass_switch +cases=tests/cases/radius3",
+      "+test=bypass_reset +cases=tests/cases/radius3"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": {
+      "DUT_TOP": "espalier_shp_radius3",
+      "DUT_ID": "53485003"
+    }
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/espalier_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func_radius3.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
