@@ -70,7 +70,7 @@ $(STAMPS)/xcheck.sha: $(RTL_FILES) tb/xcheck_tb.sv tools/tools.mk FORCE
 
 $(XCHECK_DIR)/passed: $(STAMPS)/xcheck.sha
 	rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	$(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+	$(SIM) --top xcheck_tb +define+FUNCTIONAL $(BENCH_DEFINES) -nospecify $(XCHECK_MODELS) \
 	  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(RTL_FILES) tb/xcheck_tb.sv \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -25 $(XCHECK_DIR)/xcheck.log; exit 1; }
 	grep -x 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
@@ -83,7 +83,7 @@ xcheck-fault: $(RTL_FILES) tb/xcheck_tb.sv
 	rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault
 	sed "s/valid_q <= 1'b0;/valid_q <= valid_q;/" rtl/stream_out.sv > $(XCHECK_DIR)/fault/stream_out.sv
 	grep -q 'valid_q <= valid_q;' $(XCHECK_DIR)/fault/stream_out.sv
-	if $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+	if $(SIM) --top xcheck_tb +define+FUNCTIONAL $(BENCH_DEFINES) -nospecify $(XCHECK_MODELS) \
 	  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	  $(patsubst rtl/stream_out.sv,$(XCHECK_DIR)/fault/stream_out.sv,$(RTL_FILES)) tb/xcheck_tb.sv \
 	  > $(XCHECK_DIR)/fault/valid_no_reset.log 2>&1; then \
@@ -92,7 +92,7 @@ xcheck-fault: $(RTL_FILES) tb/xcheck_tb.sv
 	grep -m1 'XCHECK FAIL' $(XCHECK_DIR)/fault/valid_no_reset.log
 	sed -e 's/ | select_revision//' -e '/ADDR_REVISION: read_value/d' rtl/regfile.sv > $(XCHECK_DIR)/fault/regfile.sv
 	! grep -q 'ADDR_REVISION:' $(XCHECK_DIR)/fault/regfile.sv
-	if $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+	if $(SIM) --top xcheck_tb +define+FUNCTIONAL $(BENCH_DEFINES) -nospecify $(XCHECK_MODELS) \
 	  -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	  $(patsubst rtl/regfile.sv,$(XCHECK_DIR)/fault/regfile.sv,$(RTL_FILES)) tb/xcheck_tb.sv \
 	  > $(XCHECK_DIR)/fault/revision_refused.log 2>&1; then \
@@ -102,7 +102,7 @@ xcheck-fault: $(RTL_FILES) tb/xcheck_tb.sv
 
 # the same check on the routed netlist, with the kit's cell models
 XCHECK_NETLIST_DIR := $(BUILD)/xcheck_netlist
-XCHECK_NETLIST_SIM := $(SIM) --top xcheck_tb +define+FUNCTIONAL -nospecify $(XCHECK_MODELS) \
+XCHECK_NETLIST_SIM := $(SIM) --top xcheck_tb +define+FUNCTIONAL $(BENCH_DEFINES) -nospecify $(XCHECK_MODELS) \
   -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: xcheck-netlist xcheck-netlist-fault
@@ -133,7 +133,7 @@ xcheck-netlist-fault: $(FINAL_NETLIST)
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_REPORT := $(LAYOUT_DIR)/scan_chains.tsv
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(CI_FLOW_NETLIST))
-SCAN_SIM := $(SIM) --top scan_shift_tb +define+FUNCTIONAL -nospecify +incdir+$(SCAN_DIR) $(XCHECK_MODELS) \
+SCAN_SIM := $(SIM) --top scan_shift_tb +define+FUNCTIONAL $(BENCH_DEFINES) -nospecify +incdir+$(SCAN_DIR) $(XCHECK_MODELS) \
   -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: scan-shift scan-shift-fault
