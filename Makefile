@@ -12,6 +12,7 @@ CORE_PATH := u_core.
 SDC := constraints/func_radius3.sdc
 SIGNOFF_CONFIGS := signoff/espalier_shp_radius3.toml
 CASES := tests/cases/radius3
+BENCH_DEFINES := +define+DUT_TOP=espalier_shp_radius3 +define+DUT_ID=53485003
 else ifeq ($(DESIGN),espalier_shp)
 BUILD := build
 DESIGN_FILE := design.json
@@ -19,6 +20,7 @@ CORE_PATH :=
 SDC := constraints/func_1080p120.sdc
 SIGNOFF_CONFIGS := signoff/espalier_shp.toml signoff/espalier_shp_1080p120.toml
 CASES := tests/cases
+BENCH_DEFINES :=
 else
 $(error DESIGN is espalier_shp or espalier_shp_radius3)
 endif
@@ -80,11 +82,20 @@ model-test:
 
 function:
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $$config --only lock,design,bench,coverage,mutants -j 8 \
+	  signoff run $$config --only lock,design,bench,coverage,mutants -j 7 \
 	    --out $(BUILD)/signoff/function_$$(basename $$config .toml) || exit 1; \
 	done
 
-ci: model-test function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
+# CI runs both layouts side by side, and the model's own test once for both radii
+CI_LEVEL_TARGETS := function xcheck ci-flow floorplan-check-faults scan-shift scan-shift-fault equivalence early
+.PHONY: ci-level
+ci-level: $(CI_LEVEL_TARGETS)
+
+ci: model-test
+	@$(MAKE) --no-print-directory DESIGN=espalier_shp ci-level > $(BUILD)/ci_radius2.log 2>&1 & \
+	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 ci-level > $(BUILD)/ci_radius3.log 2>&1 & \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	tail -3 $(BUILD)/ci_radius2.log $(BUILD)/ci_radius3.log; exit $$failed
 
 # every level from a clean checkout: release 2.2's layout and the derivative's, each with
 # the project's own checks and the sign-off command on its levels
