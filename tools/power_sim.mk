@@ -3,6 +3,7 @@ POWER_DIR := $(BUILD)/power
 POWER_NETLIST ?= $(CI_FLOW_NETLIST)
 POWER_PERIOD_func := 8.47
 POWER_PERIOD_func_1080p120 := 6.734
+POWER_PERIOD_func_radius3 := 8.47
 POWER_SIM := $(SIM) --top espalier_shp_tb +define+FUNCTIONAL $(BENCH_DEFINES) -nospecify $(XCHECK_MODELS) \
   -v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
@@ -19,4 +20,4 @@ $(POWER_DIR)/workload_%.vcd: $(STAMPS)/power_sim.sha
 	mv $@.part $@
 
 # kept, so that another stage's estimate does not run the simulation again
-.SECONDARY: $(foreach grade,func func_1080p120,$(POWER_DIR)/workload_$(grade).vcd)
+.SECONDARY: $(foreach grade,func func_1080p120 func_radius3,$(POWER_DIR)/workload_$(grade).vcd)
