@@ -92,7 +92,54 @@ def gate_away(text):
     return text
 
 
-OPTIONAL = {"gate_away": "the DEF has no clk gate of eight registers or fewer"}
+# SRAM k's placement: its DEF record and the numbers in it
+SRAM_RECORD = re.compile(r"(- \S*g_line\\\[(\d+)\\\]\S*u_macro RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( )(\d+) (\d+) (\) )(\w+)")
+
+
+def srams(text):
+    return {int(m.group(2)): m for m in SRAM_RECORD.finditer(text)}
+
+
+def replace_sram(text, k, y=None, orient=None):
+    m = srams(text)[k]
+    record = f"{m.group(1)}{m.group(3)} {y if y is not None else m.group(4)} {m.group(5)}{orient or m.group(6)}"
+    return text[:m.start()] + record + text[m.end():]
+
+
+# The six-SRAM plan: the west column holds 0 north, the pair 1 (MX) over 2 (R0) at
+# mid-height, and 3 south. Each fault below is built only on a DEF of that plan.
+def six_srams(text):
+    return len(srams(text)) == 6
+
+
+# the lower SRAM of the pair turned MX, so that its pins face the back of the upper one
+def pair_facing(text):
+    return replace_sram(text, 2, orient="FS") if six_srams(text) else text
+
+
+# the upper SRAM of the pair 60 um north, off its partner and into the north half-channel
+def pair_apart(text):
+    if not six_srams(text):
+        return text
+    return replace_sram(text, 1, y=int(srams(text)[1].group(4)) + 60 * units(text))
+
+
+# s_axis_tdata[0] on the west edge in the south half-channel, between SRAMs 3 and 2
+def video_in_south_half_channel(text):
+    if not six_srams(text):
+        return text
+    height = 191.34 * units(text)
+    y = (int(srams(text)[3].group(4)) + height + int(srams(text)[2].group(4))) / 2
+    return re.sub(r"(- s_axis_tdata\[0\] \+ NET.*?\+ FIXED \( \d+ )\d+ ", rf"\g<1>{int(y)} ", text, count=1, flags=re.S)
+
+
+SIX_SRAMS = "the DEF is not of the six-SRAM plan"
+OPTIONAL = {
+    "gate_away": "the DEF has no clk gate of eight registers or fewer",
+    "pair_facing": SIX_SRAMS,
+    "pair_apart": SIX_SRAMS,
+    "video_in_south_half_channel": SIX_SRAMS,
+}
 
 FAULTS = {
     "sram_orientation": flip_sram,
@@ -105,6 +152,9 @@ FAULTS = {
     "outline_shrunk": outline_shrunk,
     "flag_register_west": flag_register_west,
     "gate_away": gate_away,
+    "pair_facing": pair_facing,
+    "pair_apart": pair_apart,
+    "video_in_south_half_channel": video_in_south_half_channel,
 }
 
 if __name__ == "__main__":

@@ -75,14 +75,16 @@ puts [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, utilization %.
 
 # SRAMs: column, strip and orientation of the plan, strips facing each other at the west end
 set srams [sram_instances]
-if {[llength $srams] < 2 || [llength $srams] % 2} {
-  fail "[llength $srams] SRAMs, not pairs for two strips"
+set count [llength $srams]
+if {$count < 2 || $count % 2} {
+  fail "$count SRAMs, not pairs for two strips"
 }
 set column_x [dict create]
 set strip_y [dict create]
+set columns [dict create]
 foreach inst $srams {
   set k [sram_index $inst]
-  lassign [sram_place $k] column strip orient
+  lassign [sram_place $k $count] column strip orient
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   if {[$inst getOrient] ne $orient} {
     fail "SRAM $k is [$inst getOrient], not $orient"
@@ -91,6 +93,7 @@ foreach inst $srams {
     fail "SRAM $k is not in column $column"
   }
   dict set column_x $column $x0
+  dict lappend columns $column [list $y0 $y1 [$inst getOrient] $k]
   if {[dict exists $strip_y $strip] && [dict get $strip_y $strip] != $y0} {
     fail "SRAM $k is not in the $strip strip"
   }
@@ -114,6 +117,38 @@ foreach column [lsort -integer [dict keys $column_x]] {
     fail "SRAM column $column is not in line at the west end"
   }
   set previous $x
+}
+
+# columns and channels, orientation by the pin edge
+# Going north through a column, the lowest SRAM has its pins north (MX) and the highest
+# south (R0). Between them each channel is faced by two pin edges, MX below and R0 above,
+# and SRAMs that turn their backs to each other stand back to back with no row between.
+set channel_least 300.0
+set back_to_back [expr {2 * 5.04 + 3.78}]
+set channels [dict create]
+dict for {column stack} $columns {
+  set stack [lsort -real -index 0 $stack]
+  if {[lindex $stack 0 2] ne "MX" || [lindex $stack end 2] ne "R0"} {
+    fail "SRAM column $column does not turn its pins inward from the core edges"
+  }
+  for {set n 1} {$n < [llength $stack]} {incr n} {
+    lassign [lindex $stack [expr {$n - 1}]] - below_top below_orient below
+    lassign [lindex $stack $n] above_bottom - above_orient above
+    set gap [expr {$above_bottom - $below_top}]
+    if {$below_orient eq "MX" && $above_orient eq "R0"} {
+      dict lappend channels $column [list $below_top $above_bottom]
+      if {$gap - 2 * 5.04 < $channel_least} {
+        fail [format "channel of column %d between SRAMs %d and %d is %.1f um, under %.0f um" \
+          $column $below $above [expr {$gap - 2 * 5.04}] $channel_least]
+      }
+    } elseif {$below_orient eq "R0" && $above_orient eq "MX"} {
+      if {$gap > $back_to_back} {
+        fail [format "SRAMs %d and %d of column %d stand %.2f um apart, not back to back" $below $above $column $gap]
+      }
+    } else {
+      fail "the pins of SRAM [expr {$below_orient eq "MX" ? $below : $above}] face the back of SRAM [expr {$below_orient eq "MX" ? $above : $below}]"
+    }
+  }
 }
 
 # keep-outs: a blockage over each SRAM and no cell within it
@@ -171,20 +206,33 @@ proc side {point} {
   return $nearest
 }
 
-set sram_top_mx 0
-set sram_bottom_r0 $die_y1
 set sram_east 0
 foreach inst $srams {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  if {[$inst getOrient] eq "R0"} {
-    set sram_bottom_r0 [expr {min($sram_bottom_r0, $y0)}]
-  } else {
-    set sram_top_mx [expr {max($sram_top_mx, $y1)}]
-  }
   set sram_east [expr {max($sram_east, $x1)}]
 }
+
+# s_axis_* within the channel of the west column that the pins face, taken at their mean
+set video_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match {s_axis_*} [$bterm getName]]} {
+    lappend video_y [lindex [pin_centre [$bterm getName]] 1]
+  }
+}
+set video_mean [expr {[llength $video_y] ? [tcl::mathop::+ {*}$video_y] / [llength $video_y] : 0}]
+set video_from $die_y1
+set video_to $die_y0
+foreach channel [expr {[dict exists $channels 0] ? [dict get $channels 0] : {}}] {
+  lassign $channel from to
+  if {$video_mean >= $from && $video_mean <= $to} {
+    lassign $channel video_from video_to
+  }
+}
+if {$video_from > $video_to} {
+  fail [format "s_axis_* faces no channel of the west column (mean y %.1f um)" $video_mean]
+}
 set rules [list \
-  {s_axis_*} west $sram_top_mx $sram_bottom_r0 \
+  {s_axis_*} west $video_from $video_to \
   {m_axis_*} east $core_y0 $core_y1 \
   {p[aerws]*} south $sram_east $die_x1 \
   {scan_*} south $sram_east $die_x1 \

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_libraries
 read_verilog $::env(NETLIST)
-link_design espalier_shp
+link_design $::env(DESIGN)
 
 # area of the scan netlist
 proc scan_twin {master} {

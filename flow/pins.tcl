@@ -7,18 +7,36 @@ set die [$block getDieArea]
 set die_x1 [microns [$die xMax]]
 set die_y1 [microns [$die yMax]]
 
-# channel and east region from the placed SRAMs
-set north_bottom $die_y1
-set south_top 0
+# east region and the west column from the placed SRAMs
 set sram_east 0
+set west_x $die_x1
 foreach inst [sram_instances] {
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
-  } else {
-    set south_top [expr {max($south_top, [microns [$box yMax]])}]
-  }
   set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
+  set west_x [expr {min($west_x, [microns [$box xMin]])}]
+}
+
+# the northernmost channel of the west column, between an SRAM with its pins north
+# below and one with its pins south above
+set west_column {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  if {[microns [$box xMin]] == $west_x} {
+    lappend west_column [list [microns [$box yMin]] [microns [$box yMax]] [$inst getOrient]]
+  }
+}
+set west_column [lsort -real -index 0 $west_column]
+set south_top {}
+for {set n 1} {$n < [llength $west_column]} {incr n} {
+  lassign [lindex $west_column [expr {$n - 1}]] - below_top below_orient
+  lassign [lindex $west_column $n] above_bottom - above_orient
+  if {$below_orient eq "MX" && $above_orient eq "R0"} {
+    set south_top $below_top
+    set north_bottom $above_bottom
+  }
+}
+if {$south_top eq {}} {
+  error "the west column has no channel between facing pin edges"
 }
 
 proc bits {port width} {
@@ -49,7 +67,7 @@ proc place_row {pins edge layer from to pitch} {
   }
 }
 
-# video in beside the channel
+# video in beside the west column's northernmost channel
 set video_in [concat [bits s_axis_tdata 20] s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready]
 place_row $video_in west Metal3 $south_top $north_bottom 4.2
 

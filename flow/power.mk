@@ -4,7 +4,8 @@
 # (runs/019)
 POWER_DB ?= $(LAYOUT_DIR)/9_place.def
 POWER_SPEF ?=
-POWER_GRADES := func func_1080p120
+# the derivative has one grade, whose SDC sets its core path
+POWER_GRADES := $(if $(CORE_PATH),func_radius3,func func_1080p120)
 
 .PHONY: power-estimate power-breakdown power-breakdown-fault
 

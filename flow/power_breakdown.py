@@ -8,6 +8,7 @@ flat netlist of the same layout.
 """
 
 import collections
+import os
 import re
 import sys
 
@@ -18,7 +19,9 @@ CLOCK_TREE = re.compile(r"^(clkbuf_|clk_leaf\d+$)")
 FILL = re.compile(r"^(FILLER|DECAP|TAP|PHY|WELLTAP)_")
 SPARE = re.compile(r"^spare_\d+_")
 PORT = re.compile(r"^(input|output|port_buffer)\d+$")
-UNIT = re.compile(r"^(u_[A-Za-z0-9_]+)[.\[]")
+# units one level inside the core, whose instance path CORE_PATH is empty at the top
+CORE_PATH = os.environ.get("CORE_PATH", "")
+UNIT = re.compile("^" + re.escape(CORE_PATH) + r"(u_[A-Za-z0-9_]+)[.\[]")
 
 # instances named by the tools, placed by the netlist
 TOOL_NAMES = re.compile(r"^(_\d+_|rebuffer\d+|fanout\d+|hold\d+|load_slew\d+|remap\d+|scan_out_gate_\d+|split\d+|wire\d+|max_length\d+|max_cap\d+)$")

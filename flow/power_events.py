@@ -17,6 +17,22 @@ FLOP_CELLS = ("sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_1")
 GATE_CELL = "sg13g2_slgcp_1"
 SRAM_CELL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the core's instance path, empty where the core is the top
+CORE_PATH = os.environ.get("CORE_PATH", "")
+
+
+def sram_prefix(line):
+    return f"{CORE_PATH}u_linebuf.g_line[{line}].u_sram.u_macro."
+
+
+def sram_lines(activity):
+    """Lines whose SRAM has activity, 0 to n-1."""
+    found = sorted({int(m.group(1)) for key in activity
+                    if (m := re.match(re.escape(CORE_PATH) + r"u_linebuf\.g_line\[(\d+)\]\.u_sram\.u_macro\.", key))})
+    if not found or found != list(range(len(found))):
+        raise EventError(f"SRAM lines {found} in the activity are not numbered from 0")
+    return found
+
 
 class EventError(Exception):
     pass
@@ -328,7 +344,7 @@ def dump_duties(path, period_ns):
     for code, pins in names.items():
         for line, pin in pins:
             duties.setdefault(line, {})[pin] = (high[code] / now, toggles[code] / cycles)
-    if sorted(duties) != [0, 1, 2, 3] or any(len(pins) != 3 for pins in duties.values()):
+    if sorted(duties) != list(range(len(duties))) or any(len(pins) != 3 for pins in duties.values()):
         raise EventError(f"{path}: not every SRAM has its three control pins")
     return duties
 
@@ -360,8 +376,8 @@ def main(arguments):
         measured = report["macro_power_mw"]
         predicted = 0.0
         duties = []
-        for line in range(4):
-            prefix = f"u_linebuf.g_line[{line}].u_sram.u_macro."
+        for line in sram_lines(activity):
+            prefix = sram_prefix(line)
             duty = {name: activity[prefix + name][1] for name in SRAM_PINS}
             density = {name: activity[prefix + name][0] for name in SRAM_PINS}
             for bus in ("A_DIN", "A_BM", "A_ADDR"):
@@ -402,7 +418,7 @@ def main(arguments):
             frequency = 1e3 / report["period_ns"] * 1e6
             power = 0.0
             for line, pins in sorted(measured.items()):
-                prefix = f"u_linebuf.g_line[{line}].u_sram.u_macro."
+                prefix = sram_prefix(line)
                 duty = {name: pins[name][0] for name in SRAM_PINS}
                 density = {name: pins[name][1] * frequency for name in SRAM_PINS}
                 for bus in ("A_DIN", "A_BM", "A_ADDR"):
@@ -459,7 +475,7 @@ def main(arguments):
     rows = []
     for folder, report, activity, instances in levels:
         frequency = 1e3 / report["period_ns"] * 1e6
-        active = activity["u_linebuf.g_line[0].u_sram.u_macro.A_REN"][1] * 3
+        active = activity[sram_prefix(0) + "A_REN"][1] * 3
         for label, count, gates, enabled in (("line buffer words", 700, 90, active / 3),
                                              ("output FIFO entries", 704, 96, active / 32)):
             saved = count * (1 - enabled) * (flop_clock + flop_net)

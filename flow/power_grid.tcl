@@ -31,4 +31,24 @@ pdngen
 # every supply pin on its net and every net whole
 check_supplies
 
+# decap target
+# Four times the capacitance that the block switches a cycle, P / (V^2 f). Release 2.2
+# keeps the 1.5 nF that release 1.0 set from its 61 mW. The derivative's figure is the
+# estimate from release 2.2's sign-off power with the SRAM events of six lines (65 mW at
+# 118 MHz, typical), until its own sign-off power is measured.
+set sram_count [llength [sram_instances]]
+if {$sram_count == 6} {
+  set switched_mw 65.0
+  set decap_target_pf [expr {4 * $switched_mw * 1e-3 / (1.2 ** 2 * 118e6) * 1e12}]
+  set decap_basis [format "4 x %.1f mW / ((1.2 V)^2 x 118 MHz)" $switched_mw]
+} else {
+  set decap_target_pf 1500.0
+  set decap_basis "release 1.0's target"
+}
+set report [open $reports/decap_target.txt w]
+puts $report [format "decap_target_pf %.1f" $decap_target_pf]
+puts $report "decap_basis $decap_basis"
+close $report
+puts [format "decap target %.0f pF, %s" $decap_target_pf $decap_basis]
+
 write_db $results/5_power_grid.odb

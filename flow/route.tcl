@@ -43,12 +43,16 @@ check_antennas -report_file $reports/13_antenna_global.rpt
 # decap
 # Decap cells go in before detailed routing, because their Metal1 beside routed pins breaks
 # rule M1.b when they are put in as fill afterwards.
-# The block switches about 0.36 nF a cycle (61 mW at 1.2 V and 118 MHz), and the free
-# sites hold about 2.8 nF of decap. The target of 1.5 nF, four times the switched amount,
-# takes half of those sites and leaves the rest for the ECO stage's buffers and for fill.
+# The target is the grid stage's, four times the capacitance switched a cycle. At
+# release 2.2's 1.5 nF it takes half of the free sites and leaves the rest for the ECO
+# stage's buffers and for fill.
 # cell capacitances in pF at 1.2 V, typical, from flow/decap_capacitance.sp
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_target_pf 1500
+set record [open $reports/decap_target.txt]
+if {![regexp -line {^decap_target_pf ([\d.]+)$} [read $record] -> decap_target_pf]} {
+  error "no decap target in $reports/decap_target.txt"
+}
+close $record
 
 # the drops only steer where the cells go; the block's supply pins cover its TopMetal2
 # straps, so every strap is taken as a source
@@ -78,7 +82,7 @@ puts $file [format "decap_pf %.1f" $decap_pf]
 close $file
 puts [read [open $reports/13_decap.txt]]
 if {$decap_pf < 0.95 * $decap_target_pf} {
-  error [format "%.0f pF of decap placed, short of the %d pF target" $decap_pf $decap_target_pf]
+  error [format "%.0f pF of decap placed, short of the %.0f pF target" $decap_pf $decap_target_pf]
 }
 
 # detailed route

@@ -39,6 +39,22 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Names inside the core start with its instance path, which is empty where the core is the
+# top. A script that looks for the core's registers takes this prefix off first.
+if {![info exists ::env(CORE_PATH)]} {
+  error "CORE_PATH is not set; it is empty where the core is the top"
+}
+set core_path $::env(CORE_PATH)
+
+# name of an instance inside the core, without the core's path, or nothing outside it
+proc core_name {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string equal -length [string length $::core_path] $::core_path $name]} {
+    return {}
+  }
+  return [string range $name [string length $::core_path] end]
+}
+
 # SRAM k is the instance of line k, u_linebuf.g_line[k]
 proc sram_index {inst} {
   set name [string map {\\ {}} [$inst getName]]
@@ -68,10 +84,32 @@ proc sram_instances {} {
 # Two SRAMs a column, from the west, with the strips facing each other. The columns
 # snake (0 north, 1 south, 2 south, 3 north, ...), so that every cascade write runs
 # either straight across the channel or along one strip.
-proc sram_place {k} {
-  set column [expr {$k / 2}]
-  set north [expr {$k % 2 == $column % 2}]
-  return [list $column [expr {$north ? "north" : "south"}] [expr {$north ? "R0" : "MX"}]]
+# Six SRAMs take two columns. The west one holds four, north to south, with a
+# back-to-back pair at mid-height between the strips, so that it has two half-channels.
+# The east one holds the last two and one full channel for the window stack.
+proc sram_place {k {count 4}} {
+  if {$count == 6} {
+    set slot [lindex {north pair_upper pair_lower south north south} $k]
+    set column [expr {$k < 4 ? 0 : 1}]
+  } else {
+    set column [expr {$k / 2}]
+    set slot [expr {$k % 2 == $column % 2 ? "north" : "south"}]
+  }
+  return [list $column $slot [sram_orient $slot]]
+}
+
+# pins face the channel: R0 faces south, MX north
+proc sram_orient {slot} {
+  return [expr {$slot in {north pair_lower} ? "R0" : "MX"}]
+}
+
+# the column whose channel holds the window stack, and the SRAM whose bands it takes
+proc window_column {count} {
+  return [expr {$count == 6 ? 1 : 0}]
+}
+
+proc window_sram {count} {
+  return [expr {$count == 6 ? 4 : 0}]
 }
 
 proc core_box {} {
@@ -80,7 +118,8 @@ proc core_box {} {
 }
 
 # A pattern that matches nothing is an error here, not the usual warning, so a stale
-# constraint stops the flow. Queries with -quiet are left alone.
+# constraint stops the flow. Queries with -quiet are left alone. An SDC that sets
+# core_path must give the flow's own, or its inner pins would name another top.
 proc read_constraints {file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
@@ -93,13 +132,20 @@ proc read_constraints {file} {
       return $found
     }]
   }
+  set flow_core_path $::core_path
+  unset ::core_path
   set failed [catch {read_sdc $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::loose_$query ::$query
   }
+  set sdc_core_path [expr {[info exists ::core_path] ? $::core_path : $flow_core_path}]
+  set ::core_path $flow_core_path
   if {$failed} {
     error $message
+  }
+  if {$sdc_core_path ne $flow_core_path} {
+    error "$file sets core_path '$sdc_core_path', but the flow's CORE_PATH is '$flow_core_path'"
   }
 }
 

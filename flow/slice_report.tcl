@@ -27,6 +27,7 @@ puts $report [format "%-4s %-3s %-4s %5s %9s %9s %10s %10s" sram bit lane cells 
 set widest 0.0
 set farthest 0.0
 set missing_total 0
+set banks [dict create]
 dict for {key members} $slices {
   lassign $key k i j
   set x0 1e9
@@ -36,10 +37,14 @@ dict for {key members} $slices {
   foreach member $members {
     lassign $member name x y centre
     set inst [$block findInst $name]
+    set bank [string range [string map {\\ {}} $name] [string length $core_path] end]
+    regexp {^[^\[]+} $bank bank
+    dict incr banks $bank 0
     if {$inst eq "NULL"} {
       incr missing
       continue
     }
+    dict incr banks $bank
     set box [$inst getBBox]
     set x0 [expr {min($x0, [microns [$box xMin]])}]
     set x1 [expr {max($x1, [microns [$box xMax]])}]
@@ -52,8 +57,17 @@ dict for {key members} $slices {
   incr missing_total $missing
   puts $report [format "%-4d %-3d %-4d %5d %9.2f %9.2f %10.2f %10d" $k $i $j [llength $members] $band $offset $moved $missing]
 }
-set summary [format "slices %d, widest band %.2f um, largest displacement %.2f um, missing registers %d" \
-  [dict size $slices] $widest $farthest $missing_total]
+
+# placed registers by bank, inside the core
+puts $report [format "%-36s %8s" bank placed]
+set placed_total 0
+foreach bank [lsort [dict keys $banks]] {
+  puts $report [format "%-36s %8d" $bank [dict get $banks $bank]]
+  puts [format "bank %-36s %5d registers placed" $bank [dict get $banks $bank]]
+  incr placed_total [dict get $banks $bank]
+}
+set summary [format "slices %d, %d registers placed in %d banks, widest band %.2f um, largest displacement %.2f um, missing registers %d" \
+  [dict size $slices] $placed_total [dict size $banks] $widest $farthest $missing_total]
 puts $report "# $summary"
 close $report
 puts $summary

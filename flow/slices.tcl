@@ -11,6 +11,7 @@ set srams [sram_instances]
 set lines [llength $srams]
 set window_rows [expr {$lines + 1}]
 set window_columns [expr {$lines + 2}]
+set window_sram [window_sram $lines]
 
 # SRAM word bit of pixel bit i, lane j and phase
 proc word_bit {i j phase} {
@@ -31,7 +32,17 @@ proc read_word {index} {
 
 # Behind a rotation select the words no longer belong to one SRAM, so they join the
 # window stack beside the row that they feed (row LINES-1-m for line m).
+# With six lines every select input reaches six rows, and the select's multiplexers
+# gather where the read words arrive, at mid-height. The held words and their pairs
+# then form one block, in line order, so that the select's outputs stay short and only
+# each row's pixel pair runs up or down the stack. The block follows window row 1, which
+# brings its middle nearest the mean height of the six SRAMs' read registers, where the
+# read words from north and south meet (both are printed below).
 proc beside_row {line rank} {
+  if {$::lines == 6} {
+    set order [expr {$::window_rows - 1 - 1}]
+    return [expr {100 * $order + 5 * $line + $rank}]
+  }
   set row [expr {$::lines - 1 - $line}]
   return [expr {100 * ($::window_rows - 1 - $row) + $rank}]
 }
@@ -41,14 +52,14 @@ proc write_word {bit} {
   if {[llength $::write_lines] == 1} {
     return [list [lindex $::write_lines 0] $i $j pins [expr {3 + $phase}]]
   }
-  return [list 0 $i $j window [expr {70 + $phase}]]
+  return [list $::window_sram $i $j window [expr {70 + $phase}]]
 }
 
 proc next_word {index} {
   lassign [packed_bit [expr {$index % 60}]] i j phase
   set line [expr {$index / 60}]
   if {$::rotated} {
-    return [list 0 $i $j window [beside_row $line [expr {70 + $phase}]]]
+    return [list $::window_sram $i $j window [beside_row $line [expr {70 + $phase}]]]
   }
   return [list $line $i $j pins [expr {6 + $phase}]]
 }
@@ -57,7 +68,7 @@ proc middle_pair {index} {
   set bit [expr {$index % 20}]
   set line [expr {$index / 20}]
   if {$::rotated} {
-    return [list 0 [expr {$bit % 10}] [expr {$bit / 10}] window [beside_row $line 73]]
+    return [list $::window_sram [expr {$bit % 10}] [expr {$bit / 10}] window [beside_row $line 73]]
   }
   return [list $line [expr {$bit % 10}] [expr {$bit / 10}] pins 9]
 }
@@ -66,7 +77,7 @@ proc last_pair {index} {
   set bit [expr {$index % 20}]
   set line [expr {$index / 20}]
   if {$::rotated} {
-    return [list 0 [expr {$bit % 10}] [expr {$bit / 10}] window [beside_row $line 74]]
+    return [list $::window_sram [expr {$bit % 10}] [expr {$bit / 10}] window [beside_row $line 74]]
   }
   return [list $line [expr {$bit % 10}] [expr {$bit / 10}] pins 10]
 }
@@ -79,7 +90,7 @@ proc window_register {index} {
   set column [expr {$index / 10 % $::window_columns}]
   set lane [expr {($column + $::lines / 2) % 2}]
   set order [expr {$::window_rows - 1 - $row}]
-  return [list 0 [expr {$index % 10}] $lane window [expr {100 * $order + $column}]]
+  return [list $::window_sram [expr {$index % 10}] $lane window [expr {100 * $order + $column}]]
 }
 
 # the copy that the direction stage holds for the tracer, beside the window row it copies
@@ -90,31 +101,31 @@ proc pair_window_register {index} {
 
 proc staging_register {index} {
   set order [expr {$::window_rows - 1 - $index / 10}]
-  return [list 0 [expr {$index % 10}] 1 window [expr {100 * $order + $::window_columns}]]
+  return [list $::window_sram [expr {$index % 10}] 1 window [expr {100 * $order + $::window_columns}]]
 }
 
 # even pixels of the three Sobel rows one beat ahead, beside their window rows
 proc sobel_ahead {index} {
   set row [expr {$::lines / 2 - 1 + $index / 10}]
   set order [expr {$::window_rows - 1 - $row}]
-  return [list 0 [expr {$index % 10}] 0 window [expr {100 * $order + 50}]]
+  return [list $::window_sram [expr {$index % 10}] 0 window [expr {100 * $order + 50}]]
 }
 
 # each sample's row registers, then the sample they are picked into
 proc sample_row {lane sample row bit} {
-  return [list 0 $bit $lane window [expr {10000 + 100 * $sample + $row}]]
+  return [list $::window_sram $bit $lane window [expr {10000 + 100 * $sample + $row}]]
 }
 
 proc sample {lane sample bit} {
-  return [list 0 $bit $lane window [expr {10000 + 100 * $sample + 99}]]
+  return [list $::window_sram $bit $lane window [expr {10000 + 100 * $sample + 99}]]
 }
 
 proc centre_pixel {lane bit} {
-  return [list 0 $bit $lane window 20000]
+  return [list $::window_sram $bit $lane window 20000]
 }
 
 proc kept_difference {lane k bit} {
-  return [list 0 $bit $lane window [expr {20001 + $k}]]
+  return [list $::window_sram $bit $lane window [expr {20001 + $k}]]
 }
 
 # connectivity through logic, stopping at registers and SRAMs
@@ -189,8 +200,7 @@ proc srams_ahead {iterm depth} {
 }
 
 proc line_of_read_register {inst} {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_linebuf\.read_word_q\[(\d+)\]} $name -> index]} {
+  if {[regexp {^u_linebuf\.read_word_q\[(\d+)\]} [core_name $inst] -> index]} {
     return [expr {$index / 60}]
   }
   return {}
@@ -200,8 +210,9 @@ proc line_of_read_register {inst} {
 # rotation select, and then the words held for the window take the window's bands.
 set rotated 0
 set write_lines {}
+set write_registers 0
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
+  set name [core_name $inst]
   if {[string match {u_linebuf.next_word_q\[*} $name]} {
     set lines_read {}
     foreach source [registers_behind [$inst findITerm D] 6] {
@@ -211,10 +222,14 @@ foreach inst [$block getInsts] {
       set rotated 1
     }
   } elseif {[string match {u_linebuf.write_word_q\[*} $name]} {
+    incr write_registers
     lappend write_lines {*}[srams_ahead [$inst findITerm Q] 4]
   }
 }
 set write_lines [lsort -unique -integer $write_lines]
+if {$write_registers == 0} {
+  error "no register u_linebuf.write_word_q inside the core '$core_path'"
+}
 if {![llength $write_lines]} {
   error "write_word_q reaches no SRAM data input"
 }
@@ -239,11 +254,12 @@ set groups [list \
   {^u_tracer\.kept_q\[3\]\[(\d+)\]\[(\d+)\]\[(\d+)\]}            kept_difference  1 \
 ]
 
-# slice members; a required group that matches nothing means the register names have changed
+# slice members, by their names inside the core; a required group that matches nothing
+# means the register names or the core's path have changed
 set members [dict create]
 set matched [dict create]
 foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
+  set name [core_name $inst]
   foreach {pattern mapper required} $groups {
     set indices [lrange [regexp -inline $pattern $name] 1 end]
     if {$indices eq {}} {
@@ -261,7 +277,7 @@ foreach inst [$block getInsts] {
 foreach {pattern mapper required} $groups {
   if {![dict exists $matched $mapper]} {
     if {$required} {
-      error "no register matches $pattern"
+      error "no register matches $pattern inside the core '$core_path'"
     }
     continue
   }
@@ -316,17 +332,26 @@ foreach inst $srams {
 }
 
 # A pins stack starts at the first row beyond its keep-out and runs away from the pins.
-# The window stack is centred between SRAMs 0 and 1, whose bands it shares, so that the
-# rows from both strips travel alike.
+# The window stack is centred in the channel of its column, between the two SRAMs whose
+# bands it shares, so that the rows from both strips travel alike.
 set stack_rows 0
 dict for {key entries} $members {
   if {[lindex $key 3] eq "window"} {
     set stack_rows [expr {max($stack_rows, [llength $entries])}]
   }
 }
-set channel_top [keepout_edge [lindex $srams 0]]
-set channel_bottom [keepout_edge [lindex $srams 1]]
-if {[[lindex $srams 0] getOrient] eq "MX"} {
+set window_pair {}
+foreach inst $srams {
+  if {[lindex [sram_place [sram_index $inst] $lines] 0] == [window_column $lines]} {
+    lappend window_pair $inst
+  }
+}
+if {[llength $window_pair] != 2 || [lindex $window_pair 0] ne [lindex $srams $window_sram]} {
+  error "the window column holds [llength $window_pair] SRAMs, not SRAM $window_sram and one other"
+}
+set channel_top [keepout_edge [lindex $window_pair 0]]
+set channel_bottom [keepout_edge [lindex $window_pair 1]]
+if {[[lindex $window_pair 0] getOrient] eq "MX"} {
   lassign [list $channel_top $channel_bottom] channel_bottom channel_top
 }
 set stack_top [expr {($channel_top + $channel_bottom + $stack_rows * $row_height) / 2}]
@@ -393,6 +418,27 @@ foreach key [lsort [dict keys $members]] {
 close $record
 puts [format "slices: %d registers fixed, window stack of %d rows from y = %.2f" $fixed $stack_rows \
   [expr {$core_y0 + $row_height * ($window_first + 1)}]]
+
+# held words against the read registers, whose words meet there
+set held_y {}
+set read_y {}
+set record [open $results/slices.tsv]
+gets $record
+while {[gets $record line] >= 0} {
+  lassign [split $line \t] k i j stack name x y
+  if {[string match *u_linebuf.next_word_q* $name]} {
+    lappend held_y $y
+  } elseif {[string match *u_linebuf.read_word_q* $name]} {
+    lappend read_y $y
+  }
+}
+close $record
+if {[llength $held_y] && [llength $read_y]} {
+  puts [format "held words from y = %.2f to %.2f um, middle %.2f um; read registers' mean y = %.2f um" \
+    [tcl::mathfunc::min {*}$held_y] [tcl::mathfunc::max {*}$held_y] \
+    [expr {([tcl::mathfunc::min {*}$held_y] + [tcl::mathfunc::max {*}$held_y]) / 2}] \
+    [expr {[tcl::mathop::+ {*}$read_y] / [llength $read_y]}]]
+}
 
 # output registers
 # The registers behind the m_axis outputs stand at the east edge, each in the row nearest
