@@ -361,6 +361,24 @@ own record of the last whole run.
      - none
      - 0
      - 719,831 um2
+   * - 022
+     - RADIUS 3 derivative, 38,229 cells
+     - synthesis
+     - +0.10 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 1,603,729 um2 with 6 SRAMs
+   * - 023
+     - RADIUS 3 derivative, 38,229 cells
+     - placement (P9 of nine placements and a fallback)
+     - +1.251 (ideal clocks)
+     - 0
+     - +0.15 (ideal clocks)
+     - 1 track, Metal2
+     - not run
+     - 826,269 um2 sized with scan flops
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -382,3 +400,7 @@ levels, and run 018 the record and release runs.
 Runs 019 to 021 belong to release 2.2, a new layout of release 2.1's function
 for less power: run 019 divides release 2.1's power, run 020 builds the new
 layout and records its sign-off, and run 021 is the release run.
+Runs 022 to 025 belong to release 3.0, which adds the derivative
+``espalier_shp_radius3`` at RADIUS 3: run 022 is its first synthesis, run
+023 its floorplan and placement, run 024 its first routed layout and run 025
+the first sign-off of all three levels.
