@@ -1,19 +1,23 @@
 espalier_shp physical plan
 ==========================
 
-The block is hardened flat on IHP SG13G2 and built once, at the 148.5 MHz
-period of 6.734 ns. That one layout is signed off at two levels,
-``espalier_shp`` (118 MHz) and ``espalier_shp_1080p120`` (148.5 MHz), as the
-specification describes (Speed grades). Its four line-buffer SRAMs
+The block is hardened flat on IHP SG13G2. At ``RADIUS`` = 2 it is built once,
+at the 148.5 MHz period of 6.734 ns, and that one layout is signed off at two
+levels, ``espalier_shp`` (118 MHz) and ``espalier_shp_1080p120`` (148.5 MHz),
+as the specification describes (Speed grades). The derivative
+``espalier_shp_radius3`` has six SRAMs and a layout of its own at 118 MHz
+(Derivative at RADIUS 3). The four line-buffer SRAMs of the RADIUS 2 layout
 (RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 by 191.34 um, every signal pin on one
 long edge, Metal1 to Metal4 blocked) stand in two strips at the west end of
 the core and face one channel. The read registers, the window, the Sobel unit
 and the front of the tracer lie in that channel, and the rest of the logic
-east of the window. The layout scripts are in ``flow/`` and find every object
-by query: SRAMs by master, numbered by the SRAM index in their instance names
-(``u_linebuf.g_line[k]``), and slice registers by their RTL names.
+east of the window. The layout scripts are in ``flow/`` and build both
+layouts. They find every object by query: SRAMs by master, numbered by the
+SRAM index in their instance names (``u_linebuf.g_line[k]``), and slice
+registers by their RTL names inside the core's instance path, which is empty
+at ``RADIUS`` = 2.
 
-Figures in this document come from run 012a, the first full layout of the
+Figures of the RADIUS 2 layout come from run 012a, the first full layout of the
 release 2.0 RTL (commit cb845b8, 32,225 cells, 6,907 flops), with the report
 or log of that run named in each table. The sign-off of this layout is not
 recorded here.
@@ -149,16 +153,16 @@ Utilization of the final layout        54.4%                       54.4%
 SRAM arrangement
 ----------------
 
-Each SRAM holds one of the four lines above the live one, and a new line is
-written into the SRAM of the oldest line (specification, Line buffers). The
-line that an SRAM holds, and the window row that it feeds, therefore move on
-by one every line. Row 4 is the live input. The packed input word
-(``write_word_q``) drives the data pins of all four SRAMs, and only the write
-enable of the written SRAM rises. The held words (``next_word_q``) take each
-window row from any of the four read registers through the rotation select.
-Up to release 2.1, SRAM k held line y+1-k and was written with the word read
-from SRAM k-1 (the cascade), and the arrangement below was made for that
-schedule.
+At ``RADIUS`` = 2 each SRAM holds one of the four lines above the live one,
+and a new line is written into the SRAM of the oldest line (specification,
+Line buffers). The line that an SRAM holds, and the window row that it feeds,
+therefore move on by one every line. Row 4 is the live input. The packed input
+word (``write_word_q``) drives the data pins of all four SRAMs, and only the
+write enable of the written SRAM rises. The held words (``next_word_q``) take
+each window row from any of the four read registers through the rotation
+select. Up to release 2.1, SRAM k held line y+1-k and was written with the
+word read from SRAM k-1 (the cascade), and the arrangement below was made for
+that schedule.
 
 The SRAMs stand two to a column, from the west end, with the north strip
 rotated R0 (pins facing south) and the south strip mirrored MX (pins facing
@@ -197,10 +201,10 @@ Origins are from ``macros.txt``. The arrangement follows the data flow:
   other way round. The slice stacks of the held words (Bit slices) follow the
   cascade and have not yet been laid out for the select.
 
-The same rule places any even number of SRAMs, a column per pair. Six SRAMs
-would need three columns, 2,414 um from the core's west edge to the east end
-of the last one, against a core 2,267 um wide in the placement run of the
-RADIUS 3 netlist. The macro step stops with an error in such a case.
+The same rule gives any other even number of SRAMs a column per pair, and the
+macro step stops with an error where that would leave an east region under
+200 um or a channel under 300 um. Six SRAMs do not fit in three such columns,
+and the derivative has a plan of its own (Derivative at RADIUS 3).
 
 Channel and keep-outs
 ---------------------
@@ -258,14 +262,15 @@ on TopMetal2, from x = 10.08 to 1992.00 um (``final.def``).
 Bit slices
 ----------
 
-The slice step runs after the grid and before global placement. It places and
-fixes 1,870 registers in bit order, and no later step moves them. The band of
-each lane bit is taken from the placed SRAM. Its centre is the middle of the
-A_DOUT and A_DIN pins of that lane bit's three word bits, and its width is the
-narrowest pitch between bands (33.72 um) rounded in to the site grid. Each
-SRAM therefore has 20 bands, one per lane bit, and no band straddles the
-control pins. Inside a band, registers take one row each, at alternate sides,
-so half of every row stays free for the logic between them.
+The slice step runs after the grid and before global placement. At
+``RADIUS`` = 2 it places and fixes 1,870 registers in bit order, and no later
+step moves them. The band of each lane bit is taken from the placed SRAM. Its
+centre is the middle of the A_DOUT and A_DIN pins of that lane bit's three
+word bits, and its width is the narrowest pitch between bands (33.72 um)
+rounded in to the site grid. Each SRAM therefore has 20 bands, one per lane
+bit, and no band straddles the control pins. Inside a band, registers take one
+row each, at alternate sides, so half of every row stays free for the logic
+between them.
 
 The read registers stand at the pins of their own SRAM in either line buffer.
 Where the others stand follows from the netlist, which the step reads before
@@ -273,9 +278,10 @@ it places anything:
 
 * A held word (``next_word_q``) whose input logic reaches the read registers
   of more than one SRAM is behind a rotation select. The held words and their
-  pair copies then take the window's bands, beside the window row that each
-  feeds, because no one SRAM owns them. Otherwise they stand at the pins of
-  their SRAM, as in the cascade.
+  pair copies then take the window's bands, because no one SRAM owns them.
+  With four lines each stands beside the window row that it feeds, and with
+  six they form one block (Derivative at RADIUS 3). Otherwise they stand at
+  the pins of their SRAM, as in the cascade.
 * The write word stands at the pins of the one SRAM whose A_DIN it reaches. A
   write word that reaches several SRAMs takes the window's bands beside the
   live row, which feeds it.
@@ -311,12 +317,12 @@ copy. The direction stage's copy of the window (``pair_window_q``) is also
 new, and each of its rows stands beside the window row that it copies, so
 that every copy is a short wire from its source.
 
-The window stack lies in the bands of the west column, centred in the channel.
-Window columns alternate between the lanes, so each lane-bit band holds three
-columns of all five rows, and the two lanes of one pixel bit are adjacent
-bands. The tracer's sample multiplexers for a bit therefore draw on 67 um of
-width. In the cascade each band of SRAM 0 holds 71 or 68 registers, and each
-band of SRAMs 1 to 3 holds 8.
+At ``RADIUS`` = 2 the window stack lies in the bands of the west column,
+centred in the channel. Window columns alternate between the lanes, so each
+lane-bit band holds three columns of all five rows, and the two lanes of one
+pixel bit are adjacent bands. The tracer's sample multiplexers for a bit
+therefore draw on 67 um of width. In the cascade each band of SRAM 0 holds 71
+or 68 registers, and each band of SRAMs 1 to 3 holds 8.
 
 ==========================================  =========
 Slice figure (``slices_final.rpt``)         Value
@@ -401,19 +407,21 @@ The counts are from ``scan_chains.tsv``.
 Clock
 -----
 
-``clk`` enters on Metal4 at the southwest corner. Its sinks are the four SRAM
-clock pins, 386.5 um from the west end of each SRAM on its pin edge (two on
-each side of the channel), the slice registers in the west half of the
-channel and the rest of the flops spread to the east. The trunk is buffered
-on a wide Metal4 and Metal5 route north through the 20.16 um west margin to
-the middle of the channel, then east along the channel's middle line to the
-middle of the sinks. Branches leave the trunk north and south. The SRAM clock
-pins then lie about 430 um from the trunk on either side, and the branches
-into the east region are balanced against those in the channel.
+``clk`` enters on Metal4 at the southwest corner. At ``RADIUS`` = 2 its sinks
+are the four SRAM clock pins, 386.5 um from the west end of each SRAM on its
+pin edge (two on each side of the channel), the slice registers in the west
+half of the channel and the rest of the flops spread to the east. The trunk is
+buffered on a wide Metal4 and Metal5 route north through the 20.16 um west
+margin to the middle of the channel, then east along the channel's middle line
+to the middle of the sinks. Branches leave the trunk north and south. The SRAM
+clock pins then lie about 430 um from the trunk on either side, and the
+branches into the east region are balanced against those in the channel.
 
 The trunk is placed from the outline and the sinks, so it followed the new
-outline without a change to the method. In run 012a it stands as follows
-(``11_cts.log``):
+outline without a change to the method. The method needs one channel
+between the strips, which the derivative's pair at mid-height divides, and
+the derivative's trunk takes another route (Derivative at RADIUS 3). In run
+012a the trunk stands as follows (``11_cts.log``):
 
 ==================  =================  ==========================================
 Trunk buffer        Location (um)      Drives
@@ -607,12 +615,15 @@ The worst setup path is still ``m_axis_tready`` into ``u_stream_out.empty_q``.
 
 Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed after
 the global-route repairs and before detailed routing, so that the router sees
-them. The target of 1.5 nF was set for release 1.0, four times the 0.36 nF
-that it switched a cycle (61 mW at 1.2 V and 118 MHz). The charge that
-release 2.0 switches a cycle is not yet measured. The cell values (35.5 fF and
-17.9 fF at the typical corner) come from an AC run of the kit's cell netlists
-(``flow/decap_capacitance.sp``), and the stage stops if less than 95% of the
-target is placed. Fill cells go into the remaining gaps after routing.
+them. The routing stage takes its target from the grid stage
+(``decap_target.txt``). At ``RADIUS`` = 2 that is the 1.5 nF set for release
+1.0, four times the 0.36 nF that it switched a cycle (61 mW at 1.2 V and 118
+MHz). The charge that release 2.0 switches a cycle is not yet measured. The
+derivative's target follows from its own power (Derivative at RADIUS 3). The
+cell values (35.5 fF and 17.9 fF at the typical corner) come from an AC run of
+the kit's cell netlists (``flow/decap_capacitance.sp``), and the stage stops
+if less than 95% of the target is placed. Fill cells go into the remaining
+gaps after routing.
 
 =====================================  ============
 Decap (``13_decap.txt``)               Value
@@ -714,6 +725,10 @@ flag_register_west       the register behind ``m_axis_tuser``, behind its
 gate_away                a ``clk`` leaf gate moved 300 um from its registers
 =======================  ==================================================
 
+A DEF with six SRAMs gets three more faults for the rules of the pair
+(Derivative at RADIUS 3). They are not written for a DEF with four, and
+``break_def.py`` says so on its error output.
+
 A netlist without a ``clk`` gate of eight registers or fewer, such as that of
 release 2.1, cannot have the last fault. It is then not written, and
 ``break_def.py`` says so on its error output, so the leaf gate rule is shown
@@ -798,3 +813,379 @@ and ``make spare-table-eco2-fault`` shows the comparison failing). Tie cells
 are listed as free, since the ECO left each of them in place.
 
 .. include:: spare_cells_2_1.inc
+
+Derivative at RADIUS 3
+----------------------
+
+The level ``espalier_shp_radius3`` is the block at ``RADIUS`` = 3, built for
+118 MHz (8.47 ns) on an outline of its own (specification, Derivative at
+RADIUS 3). It has six SRAMs and a window of seven rows. The same scripts
+build it, with the core's instance path ``u_core.`` as ``CORE_PATH`` (``make
+DESIGN=espalier_shp_radius3``), and they take the six-SRAM plan below from the
+number of SRAMs in the netlist. The line buffer rotates as at ``RADIUS`` = 2.
+Every SRAM is written from the one write word and read into its own read
+registers, and the rotation select takes every read word to every held word.
+
+Figures in this section are from run 023, the derivative's floorplan and
+placement (runs/023_radius3_floorplan.rst), on run 022's netlist of 38,229
+cells at commit 0d12a9c. Run 023 made nine placements (P1 to P9) and one of
+the fallback arrangement (F1). The figures are those of the kept placement,
+P9, where no other is named. The derivative has not yet been through the
+clock tree, routing or sign-off, and no figure here comes from a routed
+layout.
+
+Size
+~~~~
+
+The derivative's size was estimated before its synthesis. The standard-cell
+area is release 2.2's (661,452 um2) scaled by 1.22, the ratio of the areas
+without SRAMs at ``RADIUS`` = 3 and 2 in run 001. The window stack is
+counted by register bank. The power is release 2.2's sign-off power at
+118 MHz (52.72 mW, run 021) with the SRAM reads and writes of six lines. The
+outline of the estimate is the rule of the Outline section applied to the
+estimated area.
+
+=========================================  ========================  ===========================
+Figure                                     Estimate                  Run 023
+=========================================  ========================  ===========================
+Cells                                      about 38,000              38,229 (run 022)
+Flops                                      about 8,400               8,467
+Window stack                               about 2,750 registers,    2,750 registers, 141 rows
+                                           139 rows (525 um)         (532.98 um)
+Standard cells, flops as scan flops        about 807,000 um2         826,269 um2
+SRAMs, 6 x 784.48 x 191.34 um              900,614 um2               900,614 um2
+Core                                       2292.00 x 1432.62 um      2304.96 x 1440.18 um
+Die                                        2312.16 x 1455.30 um      2325.12 x 1462.86 um
+Power at 118 MHz, typical                  about 65 mW               not yet measured
+=========================================  ========================  ===========================
+
+The derivative's limits hold no die-area goal yet.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 2.2 (Outline) without change. The
+core takes the scan netlist's cells and the SRAMs at 52% and 1.6:1, so it
+needs (826,269 + 900,614) / 0.52 = 3,320,929 um2. Its width,
+sqrt(3,320,929 x 1.6) = 2305.1 um, is rounded to 4,802 sites of 0.48 um
+(2304.96 um), and the height, 3,320,929 / 2304.96 = 1440.8 um, to 381 rows of
+3.78 um (1440.18 um). The die adds 10.08 um east and west and 11.34 um north
+and south.
+
+=============================================  ======================================
+Quantity (``floorplan.txt``)                   Value
+=============================================  ======================================
+Scan flops                                     8,467
+Standard cells, flops as scan flops            826,269 um2
+SRAMs, 6 x 784.48 x 191.34 um                  900,614 um2
+Core                                           2304.96 x 1440.18 um (1.60:1),
+                                               3,319,557 um2
+Die                                            2325.12 x 1462.86 um, 3,401,325 um2
+Utilization of the outline                     52.02% (``floorplan_check.log``)
+Utilization after placement                    53.2% (``floorplan_check.log``)
+=============================================  ======================================
+
+The netlist's cells take 19,269 um2 (2.4%) more than the estimate, so the
+core is 12.96 um wider and 7.56 um higher than the estimate's.
+
+Two columns
+~~~~~~~~~~~
+
+Release 2.2's rule would stand six SRAMs in three columns of two. The first
+column stands 20.16 um from the core's west edge, and the columns are
+804.96 um apart (an SRAM and its two end keep-outs, rounded up to the site
+grid). The third column would end 2414.56 um from the core's west edge,
+before its own keep-out and before any east region, in a core 2304.96 um
+wide. To hold the SRAMs alone, the core at 52% would need an aspect of
+2414.56\ :sup:`2` / 3,319,557 um2 = 1.76:1, or at 1.6:1 a utilization of
+1,726,883 um2 / (2414.56\ :sup:`2` / 1.6) = 47.4%. The macro step also
+needs an east region of at least 200 um, which takes these to 2.08:1 or
+40.1%. The floorplan check allows an aspect of 1.6 within 0.03 and a sized
+utilization of 52% within 0.5 points, so the derivative has two columns.
+
+The west column holds four SRAMs. Its strips lie on the core edges as at
+``RADIUS`` = 2, with SRAM 0 north (R0, pins south) and SRAM 3 south (MX, pins
+north). Between them SRAMs 1 and 2 stand back to back at mid-height, the
+upper one MX with its pins north and the lower one R0 with its pins south.
+The gap between the two is their keep-outs rounded up to whole rows
+(11.34 um), so no row is left between their backs. The column thus has two
+half-channels, each faced by two pin edges as release 2.2's channel is. The
+east column holds SRAM 4 north (R0) and SRAM 5 south (MX), which face one
+channel, and the window stack stands in this column's bands at mid-height.
+East of the column lies the east region, which is left to the tracer's back
+end, the remap, the reconstruction and the output FIFO.
+
+===========  =======  =============  ===========  ==========  =====================
+SRAM         Column   Place          Orientation  Pins face   Origin (um)
+===========  =======  =============  ===========  ==========  =====================
+0            west     north strip    R0           south       (30.24, 1258.74)
+1            west     pair, upper    MX           north       (30.24, 735.66)
+2            west     pair, lower    R0           south       (30.24, 532.98)
+3            west     south strip    MX           north       (30.24, 11.34)
+4            east     north strip    R0           south       (835.20, 1258.74)
+5            east     south strip    MX           north       (835.20, 11.34)
+===========  =======  =============  ===========  ==========  =====================
+
+=============================================  ==============
+Dimension (``macros.txt``)                     Value
+=============================================  ==============
+South half-channel, SRAMs 3 and 2              320.22 um
+North half-channel, SRAMs 1 and 0              321.66 um
+Channel of the east column, SRAMs 5 and 4      1045.98 um
+East region, from the east keep-out            685.28 um
+West margin                                    20.16 um
+Gap between the columns                        20.48 um
+Gap between the SRAMs of the pair              11.34 um
+=============================================  ==============
+
+The channels are measured between the keep-outs, which are those of
+release 2.2 (Channel and keep-outs). SRAM k is the instance of line k
+(``u_linebuf.g_line[k]``). All six SRAMs carry the same traffic, one read a
+word slot into their own read registers and the writes from the one write
+word, so no assignment of lines to places shortens a wire. The numbers
+follow the columns from north to south, the west column first.
+
+The data flow sets the rest of the arrangement:
+
+* The read registers stand at their own SRAM's pins, three rows beyond the
+  keep-out, as at ``RADIUS`` = 2. Those of SRAMs 0 and 1 are in the north
+  half-channel, those of SRAMs 2 and 3 in the south one, and those of SRAMs 4
+  and 5 at the two ends of the east column's channel.
+* A lane bit's band lies 804.96 um further east in the east column than in the
+  west one. A read word of the west column therefore runs about 805 um east
+  along its half-channel and then north or south to the rotation select and
+  the held words in the window stack. To the middle of the held words that is
+  200 to 220 um from SRAMs 1 and 2 and 510 to 520 um from SRAMs 0 and 3. The
+  read words of SRAMs 4 and 5 run 510 to 520 um within their own bands. The
+  worst placed path into the held words, from ``read_rotation_q``, has +2.93
+  ns.
+* The write word stands beside the live row at the top of the window stack
+  and drives the ``A_DIN`` pins of all six SRAMs.
+* The held words (``next_word_q``) and their middle and last pairs, 600
+  registers, stand as one block in line order beside window row 1. The block
+  spans y = 672.84 to 797.58 um, with its middle at 735.21 um, against a
+  mean height of 727.65 um for the read registers of all six SRAMs
+  (``6_slices.log``). Row 1 brings the block nearest that mean, where the
+  read words from north and south meet.
+
+The block is a result of run 023's congestion. In P1 the held words stood
+beside the rows they feed, as at ``RADIUS`` = 2, and the global route of the
+placed design left 12 tracks of Metal2 overflow. The overflow lay at the
+east end of the pair, where its read words turn into the window stack, and
+in the stack's west bands. The 1,943 cells of the rotation select gathered
+between y = 700 and 900 um, at the mean height of the read registers,
+while the 360 held-word registers were spread from y = 600 to 950 um. Every
+select output then ran up or down the stack, and Metal2 and Metal4 were
+both full in a band at its mid-height. With the block, only each row's
+20-bit pixel pair runs along the stack. Beside rows 3, 2 and 1 the block left
+1, 3 and 1 track of overflow, and row 1 was kept.
+
+The one track left is Metal2 in the gcell at (820.8, 640.8) um, at the
+pair's east end, on three read words of SRAMs 2 and 3
+(``place_congestion.rpt``). The routing stage's own global route, after the
+clock tree and repair, must bring it to zero before detailed routing.
+
+=================================================  ===========  ===========  ===========  =============
+Global route of the placed design                  P1           F1           P9, kept     Release 2.2
+                                                                                          RTL
+=================================================  ===========  ===========  ===========  =============
+Resources used, all layers (router)                20.56%       21.52%       20.58%       20.16%
+Metal2 and Metal3 used (router)                    32.86%,      32.09%,      32.92%,      30.88%,
+                                                   28.91%       29.28%       28.95%       29.05%
+Overflow after the router's iterations, tracks     12           10           1            0
+Window stack, mean of the map                      82.5%        83.6%        83.0%        75.3%
+Window stack, gcells at 90% or more                25.0%        33.7%        27.9%        5.1%
+Worst setup slack at placement                     +1.142 ns    +1.285 ns    +1.251 ns
+=================================================  ===========  ===========  ===========  =============
+
+The map counts the cut capacity as used, as described in Bit slices, so
+only the comparison between areas is meaningful. Off the SRAMs and outside
+the window stack, P9's map has a mean of 58.4% and 2.4% of its gcells at
+90% or more (``place_congestion_picture.log``).
+
+The fallback puts the pair in the east column and the window stack in the
+west column's full channel, beside the video input pins. It was placed as F1
+and was not taken. It left 10 tracks of overflow, used more of the routing
+resources (21.52% against 20.56% for P1) and put 33.7% of the window stack's
+gcells at 90% or more. It would also send the tracer's outputs past the pair
+to the east region.
+
+Pins
+~~~~
+
+The pins keep release 2.2's edges and layers (Pins). The pair blocks the
+middle of the west edge, so ``s_axis_*`` is centred on the north
+half-channel of the west column, between the edges of SRAMs 1 and 0
+(y = 927.00 to 1258.74 um). ``pins.tcl`` takes the northernmost channel of
+the west column that lies between an MX SRAM below and an R0 SRAM above.
+
+=====================  =====  ============================================  =========  ========
+Pins                   Edge   Span (``9_place.def``)                        Layer      Pitch
+=====================  =====  ============================================  =========  ========
+``s_axis_*``           west   y 1044.54 to 1141.14, centred on the north    Metal3     4.20 um
+                              half-channel
+``m_axis_*``           east   y 682.92 to 779.52, centred on the core       Metal3     4.20 um
+APB, then scan         south  x 1732.32 to 2212.32, under the east region   Metal2     4.80 um
+``clk``                south  x 14.88, at the southwest corner              Metal4
+``rst_n``              south  x 19.68, beside ``clk``                       Metal2
+VDD, VSS               top    on the grid straps                            TopMetal2
+=====================  =====  ============================================  =========  ========
+
+The 101 APB and scan pins take the largest pitch that ``pins.tcl`` allows,
+4.8 um, since the east region is 685 um long. The 23 output registers stand
+at x = 2288.16 um, from y = 680.40 to 774.90 um, each in the row nearest its
+pin (``6_slices.log``).
+
+Clock trunk
+~~~~~~~~~~~
+
+Release 2.2's trunk runs along the middle line of the one channel, and at
+``RADIUS`` = 3 the pair stands there. The derivative's trunk is planned to
+run north from the pin in the west margin to the south half-channel, east
+along that half-channel to the east column, north to the middle of the east
+column's channel, and east along its middle line to the middle of the sinks,
+where the tree starts. The north half-channel is fed from the east column's
+channel.
+
+The clock stage of the derivative has not yet been run, so no trunk,
+insertion delay or skew of the derivative is recorded here. The flow's clock
+report (``flow/clock_report.tcl``) holds its tree to the limits of
+``RADIUS`` = 2, at most 2.7 ns of insertion delay and at most 0.6 ns of skew
+over every ``clk`` sink, the six SRAM clock pins and the registers behind
+the gates included.
+
+Power grid and decap
+~~~~~~~~~~~~~~~~~~~~
+
+The grid stage (``flow/power_grid.tcl``) is that of ``RADIUS`` = 2 (Power
+grid). Each of the six SRAMs gets its own Metal5 straps across its supply
+pins. On the derivative's core the stage gives 24 VDD and 24 VSS straps on
+TopMetal2, each from x = 10.08 to 2315.04 um, and 39 of each on TopMetal1
+(``9_place.def``).
+
+The decap target follows the project's rule, four times the capacitance that
+the block switches a cycle, P / (V\ :sup:`2` f). The grid stage computes it
+for six SRAMs as 4 x 65 mW / ((1.2 V)\ :sup:`2` x 118 MHz) = 1530 pF, about
+1.53 nF (``decap_target.txt``), and the routing stage reads it from there.
+The 65 mW is the estimate of the derivative's power at 118 MHz (Size), not a
+measured figure. The target will be computed again from the derivative's
+sign-off power once that is known. No decap has been placed on the
+derivative yet.
+
+Bit slices
+~~~~~~~~~~
+
+The slice step of ``RADIUS`` = 2 (Bit slices) finds the rotation select in
+the derivative's netlist and a write word that reaches all six SRAMs
+(``line buffer:`` in ``6_slices.log``). The 120 slices are the lane-bit
+bands of the six SRAMs, 20 to an SRAM. Each holds its SRAM's three read
+registers at the pins, and the 20 bands of SRAM 4 also hold the window
+stack. The stack is centred in the east column's channel, from y = 461.16 to
+994.14 um. At an odd radius the window has a staging column, which the step
+places beside its row. The Sobel look-ahead registers
+(``u_linebuf.g_ahead.sobel_ahead_q``) exist only at ``RADIUS`` = 2.
+
+=============================  =====  ======================================
+Bank (``slices.rpt``)          Count  Place
+=============================  =====  ======================================
+``u_linebuf.read_word_q``      360    at the pins of their SRAM
+``u_linebuf.write_word_q``     60     window stack, beside the live row
+``u_linebuf.next_word_q``      360    window stack, block beside row 1
+``u_linebuf.middle_pair_q``    120    window stack, block beside row 1
+``u_linebuf.last_pair_q``      120    window stack, block beside row 1
+``u_window.window_q``          560    window stack, live row first
+``u_window.pair_window_q``     560    window stack, beside the row it copies
+``u_window.staging_q``         70     window stack, beside its row
+``u_tracer.sample_row_q``      620    window stack, by sample
+``u_tracer.sample_q``          140    window stack, after its rows
+``u_tracer.pixel_q[3]``        20     window stack
+``u_tracer.kept_q[3]``         120    window stack
+Total                          3,110  2,750 of them in the window stack
+=============================  =====  ======================================
+
+================================================  ================================
+Slice figure (``slices.rpt``, ``6_slices.log``)   Value
+================================================  ================================
+Slices                                            120
+Registers placed                                  3,110 in 12 banks
+Window stack                                      2,750 registers, 141 rows,
+                                                  532.98 um
+Widest band                                       33.60 um
+Largest displacement after placement              0.00 um
+Missing registers                                 0
+Limit on the band                                 40 um
+================================================  ================================
+
+The estimate counted the same 2,750 registers, about 139 rows (525 um). The
+staging registers stand in the lane-1 bands only, where they take seven
+rows, so a lane-1 band holds 141 rows of the stack and a lane-0 band 134.
+The stack leaves about 255 um of the channel free above and below it for the
+read registers of SRAMs 4 and 5 and the logic.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check (``flow/check_floorplan.tcl``) takes its SRAM and
+``s_axis_*`` rules per column and channel, from the SRAMs that it finds:
+
+* Every SRAM has the column, place and orientation of the plan and is fixed.
+* Going north through a column, the lowest SRAM has its pins north (MX) and
+  the highest its pins south (R0).
+* An MX SRAM below an R0 SRAM bounds a channel, which must be at least
+  300 um between the keep-outs. An R0 SRAM below an MX SRAM must stand back
+  to back with it, at most 13.86 um away (two keep-outs and a row). Any other
+  neighbours have pins facing the back of an SRAM and fail.
+* The mean height of the ``s_axis_*`` pins selects the channel of the west
+  column that they face, and every ``s_axis_*`` pin must lie on the west edge
+  between the two SRAMs of that channel.
+
+On a DEF with four SRAMs these rules are release 2.2's, with R0 north, MX
+south and ``s_axis_*`` between the strips (y = 203 to 1051 um in the RADIUS 2
+build of run 023). There the check passed, every one of release 2.2's ten
+faults failed it, and the three faults below were not written. Every other
+rule of the check is unchanged.
+
+On run 023's placed DEF the check passed, and each of its 13 broken copies
+failed it (``make DESIGN=espalier_shp_radius3 floorplan-check-faults``).
+Release 2.2's ``sram_orientation`` turns the first MX SRAM of the DEF, which
+on the derivative is the pair's upper one (SRAM 1), to R0. The three faults
+of the pair, and the first failure that each gave, are:
+
+===========================  ==========================================  =============================================
+Fault                        Change to the placed DEF                    First failure (``faults/*.log``)
+===========================  ==========================================  =============================================
+pair_facing                  the pair's lower SRAM (2) turned MX         SRAM 2 is MX, not R0
+pair_apart                   the pair's upper SRAM (1) moved 60 um       SRAMs 2 and 1 of column 0 stand 71.34 um
+                             north                                       apart, not back to back
+video_in_south_half_channel  ``s_axis_tdata[0]`` moved into the south    pin s_axis_tdata[0] at (0.4, 367.8) is not on
+                             half-channel                                the west edge between 927 and 1259
+===========================  ==========================================  =============================================
+
+With SRAM 2 turned, the pins of SRAM 3 face its back and its own pins face
+the back of SRAM 1. The moved SRAM leaves the north half-channel at
+261.7 um, and its keep-out blockage stays behind, with 302 placed cells
+inside its new keep-out.
+
+The check's other figures on run 023's placed DEF are listed below
+(``floorplan_check.log``).
+
+==============================================  ==================================
+Figure                                          Value
+==============================================  ==================================
+Scan chains 0 to 5, 6 and 7 (``pclk``)          1,075 flops each, 1,074 and 943
+Clock gates                                     274, 236 of them ``clk`` leaves
+Leaf gate from its registers' centre            3.8 um median, 13.7 um at most
+Spare cells                                     273 in 21 groups
+Output registers                                23
+==============================================  ==================================
+
+Placement
+~~~~~~~~~
+
+Placement follows release 2.2 (Placement), timed at the slow corner in the
+functional mode at 8.47 ns, with ideal clocks and 0.40 ns of setup
+uncertainty before the tree. Run 023's worst setup slack is +1.251 ns with
+no negative slack (``place_summary.txt``). The worst path runs from the
+tracer's reciprocal into the profile centre (``u_tracer.reciprocal_q`` to
+``u_tracer.centroid_q``). The SRAM inputs have +2.53 ns and the two-cycle
+read into the read registers +9.3 ns. Hold with ideal clocks is +0.15 ns.
