@@ -5,18 +5,36 @@ read_timing
 set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
-# channel between the SRAM strips
-set channel_bottom $core_y0
-set channel_top $core_y1
+# channels of each SRAM column
+# A channel lies between an SRAM with its pins north (MX) and the next one above with its
+# pins south (R0). A back-to-back pair has no channel between its two SRAMs.
+set column_srams {}
 foreach inst [sram_instances] {
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set channel_top [expr {min($channel_top, [microns [$box yMin]])}]
-  } else {
-    set channel_bottom [expr {max($channel_bottom, [microns [$box yMax]])}]
-  }
+  dict lappend column_srams [$box xMin] [list [$box yMin] $inst]
 }
-set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+set column_channels {}
+foreach column_x [lsort -integer [dict keys $column_srams]] {
+  set srams [lmap entry [lsort -integer -index 0 [dict get $column_srams $column_x]] {lindex $entry 1}]
+  set channels {}
+  foreach below [lrange $srams 0 end-1] above [lrange $srams 1 end] {
+    if {[$below getOrient] eq "MX" && [$above getOrient] eq "R0"} {
+      set bottom [microns [[$below getBBox] yMax]]
+      set top [microns [[$above getBBox] yMin]]
+      lappend channels [expr {($bottom + $top) / 2}]
+    }
+  }
+  if {![llength $channels]} {
+    error "SRAM column at x [microns $column_x] um has no channel"
+  }
+  lappend column_channels [microns $column_x] $channels
+}
+
+# The trunk takes the west column's lowest channel and turns into the east column's
+# channel where that lies elsewhere.
+set channel_y [lindex $column_channels 1 0]
+set east_x [lindex $column_channels end-1]
+set east_channel_y [lindex $column_channels end 0]
 
 # clock gates and the nets behind them
 # A gate with no more loads than a leaf cluster drives its registers itself. It stays a sink
@@ -76,7 +94,10 @@ puts [format "clk sinks %d, middle (%.1f, %.1f), channel at y %.1f" $sinks $sink
 # clk trunk
 # The trunk runs north in the west margin from the pin at the southwest corner, then east
 # along the channel to the middle of the sinks, where the tree starts. The margin is
-# 10 um wide, so buf_8 stands there and buf_16 in the channel.
+# 10 um wide, so buf_8 stands there and buf_16 in the channels.
+# With two columns of different channels the trunk leaves the west column's south
+# half-channel at the east column's west edge and runs north to the middle of that
+# column's channel. The tree from the tap there also feeds the north half-channel.
 set trunk_step 650.0
 set margin_x $core_x0
 set trunk {}
@@ -85,10 +106,26 @@ set steps [expr {int(ceil($rise / $trunk_step))}]
 for {set i 0} {$i < $steps} {incr i} {
   lappend trunk [list $margin_x [expr {$core_y0 + $i * $rise / $steps}] sg13g2_buf_8]
 }
-set run [expr {$sink_x - $margin_x}]
+set start_x $margin_x
+if {abs($east_channel_y - $channel_y) > 1.0} {
+  set run [expr {$east_x - $margin_x}]
+  set steps [expr {max(1, int(ceil($run / $trunk_step)))}]
+  for {set i 0} {$i < $steps} {incr i} {
+    lappend trunk [list [expr {$margin_x + $i * $run / $steps}] $channel_y sg13g2_buf_16]
+  }
+  set rise [expr {$east_channel_y - $channel_y}]
+  set steps [expr {max(1, int(ceil(abs($rise) / $trunk_step)))}]
+  for {set i 0} {$i < $steps} {incr i} {
+    lappend trunk [list $east_x [expr {$channel_y + $i * $rise / $steps}] sg13g2_buf_16]
+  }
+  puts [format "trunk turns north at x %.1f to the east column's channel at y %.1f" $east_x $east_channel_y]
+  set start_x $east_x
+  set channel_y $east_channel_y
+}
+set run [expr {$sink_x - $start_x}]
 set steps [expr {max(1, int(ceil($run / $trunk_step)))}]
 for {set i 0} {$i <= $steps} {incr i} {
-  lappend trunk [list [expr {$margin_x + $i * $run / $steps}] $channel_y sg13g2_buf_16]
+  lappend trunk [list [expr {$start_x + $i * $run / $steps}] $channel_y sg13g2_buf_16]
 }
 
 create_ndr -name clock_trunk -width *2 -spacing *2
