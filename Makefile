@@ -13,6 +13,8 @@ SDC := constraints/func_radius3.sdc
 SIGNOFF_CONFIGS := signoff/espalier_shp_radius3.toml
 CASES := tests/cases/radius3
 BENCH_DEFINES := +define+DUT_TOP=espalier_shp_radius3 +define+DUT_ID=53485003
+# the first pass leaves a few tracks of global route overflow to the detailed router
+ROUTE_OVERFLOW_ALLOWED := 1
 else ifeq ($(DESIGN),espalier_shp)
 BUILD := build
 DESIGN_FILE := design.json
@@ -21,6 +23,7 @@ SDC := constraints/func_1080p120.sdc
 SIGNOFF_CONFIGS := signoff/espalier_shp.toml signoff/espalier_shp_1080p120.toml
 CASES := tests/cases
 BENCH_DEFINES :=
+ROUTE_OVERFLOW_ALLOWED := 0
 else
 $(error DESIGN is espalier_shp or espalier_shp_radius3)
 endif
@@ -38,7 +41,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FILES := constraints/common.sdc constraints/func_common.sdc constraints/func.sdc constraints/func_1080p120.sdc \
   $(if $(CORE_PATH),constraints/func_radius3.sdc) constraints/shift.sdc
 
-export NETLIST LAYOUT_DIR CORE_PATH DESIGN
+export NETLIST LAYOUT_DIR CORE_PATH DESIGN ROUTE_OVERFLOW_ALLOWED
 
 # build/ may be a link whose folder is not made yet
 $(shell mkdir -p "$$(readlink -f $(BUILD))")

@@ -150,7 +150,7 @@ slice-report-fault: $(FINAL_DEF) $(LAYOUT_DIR)/slices.tsv
 # table of the spare groups from the routed database; make spare-table writes it into the
 # physical plan, and spare-table-check fails when the committed table is not the layout's
 SPARE_TABLE := $(LAYOUT_DIR)/reports/spare_table.rst
-SPARE_TABLE_DOC := doc/spare_cells.inc
+SPARE_TABLE_DOC := doc/spare_cells$(if $(CORE_PATH),_radius3).inc
 .PHONY: spare-table spare-table-check spare-table-fault
 
 $(LAYOUT_STAMPS)/spare_table.sha: $(LAYOUT_DIR)/final.odb flow/spare_table.tcl $(LAYOUT_COMMON) FORCE

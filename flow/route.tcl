@@ -10,7 +10,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $reports/13_congestion.rpt -verbose
+# A level may leave overflow to the detailed router (ROUTE_OVERFLOW_ALLOWED=1). The
+# derivative's first pass does, with a few tracks over in the window stack (runs/024).
+set congestion_option {}
+if {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED)} {
+  set congestion_option -allow_congestion
+}
+global_route -congestion_report_file $reports/13_congestion.rpt -verbose {*}$congestion_option
 
 estimate_parasitics -global_routing
 timing_summary 13_global_route_before_repair

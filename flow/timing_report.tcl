@@ -4,7 +4,8 @@ source [file dirname [info script]]/eco_round.tcl
 # final timing of one mode on the parasitics that sign-off extracts
 set mode $::env(TIMING_MODE)
 read_backend_stage final
-set ::env(SDC) [file join [file dirname $::env(SDC)] [dict get {func func_1080p120.sdc shift shift.sdc} $mode]]
+set layout_sdc [file tail $::env(SDC)]
+set ::env(SDC) [file join [file dirname $::env(SDC)] [dict get [list func $layout_sdc shift shift.sdc] $mode]]
 clock_timing
 read_corner_spefs final
 
@@ -21,8 +22,8 @@ set file [open $reports/final_timing_$mode.txt w]
 report_mode $file $mode
 timing_paths final_$mode
 
-# the 118 MHz grade from a second read of its own SDC
-if {$mode eq "func"} {
+# the 118 MHz grade from a second read of its own SDC, where one layout serves both grades
+if {$mode eq "func" && $layout_sdc eq "func_1080p120.sdc"} {
   read_constraints [file join [file dirname $::env(SDC)] func.sdc]
   set_propagated_clock [all_clocks]
   read_corner_spefs final
