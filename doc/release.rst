@@ -29,8 +29,14 @@ design at ``RADIUS`` = 3 with six SRAMs on a layout of its own at 118 MHz
 (specification, Derivative at RADIUS 3), beside release 2.2's two levels
 ``espalier_shp`` and ``espalier_shp_1080p120``. Their layout is release
 2.2's, which the head must rebuild byte for byte. The head does not yet build
-a signed-off release 3.0, and no sign-off of the derivative is recorded.
-Release 2.2 is still built from commit 1ed3d34.
+a signed-off release 3.0. Release 2.2 is still built from commit 1ed3d34.
+
+The derivative's RTL is frozen. ``rtl/`` last changed in commit 9288be6,
+which added the wrapper, and the core is release 2.2's at ``RADIUS`` = 3.
+Its routed layout meets 8.47 ns with +0.299 ns of setup and +0.072 ns of
+hold in the flow's final timing (runs/024), and every bench run passes at
+``RADIUS`` = 3 with a latency of 21 cycles and two pixels per clock. A later
+change of ``rtl/`` needs a reason from a report, a review or a failing test.
 
 Release 2.2
 -----------
