@@ -38,6 +38,9 @@ Write word's buffers moved into their bit bands       6 / 1 / 7
 Fallback, pair in the east column                     69 / 19 / 88
 Partial blockage at 60% east of the pair              9 / 1 / 10
 One site of padding on the rotation select's cells    5 / 3 / 8
+Stack V1: sample rows beside their window rows        159 / 50 / 209
+Stack V2: held words on top, tracer by sample         38 / 18 / 56
+Stack V3: held words on top, tracer by window row     5 / 1 / 6
 ====================================================  ==================================
 
 The counts of wires crossing the stack show why. The west bands are no more
@@ -50,7 +53,15 @@ the tracer's sample rows. The sample rows stand at the bottom of the stack
 (y 461 to 654 um), so the copies of window rows 1 to 6 all cross the
 held-word block (y 665 to 798 um) on the way down. A local change at the
 pair's east end only moves the overflow, and the fix is an order of the
-stack in which this traffic does not cross the held-word block. That is open
+stack in which this traffic does not cross the held-word block. The three
+stack orders V1 to V3 tried that. V3, with the held words on top and the
+tracer's registers ordered by the window row they take, was the first
+placement with no overflow at all (placed WNS +1.244 ns), but after the
+clock tree it still left 6 tracks at x 828 to 921 um, y 684 to 705 um, where
+the read words of lines 2 and 3 (about 57 nets) climb to the held words beside
+about 36 write-data nets of the west column. It also splits the Sobel rows 2
+to 4 around the tracer. Reordering the stack alone does not clear the west
+column's traffic into the stack's west bands, and the overflow stays open
 for the derivative's closure.
 
 This first pass lets the global router finish congested on the derivative
