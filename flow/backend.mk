@@ -28,7 +28,7 @@ endef
 $(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK)))
 $(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
-$(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(TIMING_INPUTS)))
+$(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(LAYOUT_DIR)/reports/decap_target.txt $(TIMING_INPUTS)))
 
 # parasitics of a routed stage as sign-off extracts them, by openroad from the stage's DEF
 define stage_parasitics

@@ -33,6 +33,7 @@ $(eval $(call layout_stage,7_place_first,place_first,$(LAYOUT_DIR)/6_slices.odb)
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(LAYOUT_DIR)/7_place_first.odb))
 $(eval $(call layout_stage,9_place,place,$(LAYOUT_DIR)/8_scan_stitch.odb flow/spares.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl))
 
+$(LAYOUT_DIR)/reports/decap_target.txt: $(LAYOUT_DIR)/5_power_grid.odb ;
 $(LAYOUT_DIR)/6_slices.def $(LAYOUT_DIR)/slices.tsv: $(LAYOUT_DIR)/6_slices.odb ;
 $(LAYOUT_DIR)/9_place.def $(LAYOUT_DIR)/9_place.v: $(LAYOUT_DIR)/9_place.odb ;
 $(LAYOUT_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/8_scan_stitch.odb ;

@@ -33,12 +33,11 @@ check_supplies
 
 # decap target
 # Four times the capacitance that the block switches a cycle, P / (V^2 f). Release 2.2
-# keeps the 1.5 nF that release 1.0 set from its 61 mW. The derivative's figure is the
-# estimate from release 2.2's sign-off power with the SRAM events of six lines (65 mW at
-# 118 MHz, typical), until its own sign-off power is measured.
+# keeps the 1.5 nF that release 1.0 set from its 61 mW. The derivative's figure is its
+# sign-off power at 118 MHz, typical, on the workload run (68.8 mW, runs/025).
 set sram_count [llength [sram_instances]]
 if {$sram_count == 6} {
-  set switched_mw 65.0
+  set switched_mw 68.8
   set decap_target_pf [expr {4 * $switched_mw * 1e-3 / (1.2 ** 2 * 118e6) * 1e12}]
   set decap_basis [format "4 x %.1f mW / ((1.2 V)^2 x 118 MHz)" $switched_mw]
 } else {
