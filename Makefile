@@ -95,18 +95,18 @@ CI_LEVEL_TARGETS := function xcheck ci-flow floorplan-check-faults scan-shift sc
 ci-level: $(CI_LEVEL_TARGETS)
 
 ci: model-test
-	@$(MAKE) --no-print-directory DESIGN=espalier_shp ci-level > $(BUILD)/ci_radius2.log 2>&1 & \
-	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 ci-level > $(BUILD)/ci_radius3.log 2>&1 & \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	@$(MAKE) --no-print-directory DESIGN=espalier_shp ci-level > $(BUILD)/ci_radius2.log 2>&1 & radius2=$$!; \
+	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 ci-level > $(BUILD)/ci_radius3.log 2>&1 & radius3=$$!; \
+	failed=0; wait $$radius2 || failed=1; wait $$radius3 || failed=1; \
 	tail -3 $(BUILD)/ci_radius2.log $(BUILD)/ci_radius3.log; exit $$failed
 
 # every level from a clean checkout: release 2.2's layout and the derivative's, each with
 # the project's own checks and the sign-off command on its levels
 .PHONY: signoff-level
 signoff:
-	@$(MAKE) --no-print-directory DESIGN=espalier_shp signoff-level > $(BUILD)/signoff_radius2.log 2>&1 & \
-	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 signoff-level > $(BUILD)/signoff_radius3.log 2>&1 & \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	@$(MAKE) --no-print-directory DESIGN=espalier_shp signoff-level > $(BUILD)/signoff_radius2.log 2>&1 & radius2=$$!; \
+	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 signoff-level > $(BUILD)/signoff_radius3.log 2>&1 & radius3=$$!; \
+	failed=0; wait $$radius2 || failed=1; wait $$radius3 || failed=1; \
 	grep -hE '^(PASS|FAIL|OPEN) ' $(BUILD)/signoff_radius2.log $(BUILD)/signoff_radius3.log; \
 	exit $$failed
 
