@@ -830,9 +830,9 @@ Figures in this section are from run 023, the derivative's floorplan and
 placement (runs/023_radius3_floorplan.rst), on run 022's netlist of 38,229
 cells at commit 0d12a9c. Run 023 made nine placements (P1 to P9) and one of
 the fallback arrangement (F1). The figures are those of the kept placement,
-P9, where no other is named. The derivative has not yet been through the
-clock tree, routing or sign-off, and no figure here comes from a routed
-layout.
+P9, where no other is named. The clock tree and routing are run 024's
+(runs/024_radius3_first_routed_layout.rst), and the power is sign-off's in
+run 025 (runs/025_release_3_0_first_signoff.rst).
 
 Size
 ~~~~
@@ -856,7 +856,7 @@ Standard cells, flops as scan flops        about 807,000 um2         826,269 um2
 SRAMs, 6 x 784.48 x 191.34 um              900,614 um2               900,614 um2
 Core                                       2292.00 x 1432.62 um      2304.96 x 1440.18 um
 Die                                        2312.16 x 1455.30 um      2325.12 x 1462.86 um
-Power at 118 MHz, typical                  about 65 mW               not yet measured
+Power at 118 MHz, typical                  about 65 mW               68.84 mW (run 025)
 =========================================  ========================  ===========================
 
 The derivative's limits hold no die-area goal yet.
@@ -1047,12 +1047,19 @@ column's channel, and east along its middle line to the middle of the sinks,
 where the tree starts. The north half-channel is fed from the east column's
 channel.
 
-The clock stage of the derivative has not yet been run, so no trunk,
-insertion delay or skew of the derivative is recorded here. The flow's clock
-report (``flow/clock_report.tcl``) holds its tree to the limits of
-``RADIUS`` = 2, at most 2.7 ns of insertion delay and at most 0.6 ns of skew
-over every ``clk`` sink, the six SRAM clock pins and the registers behind
-the gates included.
+The clock stage finds each column's channels by query. A channel is the gap
+between an MX SRAM and the next R0 SRAM above it, so the pair has none. On
+the derivative the trunk runs up the west margin to the south half-channel
+(y 367.8 um), east to the east column (x 835.2 um), north to the middle of
+its channel (y 730.7 um) and east to the middle of the sinks
+(x 1439.2 um). Where both columns have one channel at the same height, as at
+``RADIUS`` = 2, this is release 2.2's trunk. The flow's clock report
+(``flow/clock_report.tcl``) holds the tree to at most 2.7 ns of insertion
+delay and at most 0.6 ns of skew over every ``clk`` sink, the six SRAM
+clock pins and the registers behind the gates included. On run 024's routed
+layout it gives 2.057 ns and 0.169 ns over 7,572 sinks, 2,492 of them behind
+237 clock gates. Release 2.2's trunk at y 730 um would have run through the
+pair, for an estimated 2.305 ns of insertion at the clock stage.
 
 Power grid and decap
 ~~~~~~~~~~~~~~~~~~~~
@@ -1065,12 +1072,12 @@ TopMetal2, each from x = 10.08 to 2315.04 um, and 39 of each on TopMetal1
 
 The decap target follows the project's rule, four times the capacitance that
 the block switches a cycle, P / (V\ :sup:`2` f). The grid stage computes it
-for six SRAMs as 4 x 65 mW / ((1.2 V)\ :sup:`2` x 118 MHz) = 1530 pF, about
-1.53 nF (``decap_target.txt``), and the routing stage reads it from there.
-The 65 mW is the estimate of the derivative's power at 118 MHz (Size), not a
-measured figure. The target will be computed again from the derivative's
-sign-off power once that is known. No decap has been placed on the
-derivative yet.
+for six SRAMs from the derivative's sign-off power at 118 MHz on the workload
+run, 68.8 mW (run 025), as 4 x 68.8 mW / ((1.2 V)\ :sup:`2` x 118 MHz) =
+1619.6 pF (``decap_target.txt``), and the routing stage reads it from
+there. The first routed layout took its target from the estimate of 65 mW
+(Size), 1530.1 pF. The routing stage places 1619.6 pF (43,102
+sg13g2_decap_8 and 4,998 sg13g2_decap_4).
 
 Bit slices
 ~~~~~~~~~~
@@ -1189,3 +1196,19 @@ no negative slack (``place_summary.txt``). The worst path runs from the
 tracer's reciprocal into the profile centre (``u_tracer.reciprocal_q`` to
 ``u_tracer.centroid_q``). The SRAM inputs have +2.53 ns and the two-cycle
 read into the read registers +9.3 ns. Hold with ideal clocks is +0.15 ns.
+
+Routing
+~~~~~~~
+
+Routing follows release 2.2 (Routing), with one difference. After the clock
+tree the global route of the derivative leaves 6 tracks over its capacity
+(3 on Metal2, 3 on Metal4) in the window stack's westmost bands beside the
+pair, where the west column's read words and write data and the tracer's
+window copies cross the held-word block. Run 024 traces the cause and the
+placements that did not remove it. Until the stack is ordered so that this
+traffic does not cross the held-word block, the derivative's level sets
+``ROUTE_OVERFLOW_ALLOWED``, so that the global router finishes congested
+and leaves the overflow to the detailed router. The routing stage reports
+the tightest area at 96% of what the detailed router can fill, and the
+detailed route ends with no violation. The flow's final timing at 8.47 ns is
++0.299 ns of setup at the slow corner and +0.072 ns of hold (shift, fast).
