@@ -29,7 +29,9 @@ design at ``RADIUS`` = 3 with six SRAMs on a layout of its own at 118 MHz
 (specification, Derivative at RADIUS 3), beside release 2.2's two levels
 ``espalier_shp`` and ``espalier_shp_1080p120``. Their layout is release
 2.2's, which the head must rebuild byte for byte. The head does not yet build
-a signed-off release 3.0. Release 2.2 is still built from commit 1ed3d34.
+a signed-off release 3.0, whose release run is still to come, and release
+2.2 is still built from commit 1ed3d34. The first sign-off of all three
+levels gave SIGNOFF PASS (runs/025).
 
 The derivative's RTL is frozen. ``rtl/`` last changed in commit 9288be6,
 which added the wrapper, and the core is release 2.2's at ``RADIUS`` = 3.

@@ -379,6 +379,42 @@ own record of the last whole run.
      - 1 track, Metal2
      - not run
      - 826,269 um2 sized with scan flops
+   * - 024
+     - RADIUS 3 derivative, at c2a457c
+     - final and GDS; flow's own checks
+     - +0.299 (flow's final timing)
+     - 0
+     - +0.072
+     - 6 tracks at global route, left to the detailed router
+     - 0
+     - 897,530 um2
+   * - 025a
+     - release 2.2's levels, fresh clone at b04d60c
+     - make signoff-level, both RADIUS 2 levels
+     - +0.229 (148.5 MHz), +1.965 (118 MHz); SIGNOFF PASS on both
+     - 0
+     - +0.072
+     - none
+     - 0
+     - 719,831 um2
+   * - 025b
+     - RADIUS 3 derivative, fresh clone at c2a457c
+     - make signoff-level with --record; SIGNOFF PASS
+     - +0.299
+     - 0
+     - +0.054
+     - 6 tracks at global route, left to the detailed router
+     - 0
+     - 897,530 um2
+   * - 025c
+     - all three levels, fresh clone at 7251da7
+     - make signoff with --record; SIGNOFF PASS on every level, own checks passing
+     - +0.229 (148.5 MHz), +1.965 (118 MHz), +0.299 (derivative)
+     - 0
+     - +0.072 (RADIUS 2), +0.054 (derivative)
+     - derivative: 6 tracks at global route, left to the detailed router
+     - 0
+     - 719,831 um2 and 897,527 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
