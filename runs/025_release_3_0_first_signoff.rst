@@ -138,3 +138,14 @@ the shell that make runs lists no background jobs, so the recipe waited for
 either of its two level runs. Those runs were stopped before they gave a
 verdict. Commit 7251da7 waits for each by its process id, in ``make ci``
 too.
+
+CI
+--
+
+``.ci/run`` now runs the model's test and then the checks of both layouts
+side by side, the derivative's function checks, its flow through global
+placement with the floorplan and slice checks and their faults, its scan
+shift, its equivalence check and its early sign-off among them. In a fresh
+clone at c617491 with an empty HOME it gave ``17 passed, 0 failed`` in 3.7
+minutes on 15 cores, with no other run beside it. An earlier run at 9b536f2
+took 3.6 minutes with layout runs beside it.
