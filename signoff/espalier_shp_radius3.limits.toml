@@ -74,3 +74,7 @@ max = 21
 figure = "pixel_rate_mps"
 value = "bench_pixels_per_cycle * 1000.0 / period_ns"
 min = 236
+
+[[goal]]
+figure = "die_area_um2"
+max = 3410000
