@@ -13,8 +13,13 @@ SDC := constraints/func_radius3.sdc
 SIGNOFF_CONFIGS := signoff/espalier_shp_radius3.toml
 CASES := tests/cases/radius3
 BENCH_DEFINES := +define+DUT_TOP=espalier_shp_radius3 +define+DUT_ID=53485003
-# the first pass leaves a few tracks of global route overflow to the detailed router
-ROUTE_OVERFLOW_ALLOWED := 1
+ROUTE_OVERFLOW_ALLOWED := 0
+# the global router's Metal2 capacity, from what the detailed router filled in the window stack
+ROUTE_METAL2_ADJUSTMENT := 0.6
+# clock nets above Metal2 after the tree, which leaves Metal2 to the window stack's words
+ROUTE_CLOCK_BOTTOM := Metal3
+# no rail vias under the straps where the west column's words turn into the window stack
+GRID_RAIL_VIA_GAP := 814.72 202.68 937.44 1258.74
 else ifeq ($(DESIGN),espalier_shp)
 BUILD := build
 DESIGN_FILE := design.json
@@ -24,6 +29,9 @@ SIGNOFF_CONFIGS := signoff/espalier_shp.toml signoff/espalier_shp_1080p120.toml
 CASES := tests/cases
 BENCH_DEFINES :=
 ROUTE_OVERFLOW_ALLOWED := 0
+ROUTE_METAL2_ADJUSTMENT := 0.65
+ROUTE_CLOCK_BOTTOM := Metal2
+GRID_RAIL_VIA_GAP :=
 else
 $(error DESIGN is espalier_shp or espalier_shp_radius3)
 endif
@@ -41,7 +49,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FILES := constraints/common.sdc constraints/func_common.sdc constraints/func.sdc constraints/func_1080p120.sdc \
   $(if $(CORE_PATH),constraints/func_radius3.sdc) constraints/shift.sdc
 
-export NETLIST LAYOUT_DIR CORE_PATH DESIGN ROUTE_OVERFLOW_ALLOWED
+export NETLIST LAYOUT_DIR CORE_PATH DESIGN ROUTE_OVERFLOW_ALLOWED ROUTE_METAL2_ADJUSTMENT ROUTE_CLOCK_BOTTOM \
+  GRID_RAIL_VIA_GAP
 
 # build/ may be a link whose folder is not made yet
 $(shell mkdir -p "$$(readlink -f $(BUILD))")

@@ -15,10 +15,17 @@ CLOCK_CHECK := $(LAYOUT_DIR)/clock.passed
 .PHONY: route final final-timing clock-report clock-report-fault clock-fanout-fault \
   floorplan-check-final slice-report-final slice-report-fault
 
-# one stage after global placement: its name, its script and the files it reads
+# the routing stage's settings where a level departs from release 2.2's
+route_settings = $(strip $(if $(filter 1,$(ROUTE_OVERFLOW_ALLOWED)),ROUTE_OVERFLOW_ALLOWED=1) \
+  $(if $(filter-out 0.65,$(ROUTE_METAL2_ADJUSTMENT)),ROUTE_METAL2_ADJUSTMENT=$(ROUTE_METAL2_ADJUSTMENT)) \
+  $(clock_layer_settings))
+clock_layer_settings = $(if $(filter-out Metal2,$(ROUTE_CLOCK_BOTTOM)),ROUTE_CLOCK_BOTTOM=$(ROUTE_CLOCK_BOTTOM))
+
+# one stage after global placement: its name, its script, the files it reads and the
+# level's settings that it reads from the environment
 define backend_stage
 $(LAYOUT_STAMPS)/$(1).sha: flow/$(2).tcl $(BACKEND_COMMON) $(3) FORCE
-	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^))
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$(strip $(4)))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha
 	@mkdir -p $(LAYOUT_LOGS)
@@ -28,7 +35,7 @@ endef
 $(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK)))
 $(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
-$(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(LAYOUT_DIR)/reports/decap_target.txt $(TIMING_INPUTS)))
+$(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(LAYOUT_DIR)/reports/decap_target.txt $(TIMING_INPUTS),$(route_settings)))
 
 # parasitics of a routed stage as sign-off extracts them, by openroad from the stage's DEF
 define stage_parasitics
@@ -43,9 +50,9 @@ endef
 stage_spefs = $(LAYOUT_DIR)/$(1)_slow.spef $(LAYOUT_DIR)/$(1)_fast.spef
 
 $(eval $(call stage_parasitics,13_route))
-$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(call stage_spefs,13_route) flow/eco_round.tcl $(TIMING_INPUTS)))
+$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(call stage_spefs,13_route) flow/eco_round.tcl $(TIMING_INPUTS),$(clock_layer_settings)))
 $(eval $(call stage_parasitics,14_eco))
-$(eval $(call backend_stage,15_eco_shift,eco_shift,$(LAYOUT_DIR)/14_eco.odb $(call stage_spefs,14_eco) flow/eco_round.tcl $(TIMING_INPUTS)))
+$(eval $(call backend_stage,15_eco_shift,eco_shift,$(LAYOUT_DIR)/14_eco.odb $(call stage_spefs,14_eco) flow/eco_round.tcl $(TIMING_INPUTS),$(clock_layer_settings)))
 $(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/15_eco_shift.odb))
 $(eval $(call stage_parasitics,final))
 

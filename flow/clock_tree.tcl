@@ -35,6 +35,8 @@ foreach column_x [lsort -integer [dict keys $column_srams]] {
 set channel_y [lindex $column_channels 1 0]
 set east_x [lindex $column_channels end-1]
 set east_channel_y [lindex $column_channels end 0]
+set east_box [[lindex [dict get $column_srams [lindex [lsort -integer [dict keys $column_srams]] end]] 0 1] getBBox]
+set east_middle_x [microns [expr {([$east_box xMin] + [$east_box xMax]) / 2}]]
 
 # clock gates and the nets behind them
 # A gate with no more loads than a leaf cluster drives its registers itself. It stays a sink
@@ -96,8 +98,10 @@ puts [format "clk sinks %d, middle (%.1f, %.1f), channel at y %.1f" $sinks $sink
 # along the channel to the middle of the sinks, where the tree starts. The margin is
 # 10 um wide, so buf_8 stands there and buf_16 in the channels.
 # With two columns of different channels the trunk leaves the west column's south
-# half-channel at the east column's west edge and runs north to the middle of that
-# column's channel. The tree from the tap there also feeds the north half-channel.
+# half-channel under the middle of the east column's SRAMs and runs north to the middle of
+# that column's channel. The window stack leaves that strip free between the bands of its
+# two lanes, and its west bands, where the west column's words turn, keep their upright
+# tracks. The tree from the tap there also feeds the north half-channel.
 set trunk_step 650.0
 set margin_x $core_x0
 set trunk {}
@@ -108,6 +112,7 @@ for {set i 0} {$i < $steps} {incr i} {
 }
 set start_x $margin_x
 if {abs($east_channel_y - $channel_y) > 1.0} {
+  set east_x $east_middle_x
   set run [expr {$east_x - $margin_x}]
   set steps [expr {max(1, int(ceil($run / $trunk_step)))}]
   for {set i 0} {$i < $steps} {incr i} {

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/backend_setup.tcl
 
 read_backend_stage 13_route
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock $::env(ROUTE_CLOCK_BOTTOM)-Metal5
 source [file dirname [info script]]/eco_round.tcl
 
 # power recovery on the extracted wires, to 0.2 ns of setup slack

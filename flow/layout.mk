@@ -13,10 +13,11 @@ PLACE_PICTURE := $(LAYOUT_DIR)/place.png
 
 .PHONY: floorplan place place-picture place-congestion slice-report floorplan-check-faults
 
-# one stage: its name, its script and the files it reads besides the common ones
+# one stage: its name, its script, the files it reads besides the common ones, and the
+# level's settings that it reads from the environment
 define layout_stage
 $(LAYOUT_STAMPS)/$(1).sha: flow/$(2).tcl $(LAYOUT_COMMON) $(3) FORCE
-	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^))
+	@$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$(strip $(4)))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha
 	@mkdir -p $(LAYOUT_LOGS)
@@ -27,7 +28,7 @@ $(eval $(call layout_stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan_swap.odb))
 $(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb))
-$(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb))
+$(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb,$(if $(GRID_RAIL_VIA_GAP),GRID_RAIL_VIA_GAP=$(GRID_RAIL_VIA_GAP))))
 $(eval $(call layout_stage,6_slices,slices,$(LAYOUT_DIR)/5_power_grid.odb))
 $(eval $(call layout_stage,7_place_first,place_first,$(LAYOUT_DIR)/6_slices.odb))
 $(eval $(call layout_stage,8_scan_stitch,scan_stitch,$(LAYOUT_DIR)/7_place_first.odb))

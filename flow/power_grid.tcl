@@ -28,6 +28,57 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# straps without rail vias
+# A level may name a box (GRID_RAIL_VIA_GAP, x0 y0 x1 y1 in um) where the straps keep no
+# via stack down to the Metal1 rails. Each stack takes 6 of the 17 upright tracks (Metal2
+# and Metal4) that the router counts in its gcell, and on the derivative the west column's
+# words turn north and south into the window stack at those straps. The rails in the box
+# are fed along Metal1 from the stacks beside it.
+if {[info exists ::env(GRID_RAIL_VIA_GAP)] && [llength $::env(GRID_RAIL_VIA_GAP)] == 4} {
+  lassign [lmap value $::env(GRID_RAIL_VIA_GAP) {dbu $value}] gap_x0 gap_y0 gap_x1 gap_y1
+  set removed_stacks 0
+  set removed_vias 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set stacks {}
+      set vias {}
+      set pads {}
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5}} {
+            set centre "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+            lappend pads [list $box $centre]
+          }
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend vias [list $box "$x $y"]
+        if {[[$via getBottomLayer] getName] eq "Metal1" &&
+            $x >= $gap_x0 && $x <= $gap_x1 && $y >= $gap_y0 && $y <= $gap_y1} {
+          dict set stacks "$x $y" 1
+        }
+      }
+      # the stack's landing pads between its vias go with it
+      foreach entry [concat $vias $pads] {
+        lassign $entry box site
+        if {[dict exists $stacks $site]} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+        }
+      }
+      incr removed_stacks [dict size $stacks]
+    }
+  }
+  if {$removed_stacks == 0} {
+    error "GRID_RAIL_VIA_GAP $::env(GRID_RAIL_VIA_GAP) holds no rail via stack"
+  }
+  puts "rail via gap $::env(GRID_RAIL_VIA_GAP) um: $removed_stacks stacks removed, $removed_vias vias and pads"
+}
+
 # every supply pin on its net and every net whole
 check_supplies
 

@@ -2,21 +2,50 @@ source [file dirname [info script]]/backend_setup.tcl
 
 read_backend_stage 12_scan_hold
 clock_timing
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock $::env(ROUTE_CLOCK_BOTTOM)-Metal5
 
 # global route
 # Metal2 and Metal3 carry most pin access, so their capacity is cut hardest to keep the
-# detailed router out of crowded gcells.
-set_global_routing_layer_adjustment Metal2 0.65
+# detailed router out of crowded gcells. The level sets the Metal2 cut (doc/physical.rst).
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_METAL2_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# A level may leave overflow to the detailed router (ROUTE_OVERFLOW_ALLOWED=1). The
-# derivative's first pass does, with a few tracks over in the window stack (runs/024).
-set congestion_option {}
-if {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED)} {
-  set congestion_option -allow_congestion
+# Detailed routing starts only without overflow, unless the level leaves overflow to the
+# detailed router (ROUTE_OVERFLOW_ALLOWED=1). The router goes on where the overflow fits
+# the free tracks and writes its report only where there is some, so the overflow is read
+# from the report, the final table of a full route and the note of an incremental one.
+set overflow_allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED)}]
+set congestion_option [expr {$overflow_allowed ? "-allow_congestion" : ""}]
+proc routed_globally {step args} {
+  set report $::reports/13_congestion_$step.rpt
+  file delete $report
+  utl::redirectStringBegin
+  global_route -congestion_report_file $report {*}$args
+  set text [utl::redirectStringEnd]
+  puts $text
+  set overflow 0
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)} $text -> table_overflow]} {
+    set overflow $table_overflow
+  } elseif {"-end_incremental" ni $args} {
+    error "global route, $step: no final congestion table"
+  }
+  if {[regexp {(\d+) gcell edges exceed the adjusted capacity} $text -> edges]} {
+    set overflow [expr {max($overflow, $edges)}]
+  }
+  if {[file exists $report]} {
+    set record [open $report]
+    set overflow [expr {max($overflow, [regexp -all -line {^violation type:} [read $record]])}]
+    close $record
+  }
+  puts "global route, $step: overflow $overflow"
+  return $overflow
 }
-global_route -congestion_report_file $reports/13_congestion.rpt -verbose {*}$congestion_option
+proc check_overflow {step overflow} {
+  if {$overflow > 0 && !$::overflow_allowed} {
+    error "global route, $step, leaves overflow (reports/13_congestion_$step.rpt): not routed in detail"
+  }
+}
+check_overflow first [routed_globally first -verbose {*}$congestion_option]
 
 estimate_parasitics -global_routing
 timing_summary 13_global_route_before_repair
@@ -28,7 +57,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental
+check_overflow repaired [routed_globally repaired -end_incremental]
 
 estimate_parasitics -global_routing
 timing_paths 13_global_route
