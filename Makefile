@@ -20,6 +20,10 @@ ROUTE_METAL2_ADJUSTMENT := 0.6
 ROUTE_CLOCK_BOTTOM := Metal3
 # no rail vias under the straps where the west column's words turn into the window stack
 GRID_RAIL_VIA_GAP := 814.72 202.68 937.44 1258.74
+# setup slack (ns) that power recovery keeps after the tree and in the routed ECO round,
+# from what the recovery gains on the derivative (doc/physical.rst)
+CTS_RECOVERY_MARGIN := 1.1
+ECO_RECOVERY_MARGIN := 1.0
 else ifeq ($(DESIGN),espalier_shp)
 BUILD := build
 DESIGN_FILE := design.json
@@ -32,6 +36,8 @@ ROUTE_OVERFLOW_ALLOWED := 0
 ROUTE_METAL2_ADJUSTMENT := 0.65
 ROUTE_CLOCK_BOTTOM := Metal2
 GRID_RAIL_VIA_GAP :=
+CTS_RECOVERY_MARGIN := 0.3
+ECO_RECOVERY_MARGIN := 0.2
 else
 $(error DESIGN is espalier_shp or espalier_shp_radius3)
 endif
@@ -49,8 +55,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC_FILES := constraints/common.sdc constraints/func_common.sdc constraints/func.sdc constraints/func_1080p120.sdc \
   $(if $(CORE_PATH),constraints/func_radius3.sdc) constraints/shift.sdc
 
+# POWER_RECOVERY=0 leaves out both recovery steps, to measure what they gain
+POWER_RECOVERY ?= 1
+
 export NETLIST LAYOUT_DIR CORE_PATH DESIGN ROUTE_OVERFLOW_ALLOWED ROUTE_METAL2_ADJUSTMENT ROUTE_CLOCK_BOTTOM \
-  GRID_RAIL_VIA_GAP
+  GRID_RAIL_VIA_GAP POWER_RECOVERY CTS_RECOVERY_MARGIN ECO_RECOVERY_MARGIN
 
 # build/ may be a link whose folder is not made yet
 $(shell mkdir -p "$$(readlink -f $(BUILD))")

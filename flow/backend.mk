@@ -20,6 +20,8 @@ route_settings = $(strip $(if $(filter 1,$(ROUTE_OVERFLOW_ALLOWED)),ROUTE_OVERFL
   $(if $(filter-out 0.65,$(ROUTE_METAL2_ADJUSTMENT)),ROUTE_METAL2_ADJUSTMENT=$(ROUTE_METAL2_ADJUSTMENT)) \
   $(clock_layer_settings))
 clock_layer_settings = $(if $(filter-out Metal2,$(ROUTE_CLOCK_BOTTOM)),ROUTE_CLOCK_BOTTOM=$(ROUTE_CLOCK_BOTTOM))
+recovery_settings = $(strip $(if $(filter-out 1,$(POWER_RECOVERY)),POWER_RECOVERY=$(POWER_RECOVERY)) \
+  $(if $(filter-out $(2),$($(1))),$(1)=$($(1))))
 
 # one stage after global placement: its name, its script, the files it reads and the
 # level's settings that it reads from the environment
@@ -33,7 +35,8 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).sha
 endef
 
 $(eval $(call backend_stage,10_repair,repair,$(LAYOUT_DIR)/9_place.odb $(TIMING_INPUTS)))
-$(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK)))
+$(eval $(call backend_stage,11_cts,clock_tree,$(LAYOUT_DIR)/10_repair.odb $(TIMING_INPUTS) $(CLOCK_TREE_HOOK),\
+  $(call recovery_settings,CTS_RECOVERY_MARGIN,0.3)))
 $(eval $(call backend_stage,12_scan_hold,scan_hold,$(LAYOUT_DIR)/11_cts.odb $(TIMING_INPUTS)))
 $(eval $(call backend_stage,13_route,route,$(LAYOUT_DIR)/12_scan_hold.odb $(LAYOUT_DIR)/reports/decap_target.txt $(TIMING_INPUTS),$(route_settings)))
 
@@ -50,7 +53,8 @@ endef
 stage_spefs = $(LAYOUT_DIR)/$(1)_slow.spef $(LAYOUT_DIR)/$(1)_fast.spef
 
 $(eval $(call stage_parasitics,13_route))
-$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(call stage_spefs,13_route) flow/eco_round.tcl $(TIMING_INPUTS),$(clock_layer_settings)))
+$(eval $(call backend_stage,14_eco,eco,$(LAYOUT_DIR)/13_route.odb $(call stage_spefs,13_route) flow/eco_round.tcl $(TIMING_INPUTS),\
+  $(strip $(clock_layer_settings) $(call recovery_settings,ECO_RECOVERY_MARGIN,0.2))))
 $(eval $(call stage_parasitics,14_eco))
 $(eval $(call backend_stage,15_eco_shift,eco_shift,$(LAYOUT_DIR)/14_eco.odb $(call stage_spefs,14_eco) flow/eco_round.tcl $(TIMING_INPUTS),$(clock_layer_settings)))
 $(eval $(call backend_stage,final,final,$(LAYOUT_DIR)/15_eco_shift.odb))

@@ -385,12 +385,14 @@ detailed_placement
 check_placement -verbose
 
 # power recovery
-# Cells on paths with slack are sized down to 0.3 ns of setup slack. The placed estimate
-# came within 0.02 ns of the final slack in release 2.1, and the rest is kept for routing
-# and for the hold buffers that follow.
+# Cells on paths with slack are sized down to the level's setup margin, 0.3 ns in release
+# 2.2. The placed estimate came within 0.02 ns of the final slack in release 2.1, and the
+# rest is kept for routing and for the hold buffers that follow.
 estimate_parasitics -placement
 timing_summary 11_cts_before_recovery
-repair_timing -recover_power 100 -setup_margin 0.3
+if {$::env(POWER_RECOVERY)} {
+  repair_timing -recover_power 100 -setup_margin $::env(CTS_RECOVERY_MARGIN)
+}
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
