@@ -22,13 +22,14 @@ CLOCK_GATE = re.compile(r"^sg13g2_(slgcp|lgcp)_\d+$")
 HOLD_CELL = re.compile(r"^sg13g2_dlygate4sd[13]_\d+$")
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+ANTENNA_CELL = re.compile(r"^sg13g2_antennanp$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 LOGIC = re.compile(
     r"^sg13g2_(inv|buf|nand[234]b?|nor[234]b?|and[234]|or[234]|xor2|xnor2|a21oi|a21o|a22oi|a221oi|"
     r"o21ai|mux2|mux4|ebufn|einvn)_\d+$")
 
 CLASSES = ["logic cells", "of which buffers", "flip-flops", "clock gates", "clock buffers", "hold buffers",
-           "spares, ties included", "tie cells", "SRAMs", "fill and decap"]
+           "spares, ties included", "tie cells", "antenna diodes", "SRAMs", "fill and decap"]
 
 ORIGINS = [
     ("synthesis", re.compile(r"^(_\d+_|u_|\S+\$_)")),
@@ -52,6 +53,8 @@ def cell_class(name, master):
         return "tie cells"
     if FILL_CELL.match(master):
         return "fill and decap"
+    if ANTENNA_CELL.match(master):
+        return "antenna diodes"
     if CLOCK_GATE.match(master):
         return "clock gates"
     if FLOP.match(master):
