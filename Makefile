@@ -70,8 +70,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-# the hand-off views are release 2.2's, and the derivative's follow with its closure
-all: synthesis ci-flow equivalence layout $(if $(CORE_PATH),,views)
+all: synthesis ci-flow equivalence layout views
 
 .DELETE_ON_ERROR:
 .PHONY: all synthesis layout ci-flow equivalence early handoff signoff clean model-test function ci FORCE
@@ -159,8 +158,8 @@ signoff-level: all
 	  [ "$$result" = PASS ] || failed=1; \
 	  echo "$$result  $$name sign-off: $$(tail -1 $(SIGNOFF_LOGS)/signoff_$$name.log)"; \
 	done; \
-	$(if $(CORE_PATH),,check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS \
-	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json;) \
+	check handoff $(VIEW_CHECKS) $(MAKE) -k $(HANDOFF_DIR)/SHA256SUMS \
+	  SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json GRADE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json; \
 	exit $$failed
 
 clean:

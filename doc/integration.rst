@@ -8,6 +8,8 @@ Release 2.0 comes in two speed grades from one layout of 2002.08 by
 on that layout by its metal and via layers alone (Release 2.1). Release 2.2,
 which the head builds and which is not yet released, is a new layout of
 release 2.1's function for less power, 1990.56 by 1254.96 um (Release 2.2).
+The derivative ``espalier_shp_radius3`` is the block at ``RADIUS`` = 3, a
+block of its own at 118 MHz, 2325.12 by 1462.86 um (Derivative at RADIUS 3).
 This document lists what the top must provide and
 what it receives. The function is in the
 specification (specification.rst), the ports and registers in the interface
@@ -20,7 +22,10 @@ Hand-off views
 ``make handoff`` builds every view from the repository into
 ``build/handoff/``, with a SHA256SUMS file, after the sign-off runs of the
 same layout, since the SDC check compares with them. None of them is
-committed. In the head it builds the views of release 2.2. The names and
+committed. In the head it builds the views of release 2.2, and ``make
+DESIGN=espalier_shp_radius3 handoff`` those of the derivative into
+``build/radius3/handoff/``, whose names are given in Derivative at RADIUS 3.
+The names and
 rules of this section hold from release 2.0 on, and its figures are those of
 release 2.0 unless a release section gives its own. Only the
 functional SDC depends on the grade, so it is written for each grade, with
@@ -387,8 +392,8 @@ chip top that is 300 um larger on every side, joins each pin to a top port on
 the same edge, builds the TopMetal2 grid and its bridges onto the straps, and
 routes the top once. It then times the top with the block's Liberty at slow
 and fast, in the functional mode at each grade and in scan shift. The top's
-own SDC (``flow/trial/func.sdc``) takes the grade's ``clk`` period. Both
-grades are timed unless ``TRIAL_GRADES`` names one (``118mhz`` or
+own SDC (``flow/trial/func.sdc``) takes the grade's ``clk`` period. Every
+grade of the level is timed unless ``TRIAL_GRADES`` names one (``118mhz`` or
 ``148p5mhz``). The trial fails on a pin off its edge, a strap not joined at
 both ends, a router or DRC marker, an antenna or wiring fault, negative slack,
 an unconstrained endpoint, a missing model, or a grade's hand-off SDC whose
@@ -400,6 +405,307 @@ from the sign-off runs in ``build/signoff/final`` and
 ``build/signoff/final_1080p120`` where they exist. It is not part of CI. Run
 006 records its result on the run 004 views, run 006b on those of run 005d,
 and run 014 on those of release 2.0 at both grades.
+
+Derivative at RADIUS 3
+----------------------
+
+``espalier_shp_radius3`` is the block at ``RADIUS`` = 3 (specification,
+Derivative at RADIUS 3), with six SRAMs and one grade, 118 MHz (8.47 ns). Its
+top module of that name holds the core as ``u_core`` and has the ports,
+clocks, resets, modes and port budgets of release 2.2 at 118 MHz, so the
+sections above hold for it except where this section says otherwise. It is a
+layout of its own, with an abstract and models of its own.
+
+The figures of this section are from the derivative's layout of run 025
+(final DEF sha256 01f48e1833b3ec1e...), whose sign-off passed in run 025.
+The hand-off views and the trial integration were built from that layout in
+run 026. Release 2.2's figures are those of its section.
+
+Views
+~~~~~
+
+``make DESIGN=espalier_shp_radius3 handoff`` writes the views into
+``build/radius3/handoff/`` with the rules of Hand-off views. Every name
+starts with the design's name, and the abstract's macro and the models' cell
+are ``espalier_shp_radius3``:
+
+==================================================  =========================================
+View                                                Use
+==================================================  =========================================
+``final.gds``, ``final.v``                          the layout and the routed netlist with
+                                                    the scan chains
+``espalier_shp_radius3.lef``                        the abstract
+``espalier_shp_radius3_{slow,typ,fast}.spef``       parasitics, scaled as in release 2.2
+``espalier_shp_radius3_func_118mhz_CORNER.sdc``     functional constraints at ``slow`` and
+                                                    ``fast``
+``espalier_shp_radius3_shift_CORNER.sdc``           scan shift constraints
+``espalier_shp_radius3_func_CORNER.lib``            functional timing models
+``espalier_shp_radius3_shift_CORNER.lib``           scan shift timing models
+``slices.tcl``                                      the slice step, which sets ``CORE_PATH``
+                                                    to ``u_core.`` before it starts
+==================================================  =========================================
+
+The functional SDC keeps the grade in its name, as in release 2.2. With one
+grade there is no second model to compare with, so the functional model is
+the one written from the 118 MHz SDC, under the name of the mode. Names
+inside the block start with ``u_core.``, for example the multicycle path of
+the SRAM read in the functional SDCs, which names the 360
+``u_core.u_linebuf.read_word_q`` registers. The models keep release 2.2's
+250 (``func``) and 280 (``shift``) arcs.
+
+``make DESIGN=espalier_shp_radius3 view-checks`` passed in run 026. Every
+hand-off SDC gave the worst setup and hold of its mode and corner in the
+derivative's sign-off run within 0.3 ps, against a limit of 1% of the period.
+The six models read back without a warning, and the abstract passed the LEF
+check. ``make DESIGN=espalier_shp_radius3 view-check-faults`` saw each check
+fail on its broken input: a sign-off figure moved by 2% of the period or
+left out, the SDCs against release 2.2's 118 MHz run (func at slow: setup
++0.299 against +1.965 ns), the ``psel`` pin of a model without its
+capacitance, and an abstract with a pin on Metal2, Metal5 open or the
+supply straps closed. Release 2.2's run has the same period, so only the
+slack tells the two layouts apart there. At hold the two layouts differ by
+less than the limit (func at slow: +0.259 against +0.255 ns), so the check
+tells them apart by setup alone. The derivative has no Liberty comparison, so
+the faults of that comparison are run for release 2.2 only.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The derivative keeps release 2.2's rule for the outline (52% utilization,
+1.6:1, the same core margins) on a larger netlist, with six SRAMs. The pins
+keep their edges, layers and size (0.20 by 0.72 um) and the abstract keeps
+its 151 signal pins. The abstract has 55 obstructions, because TopMetal2 is
+cut at more straps. Coordinates are pin centres from the block's lower left
+corner, from ``espalier_shp_radius3.lef`` of run 026:
+
+==================================  ============================  ============================
+Item                                Release 2.2                   Derivative
+==================================  ============================  ============================
+Die (um)                            1990.56 x 1254.96             2325.12 x 1462.86
+Die area (um2)                      2,498,073                     3,401,325
+Core (um)                           1970.40 x 1232.28             2304.96 x 1440.18
+``s_axis_*``, west, Metal3          y 578.34 to 674.94, 4.20 um   y 1044.54 to 1141.14, 4.20 um
+``m_axis_*``, east, Metal3          y 579.18 to 675.78, 4.20 um   y 682.92 to 779.52, 4.20 um
+APB, then scan, south, Metal2       x 1637.28 to 1973.28,         x 1732.32 to 2212.32,
+                                    3.36 um                       4.80 um
+``clk``, south, Metal4              x 14.88                       x 14.88
+``rst_n``, south, Metal2            x 19.68                       x 19.68
+==================================  ============================  ============================
+
+The two SRAMs back to back at mid-height of the west column block the middle
+of the west edge, so ``s_axis_*`` stands on the north half-channel of that
+column, with its centre 361.41 um above the die's centre (physical plan,
+Derivative at RADIUS 3). ``m_axis_*`` is centred 0.21 um below the die's
+centre. The APB and scan pins take a pitch of 4.80 um under the east region,
+and the last one is 112.80 um from the east edge. The chip's route to the
+video inputs must therefore reach the west edge 466.20 um further from the
+block's south edge than for release 2.2.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are TopMetal2 straps as in release 2.2 (Power). The lines
+are those of release 2.2, continued over the higher die:
+
+=======  ======  ===============================  ==========  ======================
+Net      Straps  Centre lines (y, um)             Width (um)  Extent (x, um)
+=======  ======  ===============================  ==========  ======================
+VSS      24      21.34 + 60k, k = 0 to 23         2.2         10.08 to 2315.04
+VDD      24      51.34 + 60k, k = 0 to 23         2.2         10.08 to 2315.04
+=======  ======  ===============================  ==========  ======================
+
+Below them, in the routed layout of run 025 (``final.def``), the grid has 39
+TopMetal1 straps of each net, 2.2 um wide, at x = 20.08 + 60k um (VSS) and
+50.08 + 60k um (VDD), and one more VDD strap at x = 13.04 um in three pieces.
+Each crossing of a TopMetal1 and a TopMetal2 strap of one net has a TopVia2
+(926 on VDD, 936 on VSS). Each TopMetal1 strap has a via stack down to every
+Metal1 rail of its net that it crosses (5,236 on VDD and 5,408 on VSS). Over
+the window stack (x 837.12 to 1595.52 um, y 461.16 to 994.14 um) lie the 25
+TopMetal1 straps from x = 860.08 to 1580.08 um, with 71 stacks each within
+the stack's height (852 on VDD, 923 on VSS).
+
+The trial integration joined all 24 straps of each net at both ends with
+the bridges of Power, and the connectivity check of both nets passed. Its
+grid check failed, as it must, on a grid without the west bridges of VDD (24
+faults) and on one without any VDD bridge (25 faults), with
+``make DESIGN=espalier_shp_radius3 trial-grid-fault``.
+
+Clocks
+~~~~~~
+
+The chip balances ``clk`` on the block's mean register arrival, which is
+later than release 2.2's by 363, 238 and 163 ps at slow, typical and fast.
+The ``pclk`` mean is 21, 20 and 17 ps earlier. The figures were taken from
+the hand-off netlist and the SPEF of each corner by
+``flow/trial/clock_insertion.tcl``, without the variation derates (run 026).
+The ``clk`` registers include the 42 spare flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``clk``, 7,566 registers and 6 SRAM clock pins
+     - slow, 1.08 V, 125 C
+     - 1.860
+     - 1.954
+     - 2.079
+     - 0.219
+   * -
+     - typical, 1.20 V, 25 C
+     - 1.194
+     - 1.259
+     - 1.329
+     - 0.135
+   * -
+     - fast, 1.32 V, -40 C
+     - 0.810
+     - 0.868
+     - 0.917
+     - 0.106
+   * - ``pclk``, 943 registers
+     - slow
+     - 0.992
+     - 1.108
+     - 1.202
+     - 0.210
+   * -
+     - typical
+     - 0.619
+     - 0.697
+     - 0.759
+     - 0.140
+   * -
+     - fast
+     - 0.402
+     - 0.458
+     - 0.503
+     - 0.101
+
+The mean of the ``clk`` registers alone is also 1.954, 1.259 and 0.868 ns,
+and the SRAM clock pins have a mean of 1.911, 1.225 and 0.843 ns. The flow's clock report on the
+final database gives an insertion delay of 2.057 ns and a skew of 0.169 ns
+for ``clk`` at slow over 7,572 sinks (run 025), within the specification's
+2.7 ns and 0.6 ns.
+
+Function and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function is release 2.2's with ``RADIUS`` at 3. The register map,
+``REVISION`` (1), pass-through mode and the commit, flush and reset rules are
+unchanged, so software tells the derivative by ``ID`` alone:
+
+========  ========  ================  ================
+Address   Register  Release 2.2       Derivative
+========  ========  ================  ================
+0x000     ID        0x5348_5002       0x5348_5003
+========  ========  ================  ================
+
+The latency is 21 cycles at full rate, one more than release 2.2's, because
+the look-ahead takes two beats (specification, Derivative at RADIUS 3). At
+118 MHz that is 177.87 ns. The bench measured 21 cycles on every frame in the
+sign-off of run 025. A frame ends with three flush lines, against two at
+``RADIUS`` = 2.
+
+The scan chains keep their clocks and the shift protocol. Their lengths in
+the run 025 layout (``scan_chains.tsv``) are:
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Chain      0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Clock      clk     clk     clk     clk     clk     clk     clk     pclk
+Flops      1075    1075    1075    1075    1075    1075    1074    943
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The derivative places 21 spare groups of release 2.2's cells, listed in the
+physical plan (Derivative at RADIUS 3).
+
+Power and decap
+~~~~~~~~~~~~~~~
+
+The power is that of the sign-off power check on the workload (typical
+corner, activity of the routed netlist) at 118 MHz, from the ``report.json``
+of each level in run 025.
+
+==================  ============  ============
+Group (mW)          2.2, 118      Derivative
+==================  ============  ============
+Clock               8.252         10.684
+Sequential          29.545        38.872
+Combinational       8.867         11.214
+Macro (SRAM)        6.059         8.070
+Total               52.722        68.840
+==================  ============  ============
+
+The leakage, 0.049 mW, is part of the groups. The static drop with the pins
+as ideal supplies is 0.108% of the supply (run 025), which leaves 2.892% of
+the 3% limit for the chip's grid.
+
+The block carries 1619.6 pF of decoupling cells (43,102 sg13g2_decap_8 and
+4,998 sg13g2_decap_4), against 1.5 nF in release 2.2. The target is four
+times the capacitance that the block switches a cycle,
+4 x 68.8 mW / ((1.2 V)\ :sup:`2` x 118 MHz) = 1619.6 pF, from the power of
+run 025 (physical plan, Power grid and decap).
+
+Trial integration
+~~~~~~~~~~~~~~~~~
+
+``make DESIGN=espalier_shp_radius3 trial`` placed the derivative from its
+hand-off folder in a top 300 um larger on every side, routed it and timed it
+at 118 MHz in both modes, and passed (run 026). Release 2.2's trial ran
+beside it on its own hand-off folder, at both grades, and passed with the
+figures of its section again.
+
+==============================================  ====================  ====================
+Figure                                          Release 2.2           Derivative
+==============================================  ====================  ====================
+Router, check_drc markers, antennas             0, 0, 0               0, 0, 0
+VDD / VSS straps joined at both ends            20 of 20 / 21 of 21   24 of 24 / 24 of 24
+func at 118 MHz, slow: setup, hold (ns)         +2.071, +0.400        +1.711, +0.413
+func at 118 MHz, fast: setup, hold (ns)         +3.229, +0.141        +3.124, +0.132
+shift slow: setup, hold (ns)                    +23.401, +0.350       +24.085, +0.394
+shift fast: setup, hold (ns)                    +27.479, +0.123       +27.658, +0.108
+==============================================  ====================  ====================
+
+The worst slack of the top's paths through each group of block pins, beside
+the block's own sign-off slack on the same ports (run 025), is:
+
+==================  ======  ===============  ===============  ===============  ===============
+Pins                Corner  Setup, trial     Setup, sign-off  Hold, trial      Hold, sign-off
+==================  ======  ===============  ===============  ===============  ===============
+``s_axis_*`` in     slow    +1.840           +1.795           +0.480           +0.354
+``s_axis_tready``   slow    +2.999           +2.959           +1.555           +1.439
+``m_axis_*`` out    slow    +3.122           +3.123           +0.473           +0.415
+``m_axis_tready``   slow    +1.711           +1.665           +0.581           +0.480
+APB in              slow    +5.085           +5.147           +0.413           +0.259
+APB out             slow    +9.782           +9.715           +0.414           +0.428
+``s_axis_*`` in     fast    +3.712           +3.693           +0.176           +0.119
+``s_axis_tready``   fast    +4.157           +4.146           +0.534           +0.490
+``m_axis_*`` out    fast    +3.649           +3.651           +0.182           +0.158
+``m_axis_tready``   fast    +3.124           +3.104           +0.183           +0.137
+APB in              fast    +8.658           +8.675           +0.132           +0.078
+APB out             fast    +10.376          +10.361          +0.166           +0.160
+==================  ======  ===============  ===============  ===============  ===============
+
+The worst path at the top is ``m_axis_tready`` into the block at slow, as in
+release 2.2, and the worst hold is ``pwdata[19]`` at fast. In scan shift the
+worst setup is ``paddr[9]`` (+24.085 ns at slow) and the worst hold
+``scan_in[7]`` (+0.108 ns at fast), and the scan ports keep at least
++27.455 ns of setup at slow. The resets are timed by their maximum delay
+only (+5.768 ns at slow).
+
+Not run
+~~~~~~~
+
+The derivative's layout will change once more before its release, in its
+core strap vias and its clock trunk, with the same outline and pins. The
+strap and clock figures above are those of run 025's layout, and the views,
+their checks and the trial must be built again from the new layout by the
+same make targets. The trial of the derivative is not part of CI.
 
 Release 2.2
 -----------

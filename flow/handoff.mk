@@ -3,11 +3,18 @@
 # SDC depends on the grade. Each view has an SDC and a timing model at each corner.
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow fast
+
+# grades of each level and the functional SDC of each
+ifeq ($(DESIGN),espalier_shp_radius3)
+VIEW_GRADES := 118mhz
+view_source_func_118mhz := constraints/func_radius3.sdc
+else
 VIEW_GRADES := 118mhz 148p5mhz
-FUNC_VIEWS := $(addprefix func_,$(VIEW_GRADES))
-VIEW_NAMES := $(FUNC_VIEWS) shift
 view_source_func_118mhz := constraints/func.sdc
 view_source_func_148p5mhz := constraints/func_1080p120.sdc
+endif
+FUNC_VIEWS := $(addprefix func_,$(VIEW_GRADES))
+VIEW_NAMES := $(FUNC_VIEWS) shift
 view_source_shift := constraints/shift.sdc
 view_mode = $(firstword $(subst _, ,$(1)))
 HANDOFF_COMMON := flow/handoff_setup.tcl
@@ -20,9 +27,12 @@ GRADE_SIGNOFF_REPORT ?= $(GRADE_SIGNOFF_OUT)/report.json
 grade_report_118mhz = $(SIGNOFF_REPORT)
 grade_report_148p5mhz = $(GRADE_SIGNOFF_REPORT)
 
-# The functional models of both grades are written and compared table by table. They are
-# equal, so the pair of one grade is handed over for both, under the name of the mode.
-SHARED_MODEL_GRADE := 148p5mhz
+# Where a level has two grades, the functional models of both are written and compared
+# table by table. They are equal, so the pair of one grade is handed over for both, under
+# the name of the mode. A level of one grade hands over that grade's pair, with nothing to
+# compare it with.
+SHARED_MODEL_GRADE := $(lastword $(VIEW_GRADES))
+MODEL_COMPARE := $(if $(word 2,$(VIEW_GRADES)),$(VIEWS_DIR)/liberty_compare.txt)
 
 view_spef = $(VIEWS_DIR)/$(DESIGN)_$(1).spef
 view_sdc = $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc
@@ -39,8 +49,10 @@ HANDOFF_LIBS := $(call each_corner,view_lib,func) $(call each_corner,view_lib,sh
 HANDOFF_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 HANDOFF_VIEWS := $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_LEF)
 HANDOFF_CHECKS := $(foreach grade,$(VIEW_GRADES),$(VIEWS_DIR)/sdc_check_$(grade).txt) \
-  $(VIEWS_DIR)/liberty_check.txt $(VIEWS_DIR)/liberty_compare.txt $(VIEWS_DIR)/lef_check.txt
+  $(VIEWS_DIR)/liberty_check.txt $(MODEL_COMPARE) $(VIEWS_DIR)/lef_check.txt
 VIEW_CHECKS := $(VIEWS_DIR)/view_checks.txt
+comma := ,
+VIEW_CHECK_NAMES := SDC of each grade ($(VIEW_GRADES)), Liberty,$(if $(MODEL_COMPARE), Liberty compare$(comma)) LEF
 
 .PHONY: views view-checks view-check-faults
 
@@ -75,9 +87,9 @@ endef
 view_env = VIEW_NAME=$(1) VIEW_MODE=$(call view_mode,$(1)) VIEW_SDC=$(view_source_$(1)) VIEW_CORNER=$(2)
 $(foreach view,$(VIEW_NAMES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_view,$(view),$(corner)))))
 
-# the functional model handed over for both grades, once the grades' models compare equal
+# the functional model handed over for every grade of the level
 define shared_model
-$(call view_lib,func,$(1)): $(call view_lib,func_$(SHARED_MODEL_GRADE),$(1)) $(VIEWS_DIR)/liberty_compare.txt
+$(call view_lib,func,$(1)): $(call view_lib,func_$(SHARED_MODEL_GRADE),$(1)) $(MODEL_COMPARE)
 	cp $$< $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call shared_model,$(corner))))
@@ -128,15 +140,25 @@ $(VIEWS_DIR)/lef_check.txt: $(HANDOFF_LEF) flow/lef_check.tcl $(FINAL_DEF)
 
 $(VIEW_CHECKS): $(HANDOFF_CHECKS)
 	{ for check in $^; do echo "$$(basename $$check .txt): $$(tail -1 $$check)"; done; \
-	  echo "VIEW CHECKS PASS: SDC of each grade ($(VIEW_GRADES)), Liberty, Liberty compare, LEF"; } > $@
+	  echo "VIEW CHECKS PASS: $(VIEW_CHECK_NAMES)"; } > $@
 	cat $@
 
 view-checks: $(VIEW_CHECKS)
 
-# each check fails on a broken input: a sign-off figure of either grade moved by 2% of the
-# period or left out, one grade's SDCs against the other grade's run, a model pin without its
-# capacitance, a functional model with one table value or one arc changed, and an abstract
-# with a pin moved, a layer open or its supply straps closed
+# each check fails on a broken input: a sign-off figure of each grade moved by 2% of the
+# period or left out, the 118mhz SDCs against a run of another level, a model pin without its
+# capacitance, a functional model with one table value or one arc changed where two grades
+# are compared, and an abstract with a pin moved, a layer open or its supply straps closed
+# The derivative's other run is release 2.2's at the same period, so that only the slack can
+# tell the two layouts apart.
+ifeq ($(DESIGN),espalier_shp_radius3)
+SWAPPED_REPORT ?= build/signoff/final/report.json
+SWAPPED_RUN := release 2.2's 118mhz run
+else
+SWAPPED_REPORT ?= $(GRADE_SIGNOFF_REPORT)
+SWAPPED_RUN := the 148p5mhz run
+endif
+
 view-check-faults: $(VIEW_CHECKS)
 	rm -rf $(VIEWS_DIR)/broken && mkdir -p $(VIEWS_DIR)/broken
 	for pair in $(foreach grade,$(VIEW_GRADES),$(grade):$(grade_report_$(grade))); do \
@@ -154,14 +176,15 @@ view-check-faults: $(VIEW_CHECKS)
 	    echo "$$fault figure at $$grade: $$(grep -E 'FAIL|missing$$' $(VIEWS_DIR)/broken/$${fault}_$$grade.txt | head -1 | tr -s ' ')"; \
 	  done; \
 	done
-	if python3 flow/sdc_figures.py $(GRADE_SIGNOFF_REPORT) $(VIEWS_DIR)/sdc_check_func_118mhz_*.tsv \
-	  > $(VIEWS_DIR)/broken/swapped.txt 2>&1; then echo "the 118mhz SDCs passed against the 148p5mhz run"; exit 1; fi
-	echo "118mhz SDCs against the 148p5mhz run: $$(grep -m1 FAIL $(VIEWS_DIR)/broken/swapped.txt | tr -s ' ')"
+	if python3 flow/sdc_figures.py $(SWAPPED_REPORT) $(VIEWS_DIR)/sdc_check_func_118mhz_*.tsv \
+	  > $(VIEWS_DIR)/broken/swapped.txt 2>&1; then echo "the 118mhz SDCs passed against $(SWAPPED_RUN)"; exit 1; fi
+	echo "118mhz SDCs against $(SWAPPED_RUN): $$(grep -m1 FAIL $(VIEWS_DIR)/broken/swapped.txt | tr -s ' ')"
 	awk '/pin\(/ { broken = /pin\("psel"\)/ } broken && /capacitance/ { next } { print }' \
 	  $(call view_lib,shift,slow) > $(VIEWS_DIR)/broken/$(DESIGN)_shift_slow.lib
 	if MODEL=$(VIEWS_DIR)/broken/$(DESIGN)_shift_slow.lib UNTIMED_OUTPUTS= $(PNR) flow/liberty_check.tcl \
 	  > $(VIEWS_DIR)/broken/liberty_check.log 2>&1; then echo "a broken model passed the Liberty check"; exit 1; fi
 	grep Error $(VIEWS_DIR)/broken/liberty_check.log
+ifneq ($(MODEL_COMPARE),)
 	awk '/cell_rise\(/ { rise = 1 } rise && !done && /values\(/ { sub(/values\("[0-9.]+/, "values(\"0.5"); done = 1 } { print }' \
 	  $(call view_lib,func_$(SHARED_MODEL_GRADE),slow) > $(VIEWS_DIR)/broken/value.lib
 	sed '0,/timing_type : setup_rising/ s//timing_type : hold_rising/' \
@@ -172,6 +195,7 @@ view-check-faults: $(VIEW_CHECKS)
 	    echo "a model with one $$doctored changed passed the Liberty comparison"; exit 1; fi; \
 	  grep -v '^last digit' $(VIEWS_DIR)/broken/liberty_compare_$$doctored.txt; \
 	done
+endif
 	sed '/PIN s_axis_tdata\[0\]/,/END s_axis_tdata\[0\]/ s/LAYER Metal3/LAYER Metal2/' $(HANDOFF_LEF) \
 	  > $(VIEWS_DIR)/broken/pin_layer.lef
 	awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal5/ { skip = 2 } skip { skip--; next } { print }' $(HANDOFF_LEF) \
@@ -183,13 +207,21 @@ view-check-faults: $(VIEW_CHECKS)
 	  grep FAULT $(VIEWS_DIR)/broken/$$lef.log; \
 	done
 
+# The slice step takes the core's instance path from CORE_PATH, so the copy handed over
+# with a derivative sets the derivative's path before anything else.
+HANDOFF_SLICES := $(if $(CORE_PATH),$(VIEWS_DIR)/slices.tcl,$(SLICE_SCRIPT))
+
+$(VIEWS_DIR)/slices.tcl: $(SLICE_SCRIPT)
+	@mkdir -p $(VIEWS_DIR)
+	{ echo "# core of $(DESIGN)"; echo "set ::env(CORE_PATH) $(CORE_PATH)"; echo; cat $<; } > $@
+
 # the hand-off folder and its checksums
-$(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(SLICE_SCRIPT) $(VIEW_CHECKS) FORCE
+$(STAMPS)/handoff.sha: $(HANDOFF_VIEWS) $(HANDOFF_SLICES) $(VIEW_CHECKS) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^))
 
 $(HANDOFF_DIR)/SHA256SUMS: $(STAMPS)/handoff.sha
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_VIEWS) $(SLICE_SCRIPT) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(SLICE_SCRIPT)) > SHA256SUMS
+	cp $(HANDOFF_VIEWS) $(HANDOFF_SLICES) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS) $(HANDOFF_SLICES)) > SHA256SUMS
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS

@@ -204,7 +204,7 @@ read_spef [corner_spef $corner]
 
 # port delays are resolved once the parasitics are read again after the loads
 set out [open [handoff_sdc $view $corner] w]
-puts $out "# $mode mode of espalier_shp at the $corner corner, written by flow/handoff_sdc.tcl from"
+puts $out "# $mode mode of $design at the $corner corner, written by flow/handoff_sdc.tcl from"
 puts $out "# $sdc on the routed layout. Port delays count from the clock ports"
 puts $out "# and include this layout's clock insertion delay at the $corner corner."
 puts $out ""

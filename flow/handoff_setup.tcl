@@ -1,4 +1,5 @@
 set platform_dir $::env(PLATFORM_DIR)
+set design $::env(DESIGN)
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set results $::env(LAYOUT_DIR)
 set views $::env(VIEWS_DIR)
@@ -27,10 +28,10 @@ proc read_corner {corner} {
 }
 
 proc corner_spef {corner} {
-  return $::views/espalier_shp_$corner.spef
+  return $::views/${::design}_$corner.spef
 }
 
 # a view is a mode, with the grade where the mode's SDC depends on it (func_118mhz, shift)
 proc handoff_sdc {view corner} {
-  return $::views/espalier_shp_${view}_$corner.sdc
+  return $::views/${::design}_${view}_$corner.sdc
 }

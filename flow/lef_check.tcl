@@ -3,9 +3,9 @@ source [file dirname [info script]]/handoff_setup.tcl
 # the abstract alone, on the platform's technology
 read_lef $platform_dir/lef/sg13g2_tech.lef
 set library [read_lef -library $::env(LEF)]
-set master [[ord::get_db] findMaster espalier_shp]
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "$::env(LEF) holds no macro espalier_shp"
+  error "$::env(LEF) holds no macro $design"
 }
 
 # the die of the routed layout, in microns

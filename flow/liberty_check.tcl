@@ -1,4 +1,5 @@
 set model $::env(MODEL)
+set design $::env(DESIGN)
 set name [file rootname [file tail $model]]
 set untimed_allowed $::env(UNTIMED_OUTPUTS)
 
@@ -12,9 +13,9 @@ if {$failed} {
 }
 
 # the library is named by mode and corner, which a grade's file name need not repeat
-set cell [get_lib_cells -quiet */espalier_shp]
+set cell [get_lib_cells -quiet */$design]
 if {[llength $cell] != 1} {
-  error "$model: [llength $cell] cells espalier_shp"
+  error "$model: [llength $cell] cells $design"
 }
 set counts {}
 set timed {}
@@ -23,7 +24,7 @@ foreach arcs [$cell timing_arc_sets] {
   dict set timed [get_name [$arcs to]] 1
 }
 set untimed {}
-foreach pin [get_lib_pins */espalier_shp/*] {
+foreach pin [get_lib_pins */$design/*] {
   set pin_name [get_name $pin]
   if {[get_property $pin direction] eq "output" && ![dict exists $timed $pin_name]} {
     lappend untimed $pin_name

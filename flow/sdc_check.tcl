@@ -8,7 +8,7 @@ set corner $::env(VIEW_CORNER)
 read_platform_lefs
 read_corner $corner
 read_verilog $results/final.v
-link_design espalier_shp
+link_design $design
 read_sdc [handoff_sdc $view $corner]
 read_spef [corner_spef $corner]
 

@@ -10,13 +10,13 @@ TRIAL_STRAP_PITCH ?= 60
 TRIAL_STRAP_WIDTH ?= 2.2
 TRIAL_STRAP_OVERLAP ?= 5
 TRIAL_MODES ?= func shift
-TRIAL_GRADES ?= 118mhz 148p5mhz
+TRIAL_GRADES ?= $(VIEW_GRADES)
 TRIAL_PERIOD_118mhz := 8.47
 TRIAL_PERIOD_148p5mhz := 6.734
 TRIAL_CORNERS := slow fast
 TRIAL_CLOCK_CORNERS := slow typ fast
 
-# one functional model of each corner serves both grades
+# one functional model of each corner serves every grade of the level
 $(foreach grade,$(TRIAL_GRADES),$(foreach corner,$(TRIAL_CORNERS),\
   $(eval TRIAL_MODEL_func_$(grade)_$(corner) ?= $(TRIAL_VIEWS)/$(DESIGN)_func_$(corner).lib)))
 TRIAL_MODEL_shift_slow ?= $(TRIAL_VIEWS)/$(DESIGN)_shift_slow.lib

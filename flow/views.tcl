@@ -29,4 +29,4 @@ read_spef [corner_spef $corner]
 
 # The library is named by mode and corner alone, so that the models of the two grades can
 # be compared whole and either one handed over for both.
-write_timing_model -library_name espalier_shp_${mode}_$corner $views/espalier_shp_${view}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${view}_$corner.lib

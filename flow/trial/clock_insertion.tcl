@@ -17,13 +17,13 @@ read_lef $lef_dir/$sram_master.lef
 read_liberty $kit_dir/sg13g2_stdcell/lib/$cell_name.lib
 read_liberty $kit_dir/sg13g2_sram/lib/$sram_name.lib
 read_verilog $views/final.v
-link_design espalier_shp
+link_design $design
 set ::clock_tree_built 1
 # The hand-off SDCs differ by corner only in their port delays and by grade only in the clk
 # period, so the typical corner takes the clocks of the slow one, and one grade serves both.
-read_sdc $views/espalier_shp_func_$::env(TRIAL_GRADE)_[expr {$corner eq "typ" ? "slow" : $corner}].sdc
+read_sdc $views/${design}_func_$::env(TRIAL_GRADE)_[expr {$corner eq "typ" ? "slow" : $corner}].sdc
 set_propagated_clock [all_clocks]
-read_spef $views/espalier_shp_$corner.spef
+read_spef $views/${design}_$corner.spef
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 

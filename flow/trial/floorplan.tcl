@@ -2,12 +2,12 @@ source [file dirname [info script]]/setup.tcl
 
 read_trial_libraries
 read_verilog $trial/top.v
-link_design espalier_shp_trial
+link_design ${design}_trial
 set block [ord::get_db_block]
 set inst [block_instance]
 set master [$inst getMaster]
 if {[$master getType] ne "BLOCK"} {
-  error "espalier_shp is a [$master getType] in its LEF, not a BLOCK"
+  error "$design is a [$master getType] in its LEF, not a BLOCK"
 }
 
 # outline

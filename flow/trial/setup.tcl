@@ -1,5 +1,6 @@
 set_thread_count 4
 
+set design $::env(DESIGN)
 set views $::env(TRIAL_VIEWS)
 set trial $::env(TRIAL_DIR)
 set reports $trial/reports
@@ -13,7 +14,7 @@ proc read_trial_libraries {} {
   set lef_dir $::env(PLATFORM_DIR)/lef
   read_lef $lef_dir/sg13g2_tech.lef
   read_lef $lef_dir/sg13g2_stdcell.lef
-  read_lef $::views/espalier_shp.lef
+  read_lef $::views/$::design.lef
 }
 
 proc microns {dbu} {

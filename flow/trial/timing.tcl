@@ -38,7 +38,7 @@ foreach clock {clk pclk} {
 # period, or its model and budgets were closed for another grade.
 if {$mode eq "func"} {
   set clk_period $::env(TRIAL_PERIOD)
-  set block_sdc $views/espalier_shp_func_${grade}_$corner.sdc
+  set block_sdc $views/${design}_func_${grade}_$corner.sdc
   if {![file exists $block_sdc]} {
     puts "FAIL timing $name: no hand-off SDC $block_sdc"
     exit 1
