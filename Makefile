@@ -83,6 +83,7 @@ include tools/tools.mk
 include tools/power_sim.mk
 include flow/power.mk
 include flow/trial.mk
+include tests/survivors.mk
 
 synthesis: $(NETLIST)
 
@@ -111,7 +112,7 @@ CI_LEVEL_TARGETS := function xcheck ci-flow floorplan-check-faults scan-shift sc
 .PHONY: ci-level
 ci-level: $(CI_LEVEL_TARGETS)
 
-ci: model-test
+ci: model-test survivors survivors-fault
 	@$(MAKE) --no-print-directory DESIGN=espalier_shp ci-level > $(BUILD)/ci_radius2.log 2>&1 & radius2=$$!; \
 	$(MAKE) --no-print-directory DESIGN=espalier_shp_radius3 ci-level > $(BUILD)/ci_radius3.log 2>&1 & radius3=$$!; \
 	failed=0; wait $$radius2 || failed=1; wait $$radius3 || failed=1; \
