@@ -830,9 +830,12 @@ Figures in this section are from run 023, the derivative's floorplan and
 placement (runs/023_radius3_floorplan.rst), on run 022's netlist of 38,229
 cells at commit 0d12a9c. Run 023 made nine placements (P1 to P9) and one of
 the fallback arrangement (F1). The figures are those of the kept placement,
-P9, where no other is named. The clock tree and routing are run 024's
-(runs/024_radius3_first_routed_layout.rst), and the power is sign-off's in
-run 025 (runs/025_release_3_0_first_signoff.rst).
+P9, where no other is named. The grid, clock tree, routing and power
+recovery are those of the closed layout of run 026
+(runs/026_radius3_closure.rst), which placed the same netlist again on its
+grid, and of the recovery measurement of run 027
+(runs/027_power_recovery_gain.rst). The power is sign-off's in run 025
+(runs/025_release_3_0_first_signoff.rst) where no later run is named.
 
 Size
 ~~~~
@@ -1050,16 +1053,22 @@ channel.
 The clock stage finds each column's channels by query. A channel is the gap
 between an MX SRAM and the next R0 SRAM above it, so the pair has none. On
 the derivative the trunk runs up the west margin to the south half-channel
-(y 367.8 um), east to the east column (x 835.2 um), north to the middle of
-its channel (y 730.7 um) and east to the middle of the sinks
-(x 1439.2 um). Where both columns have one channel at the same height, as at
-``RADIUS`` = 2, this is release 2.2's trunk. The flow's clock report
+(y 367.8 um), east along it to the middle of the east column's SRAMs
+(x 1227.4 um), north to the middle of that column's channel (y 730.7 um) and
+east to the middle of the sinks (x 1439.2 um). The window stack leaves the
+strip under the middle of SRAM 4 free between the bands of its two lanes
+(x 1173.6 to 1258.6 um), so the trunk's rise crosses no band there. Until
+run 026 the trunk rose at the east column's west edge (x 835.2 um), through
+the stack's west bands, where the global route was crowded (Routing). Where
+both columns have one channel at the same height, as at ``RADIUS`` = 2, the
+trunk is release 2.2's. The flow's clock report
 (``flow/clock_report.tcl``) holds the tree to at most 2.7 ns of insertion
-delay and at most 0.6 ns of skew over every ``clk`` sink, the six SRAM
-clock pins and the registers behind the gates included. On run 024's routed
-layout it gives 2.057 ns and 0.169 ns over 7,572 sinks, 2,492 of them behind
-237 clock gates. Release 2.2's trunk at y 730 um would have run through the
-pair, for an estimated 2.305 ns of insertion at the clock stage.
+delay and at most 0.6 ns of skew over every ``clk`` sink, the six SRAM clock
+pins and the registers behind the gates included. On run 026's routed layout
+it gives 2.095 ns and 0.220 ns over 7,572 sinks, 2,492 of them behind 237
+clock gates (run 024: 2.057 ns and 0.169 ns with the old rise). Release
+2.2's trunk at y 730 um would have run through the pair, for an estimated
+2.305 ns of insertion at the clock stage.
 
 Power grid and decap
 ~~~~~~~~~~~~~~~~~~~~
@@ -1069,6 +1078,23 @@ grid). Each of the six SRAMs gets its own Metal5 straps across its supply
 pins. On the derivative's core the stage gives 24 VDD and 24 VSS straps on
 TopMetal2, each from x = 10.08 to 2315.04 um, and 39 of each on TopMetal1
 (``9_place.def``).
+
+Each TopMetal1 strap has a via stack down to every Metal1 rail of its net
+that it crosses, and each stack takes 6 of the 17 upright tracks (Metal2 and
+Metal4) that the global router counts in its 7.2 um gcell (capacity 11
+against 17 in run 024's congestion report). The straps of both nets stand
+30 um apart, so four of them (x 830.08, 860.08, 890.08 and 920.08 um) cross
+the west bands of the window stack, where the west column's read words turn
+north and south into the stack's rows. On the derivative the grid stage
+removes the rail stacks in the box of ``GRID_RAIL_VIA_GAP``, from the west
+column's east edge (x 814.72 um) to the east edge of the stack's third band
+(x 937.44 um), over the height of the east column's channel (y 202.68 to
+1258.74 um). That takes out 554 stacks with their 3,324 vias and landing pads
+(``5_power_grid.log``). The straps themselves stay, with their vias to
+TopMetal2 and to the SRAMs' Metal5, and the rails in the box are fed along
+Metal1 from the stacks at x 950.08 um and beyond. Release 2.2 sets no box.
+The static drop of the derivative rose from 0.108% (run 025) to 0.169%
+(2.03 mV, run 026), against the 3% limit.
 
 The decap target follows the project's rule, four times the capacitance that
 the block switches a cycle, P / (V\ :sup:`2` f). The grid stage computes it
@@ -1200,15 +1226,73 @@ read into the read registers +9.3 ns. Hold with ideal clocks is +0.15 ns.
 Routing
 ~~~~~~~
 
-Routing follows release 2.2 (Routing), with one difference. After the clock
-tree the global route of the derivative leaves 6 tracks over its capacity
-(3 on Metal2, 3 on Metal4) in the window stack's westmost bands beside the
-pair, where the west column's read words and write data and the tracer's
-window copies cross the held-word block. Run 024 traces the cause and the
-placements that did not remove it. Until the stack is ordered so that this
-traffic does not cross the held-word block, the derivative's level sets
-``ROUTE_OVERFLOW_ALLOWED``, so that the global router finishes congested
-and leaves the overflow to the detailed router. The routing stage reports
-the tightest area at 96% of what the detailed router can fill, and the
-detailed route ends with no violation. The flow's final timing at 8.47 ns is
-+0.299 ns of setup at the slow corner and +0.072 ns of hold (shift, fast).
+Routing follows release 2.2 (Routing) with three settings of the derivative's
+level. Run 024's global route after the clock tree left 6 tracks over the
+capacity (Metal2 3, Metal4 3) in gcells at x 828 to 921 um and y 640 to
+748 um, the stack's west bands beside the pair. Run 026 read what took the
+upright tracks there, and each setting answers one cause:
+
+* The strap via stacks cut four gcell columns of the bands from 17 to 11
+  upright tracks. The grid stage removes them (Power grid and decap).
+* The trunk rose through the bands with its double-width wire. It now rises
+  under the middle of the east column (Clock trunk).
+* The clock nets after the tree took Metal2 in the bands (66 clock nets with
+  guides in the window of x 800 to 960 um, some with 10 to 17 Metal2 guides
+  each). ``ROUTE_CLOCK_BOTTOM`` puts clock nets on Metal3 to Metal5 in the
+  routing stage and the ECO rounds, which leaves Metal2 to the words.
+* The global router keeps 35% of Metal2 (adjustment 0.65), 5.25 of the 15
+  tracks of a gcell. In run 025's routed layout the detailed router filled
+  Metal2 in the west bands to 6.41 tracks at the 90th percentile of the
+  gcells (8.08 at the 99th, 9.16 at most), pin access included, with no
+  violation (``flow/track_fill.py``). ``ROUTE_METAL2_ADJUSTMENT`` sets the
+  derivative's adjustment to 0.6, which gives 6 whole tracks, at or below
+  that fill. Metal3 had no overflow and stays at 0.5.
+
+=========================================  ===========================  ===========================
+Global route after the tree                Run 024                      Run 026
+=========================================  ===========================  ===========================
+Overflow, first route                      6 (Metal2 3, Metal4 3)       0
+Overflow after the routing stage's repair  6                            0
+Metal2 usage                               31.4%                        27.5%
+Tightest area, of what the detailed        96% (after repair)           105%
+router can fill
+Detailed route                             0 violations                 0 violations
+=========================================  ===========================  ===========================
+
+The routing stage reads the overflow from the router's report and final
+table after the first route and after the incremental route of its repairs,
+and stops before detailed routing where a level does not allow overflow
+(``ROUTE_OVERFLOW_ALLOWED``, which no level now sets). The router alone goes
+on where the overflow fits the free tracks. With the flag unset, release
+2.2's routed layout is unchanged. On run 026's first layout with the new
+grid and trunk, but with release 2.2's Metal2 adjustment and clock layers,
+the routing stage stopped as it must (overflow in 3 gcells).
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After the tree and in the first routed ECO round the flow sizes down cells
+on paths with slack, to a setup margin that the level sets
+(``CTS_RECOVERY_MARGIN`` and ``ECO_RECOVERY_MARGIN``). Release 2.2 keeps
+0.3 and 0.2 ns. Run 027 measured what the recovery gains with sign-off's
+power check on layouts built with it left out (``POWER_RECOVERY=0``):
+
+==========================================  ===========  ===========  =========  ==============
+Layout                                      Recovery     Power (mW)   Gain       Setup (ns)
+==========================================  ===========  ===========  =========  ==============
+Derivative, 118 MHz (run 025's flow)        to 0.3, 0.2  68.840       0.158 mW   +0.299
+Derivative, 118 MHz                         off          68.998                  +1.861
+Derivative, 118 MHz                         to 1.1, 1.0  68.844       0.154 mW   +1.159
+Release 2.2, 148.5 MHz (run 020c)           to 0.3, 0.2  66.065       0.084 mW   +0.229
+Release 2.2, 148.5 MHz                      off          66.149                  +0.421
+==========================================  ===========  ===========  =========  ==============
+
+Nearly all of the gain is in the combinational group. On the derivative the
+last 0.86 ns of recovery gains 0.004 mW, less than the estimate leaves out
+(the activity comes from a run without cell delays). The derivative has no
+power goal, so its level keeps 1.1 ns after the tree and 1.0 ns in the ECO
+round, for the later ECOs and for the spread between builds. The resizer
+stops on its own short of the margin, so the slack target is read from the
+final slack. Run 026's layout ends at +1.015 ns of setup at the slow corner
+in sign-off, and the flow's final timing is +1.014 ns of setup and +0.062 ns
+of hold (shift, fast).
