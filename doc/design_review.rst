@@ -619,4 +619,5 @@ paths at 8.47 ns, the clock insertion and skew, the IR drop, the SRAM
 energies behind the 65 mW estimate, the existing faults at ``RADIUS`` = 3 and
 the lock. Whether CI stays within 20 minutes with the derivative's checks
 could not be shown from the plan. With them, CI took 3.7 minutes in a fresh
-clone at c617491 (runs/025).
+clone at c617491 (runs/025), and 5 minutes with the survivor proofs at
+7e510d0 (runs/028).

@@ -416,10 +416,11 @@ clocks, resets, modes and port budgets of release 2.2 at 118 MHz, so the
 sections above hold for it except where this section says otherwise. It is a
 layout of its own, with an abstract and models of its own.
 
-The figures of this section are from the derivative's layout of run 025
-(final DEF sha256 01f48e1833b3ec1e...), whose sign-off passed in run 025.
-The hand-off views and the trial integration were built from that layout in
-run 026. Release 2.2's figures are those of its section.
+The figures of this section are from the derivative's closed layout (final
+DEF sha256 257f39681811f2b0...), whose recorded sign-off passed in run 028.
+The hand-off views, their checks and the trial integration were built from
+that layout in the same build. Release 2.2's figures are those of its
+section.
 
 Views
 ~~~~~
@@ -453,18 +454,18 @@ the SRAM read in the functional SDCs, which names the 360
 ``u_core.u_linebuf.read_word_q`` registers. The models keep release 2.2's
 250 (``func``) and 280 (``shift``) arcs.
 
-``make DESIGN=espalier_shp_radius3 view-checks`` passed in run 026. Every
+``make DESIGN=espalier_shp_radius3 view-checks`` passed in run 028. Every
 hand-off SDC gave the worst setup and hold of its mode and corner in the
-derivative's sign-off run within 0.3 ps, against a limit of 1% of the period.
+derivative's sign-off run within 0.6 ps, against a limit of 1% of the period.
 The six models read back without a warning, and the abstract passed the LEF
 check. ``make DESIGN=espalier_shp_radius3 view-check-faults`` saw each check
 fail on its broken input: a sign-off figure moved by 2% of the period or
 left out, the SDCs against release 2.2's 118 MHz run (func at slow: setup
-+0.299 against +1.965 ns), the ``psel`` pin of a model without its
++1.015 against +1.965 ns), the ``psel`` pin of a model without its
 capacitance, and an abstract with a pin on Metal2, Metal5 open or the
 supply straps closed. Release 2.2's run has the same period, so only the
 slack tells the two layouts apart there. At hold the two layouts differ by
-less than the limit (func at slow: +0.259 against +0.255 ns), so the check
+less than the limit (func at slow: +0.263 against +0.255 ns), so the check
 tells them apart by setup alone. The derivative has no Liberty comparison, so
 the faults of that comparison are run for release 2.2 only.
 
@@ -476,7 +477,7 @@ The derivative keeps release 2.2's rule for the outline (52% utilization,
 keep their edges, layers and size (0.20 by 0.72 um) and the abstract keeps
 its 151 signal pins. The abstract has 55 obstructions, because TopMetal2 is
 cut at more straps. Coordinates are pin centres from the block's lower left
-corner, from ``espalier_shp_radius3.lef`` of run 026:
+corner, from ``espalier_shp_radius3.lef`` of run 028:
 
 ==================================  ============================  ============================
 Item                                Release 2.2                   Derivative
@@ -514,15 +515,16 @@ VSS      24      21.34 + 60k, k = 0 to 23         2.2         10.08 to 2315.04
 VDD      24      51.34 + 60k, k = 0 to 23         2.2         10.08 to 2315.04
 =======  ======  ===============================  ==========  ======================
 
-Below them, in the routed layout of run 025 (``final.def``), the grid has 39
-TopMetal1 straps of each net, 2.2 um wide, at x = 20.08 + 60k um (VSS) and
-50.08 + 60k um (VDD), and one more VDD strap at x = 13.04 um in three pieces.
-Each crossing of a TopMetal1 and a TopMetal2 strap of one net has a TopVia2
-(926 on VDD, 936 on VSS). Each TopMetal1 strap has a via stack down to every
-Metal1 rail of its net that it crosses (5,236 on VDD and 5,408 on VSS). Over
-the window stack (x 837.12 to 1595.52 um, y 461.16 to 994.14 um) lie the 25
-TopMetal1 straps from x = 860.08 to 1580.08 um, with 71 stacks each within
-the stack's height (852 on VDD, 923 on VSS).
+Below them, the grid has 39 TopMetal1 straps of each net, 2.2 um wide, at
+x = 20.08 + 60k um (VSS) and 50.08 + 60k um (VDD), and one more VDD strap at
+x = 13.04 um in three pieces. Each crossing of a TopMetal1 and a TopMetal2
+strap of one net has a TopVia2. Each TopMetal1 strap has a via stack down to
+every Metal1 rail of its net that it crosses, except in the box from
+x = 814.72 to 937.44 um and y = 202.68 to 1258.74 um, over the window stack's
+west bands, where the four straps at x = 830.08 to 920.08 um have none (554
+stacks fewer than run 025's layout). The rails there are fed along Metal1
+from the stacks east and west of the box (physical plan, Derivative at
+RADIUS 3). The pins and the TopMetal2 straps are those of run 025.
 
 The trial integration joined all 24 straps of each net at both ends with
 the bridges of Power, and the connectivity check of both nets passed. Its
@@ -534,10 +536,10 @@ Clocks
 ~~~~~~
 
 The chip balances ``clk`` on the block's mean register arrival, which is
-later than release 2.2's by 363, 238 and 163 ps at slow, typical and fast.
-The ``pclk`` mean is 21, 20 and 17 ps earlier. The figures were taken from
+later than release 2.2's by 412, 261 and 176 ps at slow, typical and fast.
+The ``pclk`` mean is 15, 15 and 13 ps earlier. The figures were taken from
 the hand-off netlist and the SPEF of each corner by
-``flow/trial/clock_insertion.tcl``, without the variation derates (run 026).
+``flow/trial/clock_insertion.tcl``, without the variation derates (run 028).
 The ``clk`` registers include the 42 spare flops.
 
 .. list-table::
@@ -551,46 +553,48 @@ The ``clk`` registers include the 42 spare flops.
      - Spread (ns)
    * - ``clk``, 7,566 registers and 6 SRAM clock pins
      - slow, 1.08 V, 125 C
-     - 1.860
-     - 1.954
-     - 2.079
-     - 0.219
+     - 1.848
+     - 2.003
+     - 2.119
+     - 0.271
    * -
      - typical, 1.20 V, 25 C
-     - 1.194
-     - 1.259
-     - 1.329
-     - 0.135
+     - 1.185
+     - 1.282
+     - 1.359
+     - 0.174
    * -
      - fast, 1.32 V, -40 C
-     - 0.810
-     - 0.868
-     - 0.917
-     - 0.106
+     - 0.812
+     - 0.881
+     - 0.943
+     - 0.130
    * - ``pclk``, 943 registers
      - slow
-     - 0.992
-     - 1.108
-     - 1.202
-     - 0.210
+     - 0.994
+     - 1.114
+     - 1.198
+     - 0.205
    * -
      - typical
-     - 0.619
-     - 0.697
+     - 0.621
+     - 0.702
      - 0.759
-     - 0.140
+     - 0.139
    * -
      - fast
-     - 0.402
-     - 0.458
+     - 0.404
+     - 0.462
      - 0.503
-     - 0.101
+     - 0.099
 
-The mean of the ``clk`` registers alone is also 1.954, 1.259 and 0.868 ns,
-and the SRAM clock pins have a mean of 1.911, 1.225 and 0.843 ns. The flow's clock report on the
-final database gives an insertion delay of 2.057 ns and a skew of 0.169 ns
-for ``clk`` at slow over 7,572 sinks (run 025), within the specification's
-2.7 ns and 0.6 ns.
+The mean of the ``clk`` registers alone is also 2.003, 1.282 and 0.881 ns,
+and the SRAM clock pins have a mean of 1.962, 1.266 and 0.879 ns. The flow's
+clock report on the final database gives an insertion delay of 2.095 ns and
+a skew of 0.220 ns for ``clk`` at slow over 7,572 sinks (run 028), within the
+specification's 2.7 ns and 0.6 ns. The trunk rises under the middle of the
+east column since run 026, which made the tree 38 ps longer at its latest
+sink than in run 025.
 
 Function and registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -608,11 +612,11 @@ Address   Register  Release 2.2       Derivative
 The latency is 21 cycles at full rate, one more than release 2.2's, because
 the look-ahead takes two beats (specification, Derivative at RADIUS 3). At
 118 MHz that is 177.87 ns. The bench measured 21 cycles on every frame in the
-sign-off of run 025. A frame ends with three flush lines, against two at
+sign-off of run 028. A frame ends with three flush lines, against two at
 ``RADIUS`` = 2.
 
 The scan chains keep their clocks and the shift protocol. Their lengths in
-the run 025 layout (``scan_chains.tsv``) are:
+the run 028 layout (``scan_chains.tsv``) are:
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Chain      0       1       2       3       4       5       6       7
@@ -629,24 +633,24 @@ Power and decap
 
 The power is that of the sign-off power check on the workload (typical
 corner, activity of the routed netlist) at 118 MHz, from the ``report.json``
-of each level in run 025.
+of each level in run 028.
 
 ==================  ============  ============
 Group (mW)          2.2, 118      Derivative
 ==================  ============  ============
-Clock               8.252         10.684
-Sequential          29.545        38.872
-Combinational       8.867         11.214
+Clock               8.252         10.733
+Sequential          29.545        38.856
+Combinational       8.867         11.310
 Macro (SRAM)        6.059         8.070
-Total               52.722        68.840
+Total               52.722        68.969
 ==================  ============  ============
 
 The leakage, 0.049 mW, is part of the groups. The static drop with the pins
-as ideal supplies is 0.108% of the supply (run 025), which leaves 2.892% of
+as ideal supplies is 0.169% of the supply (run 028), which leaves 2.831% of
 the 3% limit for the chip's grid.
 
-The block carries 1619.6 pF of decoupling cells (43,102 sg13g2_decap_8 and
-4,998 sg13g2_decap_4), against 1.5 nF in release 2.2. The target is four
+The block carries 1619.6 pF of decoupling cells (42,980 sg13g2_decap_8 and
+5,240 sg13g2_decap_4), against 1.5 nF in release 2.2. The target is four
 times the capacitance that the block switches a cycle,
 4 x 68.8 mW / ((1.2 V)\ :sup:`2` x 118 MHz) = 1619.6 pF, from the power of
 run 025 (physical plan, Power grid and decap).
@@ -656,7 +660,7 @@ Trial integration
 
 ``make DESIGN=espalier_shp_radius3 trial`` placed the derivative from its
 hand-off folder in a top 300 um larger on every side, routed it and timed it
-at 118 MHz in both modes, and passed (run 026). Release 2.2's trial ran
+at 118 MHz in both modes, and passed (run 028). Release 2.2's trial ran
 beside it on its own hand-off folder, at both grades, and passed with the
 figures of its section again.
 
@@ -665,47 +669,46 @@ Figure                                          Release 2.2           Derivative
 ==============================================  ====================  ====================
 Router, check_drc markers, antennas             0, 0, 0               0, 0, 0
 VDD / VSS straps joined at both ends            20 of 20 / 21 of 21   24 of 24 / 24 of 24
-func at 118 MHz, slow: setup, hold (ns)         +2.071, +0.400        +1.711, +0.413
-func at 118 MHz, fast: setup, hold (ns)         +3.229, +0.141        +3.124, +0.132
-shift slow: setup, hold (ns)                    +23.401, +0.350       +24.085, +0.394
-shift fast: setup, hold (ns)                    +27.479, +0.123       +27.658, +0.108
+func at 118 MHz, slow: setup, hold (ns)         +2.071, +0.400        +1.468, +0.417
+func at 118 MHz, fast: setup, hold (ns)         +3.229, +0.141        +3.196, +0.136
+shift slow: setup, hold (ns)                    +23.401, +0.350       +23.631, +0.390
+shift fast: setup, hold (ns)                    +27.479, +0.123       +27.517, +0.106
 ==============================================  ====================  ====================
 
 The worst slack of the top's paths through each group of block pins, beside
-the block's own sign-off slack on the same ports (run 025), is:
+the block's own sign-off slack on the same ports (run 028), is:
 
 ==================  ======  ===============  ===============  ===============  ===============
 Pins                Corner  Setup, trial     Setup, sign-off  Hold, trial      Hold, sign-off
 ==================  ======  ===============  ===============  ===============  ===============
-``s_axis_*`` in     slow    +1.840           +1.795           +0.480           +0.354
-``s_axis_tready``   slow    +2.999           +2.959           +1.555           +1.439
-``m_axis_*`` out    slow    +3.122           +3.123           +0.473           +0.415
-``m_axis_tready``   slow    +1.711           +1.665           +0.581           +0.480
-APB in              slow    +5.085           +5.147           +0.413           +0.259
-APB out             slow    +9.782           +9.715           +0.414           +0.428
-``s_axis_*`` in     fast    +3.712           +3.693           +0.176           +0.119
-``s_axis_tready``   fast    +4.157           +4.146           +0.534           +0.490
-``m_axis_*`` out    fast    +3.649           +3.651           +0.182           +0.158
-``m_axis_tready``   fast    +3.124           +3.104           +0.183           +0.137
-APB in              fast    +8.658           +8.675           +0.132           +0.078
-APB out             fast    +10.376          +10.361          +0.166           +0.160
+``s_axis_*`` in     slow    +1.468           +1.419           +0.492           +0.366
+``s_axis_tready``   slow    +2.924           +2.882           +1.622           +1.503
+``m_axis_*`` out    slow    +3.140           +3.143           +0.471           +0.413
+``m_axis_tready``   slow    +1.928           +1.879           +0.583           +0.479
+APB in              slow    +4.631           +4.692           +0.418           +0.263
+APB out             slow    +9.794           +9.728           +0.417           +0.431
+``s_axis_*`` in     fast    +3.587           +3.567           +0.160           +0.101
+``s_axis_tready``   fast    +4.137           +4.124           +0.550           +0.507
+``m_axis_*`` out    fast    +3.674           +3.677           +0.163           +0.139
+``m_axis_tready``   fast    +3.196           +3.175           +0.203           +0.157
+APB in              fast    +8.517           +8.534           +0.136           +0.082
+APB out             fast    +10.379          +10.364          +0.168           +0.162
 ==================  ======  ===============  ===============  ===============  ===============
 
-The worst path at the top is ``m_axis_tready`` into the block at slow, as in
-release 2.2, and the worst hold is ``pwdata[19]`` at fast. In scan shift the
-worst setup is ``paddr[9]`` (+24.085 ns at slow) and the worst hold
-``scan_in[7]`` (+0.108 ns at fast), and the scan ports keep at least
-+27.455 ns of setup at slow. The resets are timed by their maximum delay
-only (+5.768 ns at slow).
+The worst path at the top is now ``s_axis_tvalid`` into the block at slow
+(+1.468 ns), where release 2.2's is ``m_axis_tready``. The derivative's
+``s_axis_*`` pins stand 466 um further north, and the block's own sign-off
+slack on them is +1.419 ns. The worst hold is ``pwdata[19]`` at fast. In
+scan shift the worst setup is ``paddr[7]`` (+23.631 ns at slow) and the
+worst hold ``scan_in[7]`` (+0.106 ns at fast). The resets are timed by their
+maximum delay only (+5.965 ns at slow).
 
 Not run
 ~~~~~~~
 
-The derivative's layout will change once more before its release, in its
-core strap vias and its clock trunk, with the same outline and pins. The
-strap and clock figures above are those of run 025's layout, and the views,
-their checks and the trial must be built again from the new layout by the
-same make targets. The trial of the derivative is not part of CI.
+The trial of the derivative is not part of CI. Its views and trial were not
+built on run 025's layout for the record, only in a scratch build, and the
+figures above replace those.
 
 Release 2.2
 -----------

@@ -12,33 +12,58 @@ Release run
 A release run starts from a fresh clone checked out at the release commit.
 ``build`` is made a link to an empty folder on a disk with room for the whole
 build, and HOME is an empty folder, so that nothing from an earlier build or
-session is read. For release 2.2 the commands are::
+session is read. The trial integration follows ``make signoff`` in the same
+build, from the hand-off folders it wrote. For release 3.0 the commands
+are::
 
     git clone <repository> espalier_shp
     cd espalier_shp
-    git checkout 1ed3d34
+    git checkout <release commit>
     ln -s <empty folder> build
     export HOME=$(mktemp -d)
-    make signoff SIGNOFF_ARGS="--release -j 7"
+    make signoff SIGNOFF_ARGS="--release -j 4"
+    make trial
+    make DESIGN=espalier_shp_radius3 trial
+
+For release 2.2 they were the first six lines, at commit 1ed3d34 and with
+``-j 7``, followed by ``make trial``.
 
 Release 3.0
 -----------
 
-Release 3.0 is in progress. It adds the level ``espalier_shp_radius3``, the
-design at ``RADIUS`` = 3 with six SRAMs on a layout of its own at 118 MHz
+Release 3.0 adds the level ``espalier_shp_radius3``, the design at
+``RADIUS`` = 3 with six SRAMs on a layout of its own at 118 MHz
 (specification, Derivative at RADIUS 3), beside release 2.2's two levels
 ``espalier_shp`` and ``espalier_shp_1080p120``. Their layout is release
-2.2's, which the head must rebuild byte for byte. The head does not yet build
-a signed-off release 3.0, whose release run is still to come, and release
-2.2 is still built from commit 1ed3d34. The first sign-off of all three
-levels gave SIGNOFF PASS (runs/025).
+2.2's, which the release commit rebuilds byte for byte (final DEF sha256
+b82bc6f13c4f04c9...), with its hand-off views.
 
-The derivative's RTL is frozen. ``rtl/`` last changed in commit 9288be6,
-which added the wrapper, and the core is release 2.2's at ``RADIUS`` = 3.
-Its routed layout meets 8.47 ns with +0.299 ns of setup and +0.072 ns of
-hold in the flow's final timing (runs/024), and every bench run passes at
-``RADIUS`` = 3 with a latency of 21 cycles and two pixels per clock. A later
-change of ``rtl/`` needs a reason from a report, a review or a failing test.
+Contents
+~~~~~~~~
+
+* The wrapper ``rtl/espalier_shp_radius3.sv``, which sets ``RADIUS`` to 3 on
+  the core instance ``u_core``. ``ID`` reads 0x5348_5003, and the latency is
+  21 cycles. The core is release 2.2's RTL, frozen since commit 170a100, and
+  ``rtl/`` last changed in commit 9288be6.
+* The derivative's cases (``tests/cases/radius3``), its design description
+  and its sign-off configuration with six faults.
+* Its layout from the same scripts: two SRAM columns with a back-to-back pair,
+  the window stack in the east column's channel, a clock trunk that rises
+  under the middle of the east column, straps without rail vias over the
+  window stack's west bands, clock nets above Metal2 and power recovery to
+  1.0 ns of setup (physical plan, Derivative at RADIUS 3). The global route
+  leaves no overflow.
+* Its hand-off views in ``build/radius3/handoff`` with their checks, and its
+  trial integration at 118 MHz (integration notes, Derivative at RADIUS 3).
+* Proofs of the mutant survivors (``make survivors``, tests/mutants).
+
+Sign-off
+~~~~~~~~
+
+Record run 028 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` at commit
+be410bc in a fresh clone, with the kit's extra DRC rules
+(runs/028_radius3_closure_signoff.rst). The release run 029 follows at the
+release commit with the commands above (runs/029_release_3_0.rst).
 
 Release 2.2
 -----------

@@ -415,6 +415,35 @@ own record of the last whole run.
      - derivative: 6 tracks at global route, left to the detailed router
      - 0
      - 719,831 um2 and 897,527 um2
+   * - 026
+     - RADIUS 3 derivative, scratch builds from the working tree
+     - global route after the tree, then final and GDS; sign-off ir, slack,
+       clocks, power and electrical
+     - +1.015 (sign-off), +1.014 (flow)
+     - 0
+     - +0.051
+     - 6 before, 0 after (first route and after the repairs)
+     - 0
+     - 898,107 um2
+   * - 027
+     - RADIUS 3 and release 2.2, recovery off, scratch builds
+     - final; sign-off power and slack
+     - +1.861 (derivative), +0.421 (148.5 MHz)
+     - 0
+     - +0.048, +0.063
+     - none
+     - not run
+     - not taken
+   * - 028
+     - all three levels, fresh clone at be410bc
+     - make signoff with --record and the extra DRC rules; SIGNOFF PASS on
+       every level, one own check failed (stale spare table, mended in 69bf077)
+     - +0.229 (148.5 MHz), +1.965 (118 MHz), +1.015 (derivative)
+     - 0
+     - +0.072 (RADIUS 2), +0.051 (derivative)
+     - none
+     - 0
+     - 719,831 um2 and 898,106 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -439,4 +468,7 @@ layout and records its sign-off, and run 021 is the release run.
 Runs 022 to 025 belong to release 3.0, which adds the derivative
 ``espalier_shp_radius3`` at RADIUS 3: run 022 is its first synthesis, run
 023 its floorplan and placement, run 024 its first routed layout and run 025
-the first sign-off of all three levels.
+the first sign-off of all three levels. Run 026 routes the derivative
+without global overflow, run 027 measures what power recovery gains at both
+radii, and run 028 is the recorded sign-off of the closed derivative beside
+release 2.2's levels.

@@ -51,18 +51,18 @@ espalier_shp_eco1,timed_endpoints,26871
 espalier_shp_eco1,wire_length_um,2.0513e+06
 espalier_shp_radius3,bench_latency_cycles,21
 espalier_shp_radius3,bench_pixels_per_cycle,2
-espalier_shp_radius3,cell_area_um2,897527
+espalier_shp_radius3,cell_area_um2,898106
 espalier_shp_radius3,core_area_um2,3.31956e+06
 espalier_shp_radius3,die_area_um2,3.40133e+06
 espalier_shp_radius3,excepted_endpoints,4956
 espalier_shp_radius3,exceptions,16
-espalier_shp_radius3,hold_slack_ns,0.053884
+espalier_shp_radius3,hold_slack_ns,0.050879
 espalier_shp_radius3,max_delays_ns,6.734
 espalier_shp_radius3,multicycles,3
 espalier_shp_radius3,period_ns,8.47
 espalier_shp_radius3,pixel_rate_mps,236.128
-espalier_shp_radius3,power_mw,68.8399
-espalier_shp_radius3,setup_slack_ns,0.298868
+espalier_shp_radius3,power_mw,68.969
+espalier_shp_radius3,setup_slack_ns,1.01486
 espalier_shp_radius3,synth_cells,38223
 espalier_shp_radius3,timed_endpoints,36584
-espalier_shp_radius3,wire_length_um,2.98119e+06
+espalier_shp_radius3,wire_length_um,3.00339e+06
