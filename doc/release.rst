@@ -61,9 +61,15 @@ Sign-off
 ~~~~~~~~
 
 Record run 028 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` at commit
-be410bc in a fresh clone, with the kit's extra DRC rules
-(runs/028_radius3_closure_signoff.rst). The release run 029 follows at the
-release commit with the commands above (runs/029_release_3_0.rst).
+be410bc in a fresh clone, with the kit's extra DRC rules. All three levels
+gave ``SIGNOFF PASS``, and every own check and view check passed but the
+derivative's spare table, which was stale and passed once commit 69bf077
+wrote it again (runs/028_radius3_closure_signoff.rst). Release 3.0 is commit
+1723353. The release run 029 is the commands above at that commit. All
+three levels gave ``SIGNOFF PASS`` at the release bars with nothing open,
+every own check and every check of both sets of hand-off views passed, and
+both trials passed. It rebuilt release 2.2's netlist and final DEF and run
+028's derivative DEF byte for byte (runs/029_release_3_0.rst).
 
 Release 2.2
 -----------
