@@ -67,3 +67,12 @@ The worst port of each trial is ``m_axis_tready`` at slow for release 2.2
 (+0.335 ns at 148.5 MHz, block sign-off +0.309 ns) and ``s_axis_tvalid`` at
 slow for the derivative (+1.468 ns, block sign-off +1.419 ns). Release 2.2's
 figures are those of run 021 again.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at 7469f3b, the head after this record, with an
+empty HOME, took 4 minutes 39 seconds of wall time::
+
+    CI took 4 minutes
+    19 passed, 0 failed
