@@ -314,7 +314,8 @@ finds a commit request pending, every beat is accepted and discarded with no
 stream-error event, and no frame is output. That frame takes the commit, and
 ``NO_CONFIG`` returns to 0. A commit that was taken but not finished is
 abandoned. A request still pending in ``pclk`` is taken at the next frame's
-first beat, and otherwise software must commit again, which it can tell from
+first beat (the specification, Resets, gives the few cycles after a take in
+which ``rst_n`` leaves it pending), and otherwise software must commit again, which it can tell from
 ``CTRL.COMMIT`` reading 0 while ``NO_CONFIG`` reads 1. The upscaler may
 therefore keep streaming through a pixel-domain reset, and the blender sees
 no output until software has committed a geometry.
@@ -329,7 +330,11 @@ given in the specification (Resets).
 ``test_mode`` bypasses both reset synchronizers. It is a static input and
 must be low in the functional mode, together with ``scan_en``. In scan shift
 both are high and both resets must be held released, because the bypass would
-otherwise clear the chains.
+otherwise clear the chains. With ``test_mode`` high and ``scan_en`` low the
+block works as in the functional mode, but both resets act without their
+synchronizers: ``s_axis_tready`` is high from the fourth rising edge of
+``clk`` after the release of ``rst_n``, not the sixth, and PREADY rises at the
+first rising edge of ``pclk`` after the release of ``presetn``.
 
 Test
 ----

@@ -113,8 +113,8 @@ Beats discarded while NO_CONFIG is 1 do not set TUSER_MISSING.
 Reset values: CTRL, FRAME_COUNT, STATUS bits 4:0 and MODE are zero after
 ``presetn``. ID and REVISION are constants, which no reset changes. STATUS
 bits 5 and 6 follow the pixel domain, and a read decoded at the first or
-second ``pclk`` edge after the APB domain leaves reset returns bit 5 as 1 and
-bit 6 as 0 (see the specification, Resets). ``presetn`` leaves
+second ``pclk`` edge after the APB domain leaves reset returns bit 5 as 1,
+bit 6 as 0 and CTRL.COMMIT as 1 (see the specification, Resets). ``presetn`` leaves
 the active copy of BYPASS as it is, so afterwards the mode in use is read from
 BYPASS_ACTIVE and not from MODE. ``rst_n`` resets the active copy to 0 and
 leaves MODE as it is. The other staged registers have no reset and must all
@@ -162,8 +162,16 @@ BYPASS waits to be taken                       still takes it, the active copy l
                                                configuration with 0
 ``rst_n`` during a pending commit              a taken commit is abandoned. A request
                                                still set in ``pclk`` is taken at the next
-                                               frame's first beat. Otherwise NO_CONFIG
-                                               stays 1 until software commits again
+                                               frame's first beat. ``rst_n`` within one
+                                               ``clk`` cycle and one ``pclk`` cycle of the
+                                               take (two ``pclk`` cycles when the first
+                                               edge misses the busy level) leaves the
+                                               request pending, and the next frame takes
+                                               it again. COMMIT, read from the third
+                                               ``pclk`` edge after ``rst_n`` (the fourth
+                                               when the first misses it), shows which.
+                                               Otherwise NO_CONFIG stays 1 until software
+                                               commits again
 ``rst_n`` with the stream running              ``s_axis_tready`` is low while ``rst_n`` is
                                                low and for the settle time after its
                                                release, at most 7 ``clk`` cycles: it is

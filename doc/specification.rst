@@ -46,14 +46,15 @@ Beats are placed by count. Line ends and frame ends follow from the geometry,
 and TUSER and TLAST are only checked against it:
 
 * A beat accepted outside a frame with TUSER low is discarded and sets
-  ``TUSER_MISSING``. Until the pixel domain has taken a commit after
-  ``rst_n``, every beat is discarded instead and sets no event (see Resets).
+  ``TUSER_MISSING``. A discarded beat sets no TLAST event. Until the pixel
+  domain has taken a commit after ``rst_n``, every beat is discarded instead
+  and sets no event (see Resets).
 * A beat accepted inside a frame with TUSER high, other than the frame's
   first, sets ``TUSER_EARLY``. The beat is held (``s_axis_tready`` low), the
   rest of the old frame is completed with fill beats, and the held beat then
-  starts the new frame. Each fill beat repeats the last accepted beat's
-  TDATA. The old frame's output is therefore complete, and the blender sees
-  whole frames.
+  starts the new frame. Each fill beat repeats the TDATA of the old frame's
+  last placed beat. The old frame's output is therefore complete, and the
+  blender sees whole frames.
 * TLAST high on a beat that is not the last of its line sets ``TLAST_EARLY``.
   TLAST low on a line's last beat sets ``TLAST_LATE``. In both cases the beat
   is taken as a normal pixel beat.
@@ -115,6 +116,9 @@ t2     256 ay > 171 ax      tan 33.75 degrees
 t3     256 ay > 383 ax      tan 56.25 degrees
 t4     256 ay > 1287 ax     tan 78.75 degrees
 =====  ===================  =========================
+
+The comparisons define the sectors, and their boundaries lie within 0.02
+degrees of the angles given.
 
 The sector then follows from the signs:
 
@@ -303,8 +307,11 @@ each SRAM is read once, and one SRAM is written:
   other SRAMs are idle in phase 1.
 * The read registers (``read_word_q``) capture the read words on the second
   clock edge after the read, whatever the steps between. The SRAM's clock to
-  ``A_DOUT`` at the slow corner, 6.42 ns, is longer than the 148.5 MHz period,
-  and ``A_DOUT`` changes only on a read, so the word is stable at that edge.
+  ``A_DOUT`` at the slow corner (6.31 to 6.73 ns over the tables of its slow
+  Liberty) is below the 148.5 MHz period of 6.734 ns, but with the 5% late
+  derate, the 0.25 ns setup uncertainty and the read register's setup time the
+  read path is longer than that period. ``A_DOUT`` changes only on a read, so
+  the word is stable at the second edge.
   The next read comes at least three edges after a read.
 * At the phase 0 step the captured words pass a rotation select that puts
   them back in line order, and move into the held words (``next_word_q``),
@@ -472,7 +479,9 @@ by writing 1 to ``CTRL.COMMIT``. The request is refused, with
 24 to 1920 or the staged height is outside 8 to 2047. An accepted request is
 a level that crosses into ``clk`` through a synchronizer.
 
-The pixel domain takes a pending request at the first beat of the next frame.
+The pixel domain takes a pending request at the first beat of the next frame,
+as that beat leaves the input register, after any fill beats or flush lines
+that it waits for.
 The geometry applies from that beat. A start-of-frame marker travels with the
 frame's first pixel pair, marked as taking the commit. The tracer loads its
 thresholds and the pass-through bit, the remap unit its table and the
@@ -523,7 +532,15 @@ through a four-phase handshake. The ``pclk`` side sets its write-one-to-clear
 status bit, or counts the frame, from the synchronized high level, not from an
 edge. Events that occur while their handshake is in progress are merged into
 one report. A frame lasts at least 96 cycles and the handshake about 20, so
-frames are never merged.
+frames are never merged while ``pclk`` runs. Frames that start while ``pclk``
+is stopped are counted as one.
+
+An event is raised at the ``clk`` edge at which its beat leaves the input
+register (``TUSER_EARLY`` one edge after its beat enters it), and the pending
+level rises at the next ``clk`` edge. With no handshake of that event in
+progress, the event shows in a read decoded at the fourth rising edge of
+``pclk`` after that ``clk`` edge, or the fifth when the first ``pclk`` edge
+misses it.
 
 ``STATUS.NO_CONFIG`` is not an event. It is the level of the pixel domain's
 configuration state, 1 from ``rst_n`` until the pixel domain has taken a
@@ -573,9 +590,18 @@ pass-through off), but no frame runs with them. The stream is therefore never
 framed with a geometry that software did not commit.
 
 A commit that was taken but not finished is abandoned. A request that is
-still pending in ``pclk`` is taken at the next frame's first beat. Otherwise
-software must commit again, which it can tell from ``CTRL.COMMIT`` reading 0
-while ``NO_CONFIG`` reads 1. Pending status events are dropped. The APB side
+still pending in ``pclk`` is taken at the next frame's first beat. After a
+take the request stays set in ``pclk`` until the pixel domain's busy level has
+crossed, so ``rst_n`` asserted after the take and before the first ``pclk``
+edge that follows the next ``clk`` edge leaves the request pending, and the
+next frame takes it again. That is within one ``clk`` cycle and one ``pclk``
+cycle of the take, or two ``pclk`` cycles when that edge misses the busy
+level. ``CTRL.COMMIT`` in a read decoded at the third rising edge of ``pclk``
+after the assertion of ``rst_n`` or later (the fourth when the first edge
+comes too close to the assertion) shows which: 1 while the request waits for
+the next frame, 0 once the commit is abandoned. In the second case software
+must commit again, which it can tell from ``CTRL.COMMIT`` reading 0 while
+``NO_CONFIG`` reads 1. Pending status events are dropped. The APB side
 keeps running and sees nothing but ``NO_CONFIG``, ``BYPASS_ACTIVE`` and the
 events that follow. A read decoded at the third rising edge of ``pclk`` after
 the assertion of ``rst_n``, or at a later one before the pixel domain has taken
@@ -593,22 +619,26 @@ held ``s_axis_tready`` low for 381,440 fill beats (3.23 ms), in every frame
 until software committed again.
 
 While ``presetn`` or its synchronized release is asserted the APB slave
-accepts no transfer: PREADY is low and PRDATA is zero. A transfer that starts
-then waits in its access phase and completes normally once the domain is out
-of reset. The status flags (bits 4:0), the frame count and the commit request
-are cleared. The staged registers have no reset and keep their values,
-except ``MODE``, which is cleared to 0. Software written for release 1.0 never
-writes ``MODE``, and the reset makes its commits sharpen.
-``STATUS.NO_CONFIG`` reads 1 after ``presetn`` until the pixel domain's level
-has crossed. A read decoded at the first or the second ``pclk`` edge after
-the domain leaves reset (the edge at which PREADY rises, and the next)
-returns it as 1 whatever the pixel domain's state, and a read decoded at a
-later edge returns the pixel domain's level. After ``presetn`` the commit
-reads as pending until the pixel domain's state has crossed, so a commit that
-the pixel domain is still loading cannot be followed by staged writes. The
-video path keeps running and sees nothing of it, apart from the effect on
-``MODE`` given below. A status event whose handshake was cut by the reset may
-be reported once more afterwards.
+accepts no transfer: PREADY is low and PRDATA is zero. PREADY rises at the
+third rising edge of ``pclk`` after the release of ``presetn``, or the fourth
+when the release misses the first. A transfer that starts then waits in its
+access phase and completes normally once the domain is out of reset. The
+status flags (bits 4:0), the frame count and the commit request are cleared.
+The staged registers have no reset and keep their values, except ``MODE``,
+which is cleared to 0. Software written for release 1.0 never writes ``MODE``,
+and the reset makes its commits sharpen. ``STATUS.NO_CONFIG`` reads 1 after
+``presetn`` until the pixel domain's level has crossed. A read decoded at the
+first or the second ``pclk`` edge after the domain leaves reset (the edge at
+which PREADY rises, and the next) returns it as 1 whatever the pixel domain's
+state, and a read decoded at a later edge returns the pixel domain's level.
+After ``presetn`` the commit reads as pending until the pixel domain's state
+has crossed, so a commit that the pixel domain is still loading cannot be
+followed by staged writes. ``CTRL.COMMIT`` reads 1 at the first and second
+edge after the domain leaves reset, as ``NO_CONFIG`` does. A staged write or
+commit decoded there, one that waited in its access phase through the reset
+included, completes with PSLVERR. The video path keeps running and sees
+nothing of it, apart from the effect on ``MODE`` given below. A status event
+whose handshake was cut by the reset may be reported once more afterwards.
 
 ``presetn`` alone does not change the active copy. Frames go on in the mode in
 use while ``MODE`` reads 0, and the next commit loads 0 unless ``MODE`` is
