@@ -60,7 +60,7 @@
       "+test=commits_eco1 +cases=tests/cases",
       "+test=flush +cases=tests/cases",
       "+test=errors +cases=tests/cases",
-      "+test=reset +cases=tests/cases",
+      "+test=reset,reset_pulses +cases=tests/cases",
       "+test=apb_reset +cases=tests/cases",
       "+test=random +seed=1 +cases=tests/cases",
       "+test=bypass_switch +cases=tests/cases",

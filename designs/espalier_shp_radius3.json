@@ -61,7 +61,7 @@
       "+test=commits_eco1 +cases=tests/cases/radius3",
       "+test=flush +cases=tests/cases/radius3",
       "+test=errors +cases=tests/cases/radius3",
-      "+test=reset +cases=tests/cases/radius3",
+      "+test=reset,reset_pulses +cases=tests/cases/radius3",
       "+test=apb_reset +cases=tests/cases/radius3",
       "+test=random +seed=1 +cases=tests/cases/radius3",
       "+test=bypass_switch +cases=tests/cases/radius3",

@@ -124,6 +124,7 @@ module espalier_shp_tb;
   int outcome_count [$];
   int outcome_base [$];
   string test_name;
+  string case_names [$];
   string case_folder;
   int seed;
   real period_ns;
@@ -134,6 +135,7 @@ module espalier_shp_tb;
   // bench state
   int cycle;
   int errors;
+  int case_first_error;
   bit finished;
   int step;
   int in_index;
@@ -206,11 +208,8 @@ module espalier_shp_tb;
       $display("further errors not shown");
   endtask
 
-  task automatic finish_bench();
+  task automatic report_case();
     real rate;
-    if (finished)
-      return;
-    finished = 1;
     if (measuring) begin
       if (measure_last_cycle <= measure_first_cycle)
         fail("pixel rate window never completed");
@@ -230,6 +229,15 @@ module espalier_shp_tb;
     $display("checked %0d of %0d output beats, accepted %0d of %0d input beats, %0d cycles",
              out_index, output_count, in_index, input_count, cycle);
     $display("m_axis_tuser and m_axis_tlast checked low in %0d cycles without a valid beat", empty_cycles);
+    if (case_names.size() > 1)
+      $display("case %s: %0d errors", test_name, errors - case_first_error);
+  endtask
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1;
+    report_case();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -749,11 +757,9 @@ module espalier_shp_tb;
     end
   endtask
 
-  initial begin
-    rst_n = 1'b1;
-    presetn = 1'b1;
+  // bench state at the start of a case
+  task automatic clear_state();
     scan_en = 1'b0;
-    test_mode = 1'b0;
     scan_in = 8'h0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = 20'h0;
@@ -766,8 +772,6 @@ module espalier_shp_tb;
     paddr = 12'h0;
     pwdata = 32'h0;
     cycle = 0;
-    errors = 0;
-    finished = 1'b0;
     step = 0;
     in_index = 0;
     send_limit = 0;
@@ -817,13 +821,13 @@ module espalier_shp_tb;
     input_count = 0;
     output_count = 0;
     cycle_limit = 200000;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    // the patched generator writes its cases into the patched copy of the tree, not into tests/cases
-    if (!$value$plusargs("cases=%s", case_folder))
-      case_folder = "build/eco2/src/tests/cases";
+    idle_after.delete();
+    accept_bound.delete();
+    accept_from.delete();
+    accept_wait = 0;
+    outcome_first.delete();
+    outcome_count.delete();
+    outcome_base.delete();
     random_in = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     random_out = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
     random_apb = 32'h0BAD_F00D ^ (32'(seed) * 32'hC2B2_AE35);
@@ -833,43 +837,106 @@ module espalier_shp_tb;
       random_out = 1;
     if (random_apb == 0)
       random_apb = 1;
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    $readmemh({case_folder, "/", test_name, "/script.hex"}, script);
-    $readmemh({case_folder, "/", test_name, "/input.hex"}, inputs);
-    $readmemh({case_folder, "/", test_name, "/output.hex"}, outputs);
-    if (script[0][63:56] !== OP_SIZES)
-      fail($sformatf("no case %s in %s", test_name, case_folder));
+  endtask
 
-    // both resets, asserted after time zero so that they act at once
-    #1;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    apb_idle();
-    repeat (3) @(posedge pclk);
-    #1;
-    presetn = 1'b1;
+  // a case that sets test_mode among its first commands has it from power-up
+  function automatic logic power_up_test_mode();
+    logic value;
+    value = 1'b0;
+    for (int pc = 1; pc < SCRIPT_DEPTH && script[pc][63:56] inside {OP_LIMIT, OP_TEST_MODE}; pc++) begin
+      if (script[pc][63:56] == OP_TEST_MODE)
+        value = script[pc][32];
+    end
+    return value;
+  endfunction
 
-    // the first read starts in the cycle in which presetn rises, so it waits in its access phase through the synchronized release
-    apb_aligned = 1'b1;
-    fork
-      begin
-        identity_check();
-        identity_checked = 1'b1;
-      end
-    join_none
-    repeat (4) @(posedge clk);
-    #1;
+  initial begin
+    string test_list;
+    int name_start;
     rst_n = 1'b1;
-    scan_first = scan_out;
-    scan_known = 1'b1;
-    wait (identity_checked);
+    presetn = 1'b1;
+    test_mode = 1'b0;
+    errors = 0;
+    finished = 1'b0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    clear_state();
 
-    run_script();
-    repeat (200) @(posedge clk);
-    if (out_index != output_count)
-      fail($sformatf("%0d of %0d output beats arrived", out_index, output_count));
-    if (in_index != input_count)
-      fail($sformatf("%0d of %0d input beats were accepted", in_index, input_count));
+    // several cases, named with commas, play in turn in one run
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    name_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        case_names.push_back(test_list.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
+    // the patched generator writes its cases into the patched copy of the tree, not into tests/cases
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "build/eco2/src/tests/cases";
+
+    foreach (case_names[index]) begin
+      // a later case starts from the start state, with its arrays cleared so that
+      // a shorter file leaves no entries of the case before
+      if (index > 0) begin
+        #1;
+        foreach (script[i])
+          script[i] = 'x;
+        for (int i = 0; i < INPUT_DEPTH; i++) begin
+          inputs[i] = 'x;
+          accepted_at[i] = 0;
+          offered_at[i] = 0;
+        end
+        foreach (outputs[i])
+          outputs[i] = 'x;
+        clear_state();
+      end
+      test_name = case_names[index];
+      case_first_error = errors;
+
+      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+      $readmemh({case_folder, "/", test_name, "/script.hex"}, script);
+      $readmemh({case_folder, "/", test_name, "/input.hex"}, inputs);
+      $readmemh({case_folder, "/", test_name, "/output.hex"}, outputs);
+      if (script[0][63:56] !== OP_SIZES)
+        fail($sformatf("no case %s in %s", test_name, case_folder));
+      test_mode = power_up_test_mode();
+
+      // both resets, asserted after time zero so that they act at once
+      #1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      apb_idle();
+      repeat (3) @(posedge pclk);
+      #1;
+      presetn = 1'b1;
+
+      // the first read starts in the cycle in which presetn rises, so it waits in its access phase through the synchronized release
+      apb_aligned = 1'b1;
+      fork
+        begin
+          identity_check();
+          identity_checked = 1'b1;
+        end
+      join_none
+      repeat (4) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      scan_first = scan_out;
+      scan_known = 1'b1;
+      wait (identity_checked);
+
+      run_script();
+      repeat (200) @(posedge clk);
+      if (out_index != output_count)
+        fail($sformatf("%0d of %0d output beats arrived", out_index, output_count));
+      if (in_index != input_count)
+        fail($sformatf("%0d of %0d input beats were accepted", in_index, input_count));
+      if (index < case_names.size() - 1)
+        report_case();
+    end
     finish_bench();
   end
 

@@ -95,6 +95,10 @@ SETTLE_CYCLES = 64
 READY_SETTLE_CYCLES = 6
 READY_SETTLE_BOUND = 7
 
+# with test_mode high the release bypasses the synchronizer, and s_axis_tready is
+# high from the fourth rising edge of clk after it
+READY_SETTLE_TEST_CYCLES = 4
+
 # presetn against a commit request at a frame start: cycles from the write of
 # CTRL.COMMIT to presetn, and offsets from presetn to the offer of the frame's first
 # beat (negative when presetn comes after it)
@@ -505,7 +509,7 @@ class Frame:
 
 
 class Case:
-    def __init__(self, name, limit, mode_register=False):
+    def __init__(self, name, limit, mode_register=False, test_mode=False):
         self.name = name
         # release 1.1 software, which stages MODE with the other registers
         self.mode_register = mode_register
@@ -526,6 +530,9 @@ class Case:
             # presetn at the start of the run clears MODE
             self.staged[REG_MODE] = 0
         self.command(OP_LIMIT, 0, limit)
+        # the bench reads this ahead of its power-up reset
+        if test_mode:
+            self.command(OP_TEST_MODE, 1)
 
     def command(self, op, a=0, b=0):
         self.script.append((op, a & 0xFFFFFF, b & 0xFFFFFFFF))
@@ -707,7 +714,7 @@ class Case:
     # resets
 
     def pixel_reset(self, intended=None, cut=0, retake=False, meanwhile=None, apb=None, hold=0, follow=None,
-                    offer=False, pulse=False):
+                    offer=False, pulse=False, one_edge=False):
         """Reset the pixel domain while the next beats of the frame are offered.
 
         intended is the whole frame that was started, and cut the number of its
@@ -716,7 +723,8 @@ class Case:
         list of beats offered from the first cycle after rst_n rises, while the
         output is watched for silence and s_axis_tready for its settle time.
         offer checks that the next beats added are offered from that cycle.
-        pulse makes the reset a pulse between two clk edges, for test_mode.
+        pulse makes the reset a pulse between two clk edges, and one_edge a pulse
+        over exactly one clk edge, both for test_mode.
         """
         frame = self.current if self.stream.in_frame else None
         accepted = len(self.inputs)
@@ -748,7 +756,8 @@ class Case:
             self.command(OP_RSTN_LOW, len(self.inputs), len(self.expected))
             if apb:
                 apb()
-            self.clks(4)
+            if not one_edge:
+                self.clks(4)
             if follow:
                 self.command(OP_QUIET, 1)
                 self.command(OP_READY_WATCH, 1, READY_SETTLE_BOUND | READY_SETTLE_CYCLES << 16)
@@ -1409,6 +1418,40 @@ def case_reset():
     return case
 
 
+def case_reset_pulses():
+    rng = random.Random(1201)
+    case = Case('reset_pulses', 40000, test_mode=True)
+    width, height = 24, 8
+    cfg = config(rng, width, height, table=random_table(rng))
+    start(case, rng, cfg)
+    case.mode(latency=True)
+
+    # rst_n pulses in test mode, over no clk edge and over exactly one, after two
+    # whole frames and the first beat of a third, all at full rate. The offsets
+    # from the edge that takes that beat span a line of 24 pixels, so that every
+    # phase of the word slot meets both kinds of pulse four times
+    for one_edge in (False, True):
+        for offset in range(width // 2):
+            case.frame(scene(width, height, rng))
+            case.frame(scene(width, height, rng))
+            intended = scene(width, height, rng)
+            case.frame(intended, count=1)
+            # the frame start may be dropped with the reset
+            case.count_low -= 1
+            case.pixel_reset(intended, width // 2 * height - 1, hold=offset, pulse=not one_edge, one_edge=one_edge)
+            case.command(OP_QUIET, 1)
+            case.command(OP_READY_WATCH, 1, READY_SETTLE_BOUND | READY_SETTLE_TEST_CYCLES << 16)
+            case.clks(SETTLE_CYCLES)
+            case.command(OP_READY_WATCH, 0)
+            case.read(REG_STATUS, case.status())
+            case.command(OP_QUIET, 0)
+            case.commit(cfg, rng)
+    case.frame(scene(width, height, rng))
+    case.check_status()
+    case.finish()
+    return case
+
+
 def case_apb_reset():
     rng = random.Random(808)
     case = Case('apb_reset', 40000)
@@ -1827,6 +1870,7 @@ CASES = {
     'errors': case_errors,
     'reset': case_reset,
     'apb_reset': case_apb_reset,
+    'reset_pulses': case_reset_pulses,
     'random': case_random,
     'commits_eco1': case_commits,
     'bypass_switch': case_bypass_switch,
