@@ -40,10 +40,12 @@ set_input_delay {*}$pixel_clock 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
 
 # sram read
-# The SRAM's clock-to-DOUT at the slow corner (6.42 ns) is longer than the pixel clock period
-# of the faster grade, so each read register takes DOUT on the second edge after its read.
-# No other read of that SRAM falls between, and DOUT changes only on a read. The assertion
-# capture_after_read in linebuf holds this in every bench run. Hold stays at the read edge.
+# The SRAM's clock-to-DOUT at the slow corner (6.31 to 6.73 ns in the kit's tables) is below
+# the 6.734 ns period of the faster grade, but with its 5% late derate, the 0.25 ns uncertainty
+# and the read register's setup time the read path is longer than that period. Each read
+# register therefore takes DOUT on the second edge after its read. No other read of that SRAM
+# falls between, and DOUT changes only on a read. The assertion capture_after_read in linebuf
+# holds this in every bench run. Hold stays at the read edge.
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "name == A_CLK"]
 set read_registers [get_pins ${core_path}u_linebuf.read_word_q*/D]
 set_multicycle_path 2 -setup -from $sram_clocks -to $read_registers

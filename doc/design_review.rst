@@ -371,8 +371,9 @@ kit. Its cases are numbered 21 to 27.
        after the read, after the next edge.
      - serious
      - The assertion ``capture_after_read`` in ``linebuf`` checks that every
-       capture comes exactly two edges after its own read, once per read,
-       with no other read of that SRAM between.
+       capture comes exactly two edges after a read, with no other read of
+       that SRAM between. A read whose capture an ``rst_n`` pulse has
+       cleared passes, since the reset empties the pipeline.
      - Sign-off fault ``capture_one_edge_early``: every bench run fails
        on the assertion (runs/012), and it failed the bench again in the
        release run 015b (faults 2 of 2). Sign-off's mutant runs are built

@@ -52,14 +52,16 @@ tree's 1.75 ns (PDVerse STA Mentor Guide, "Why is on-chip variation derating
 only meaningful once clocks are propagated?", Short Answer and Technical
 Explanation). The late launch is the skew of run 012a's tree.
 
-The SRAM's clock to ``A_DOUT`` at the slow corner is 6.42 ns at its lightest
-load and fastest clock slew (``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib``),
-and 6.74 ns with the derate, longer than the whole period. No placement can
-bring it within 6.48 ns less the register's setup, so the read registers
-capture ``A_DOUT`` on the second clock edge after the read (specification,
-Line buffers). The SDC gives the read a multicycle path of two for setup,
-with hold at the read edge, and the RTL assertion ``capture_after_read`` holds
-the schedule in every bench run.
+The SRAM's clock to ``A_DOUT`` at the slow corner is 6.31 ns falling and
+6.42 ns rising at its lightest load and fastest clock slew, and at most 6.73 ns
+over the tables (``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib``),
+which is below the period. With the derate it is 6.62 ns at the least, more
+than the 6.48 ns that remain after the uncertainty, before the register's
+setup of 0.34 ns is counted. No placement can bring it within that, so the
+read registers capture ``A_DOUT`` on the second clock edge after the read
+(specification, Line buffers). The SDC gives the read a multicycle path of two
+for setup, with hold at the read edge, and the RTL assertion
+``capture_after_read`` holds the schedule in every bench run.
 
 The port budgets count from the mean clock arrival at the registers.
 ``m_axis_*`` has an output delay of 4.2 ns, which leaves

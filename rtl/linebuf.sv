@@ -95,9 +95,10 @@ module linebuf #(
   assign read = beat_step && (phase == 2'd0);
   assign write = beat_step && (phase == 2'd1);
 
-  // The SRAM's clock-to-DOUT exceeds a period at the slow corner, so each read word is
-  // captured on exactly the second edge after its read, whatever the steps in between.
-  // The SDC's two-cycle path to read_word_q rests on this and on capture_after_read.
+  // At the slow corner the SRAM read with its derate, the uncertainty and the register's
+  // setup is longer than the 148.5 MHz period, so each read word is captured on exactly the
+  // second edge after its read, whatever the steps in between. The SDC's two-cycle path to
+  // read_word_q rests on this and on capture_after_read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay_q <= 1'b0;
@@ -184,9 +185,11 @@ module linebuf #(
                       ? (write_address_q < read_address)
                       : (INDEX'(k) == rotate(read_rotation_q, (read_address == 9'd0) ? 1 : 0))));
 
-    // every capture comes exactly two edges after its own read, with no read between
+    // Every capture comes exactly two edges after a read, with no read between. The check
+    // is one-sided because an rst_n pulse in test mode can clear a pending capture without
+    // covering an edge, and $past still holds the read from before it.
     capture_after_read: assert property (@(posedge clk) disable iff (!rst_n)
-      (capture[k] == $past(read, 2)) && !(capture[k] && $past(read, 1)));
+      capture[k] |-> $past(read, 2) && !$past(read, 1));
 
     sram_512x64 u_sram (
       .clk        (clk),
