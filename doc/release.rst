@@ -13,7 +13,7 @@ A release run starts from a fresh clone checked out at the release commit.
 ``build`` is made a link to an empty folder on a disk with room for the whole
 build, and HOME is an empty folder, so that nothing from an earlier build or
 session is read. The trial integration follows ``make signoff`` in the same
-build, from the hand-off folders it wrote. For release 3.0 the commands
+build, from the hand-off folders it wrote. For release 3.1 the commands
 are::
 
     git clone <repository> espalier_shp
@@ -25,8 +25,45 @@ are::
     make trial
     make DESIGN=espalier_shp_radius3 trial
 
-For release 2.2 they were the first six lines, at commit 1ed3d34 and with
-``-j 7``, followed by ``make trial``.
+For release 3.0 they were the same at commit 1723353. For release 2.2 they
+were the first six lines, at commit 1ed3d34 and with ``-j 7``, followed by
+``make trial``.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's three levels, netlists and layouts, which it
+rebuilds byte for byte: the RADIUS 2 netlist (sha256 7877fd3e...) and final
+DEF (b82bc6f13c4f04c9...), and the derivative's netlist (506991d4...) and
+final DEF (257f39681811f2b0...).
+
+Contents
+~~~~~~~~
+
+* The line buffer's assertion ``capture_after_read`` is one-sided: a capture
+  must come exactly two edges after a read, with no read between. The
+  two-sided form failed after an ``rst_n`` pulse in test mode, which clears a
+  pending capture while ``$past`` still holds the read from before it.
+* The bench case ``reset_pulses`` plays ``rst_n`` pulses over no ``clk``
+  edge and over exactly one, with ``test_mode`` high from power-up, at every
+  phase of the word slot with frames streaming. It runs after ``reset`` in
+  one bench run, so each level keeps twelve runs.
+* The comments on the SRAM read's two-cycle path and the specification,
+  interface description and integration notes state true reasons and the
+  figures that were missing (Line buffers, Configuration and commit, Status,
+  Resets, and Resets and test mode).
+* The files of the ECO releases 1.1 and 2.1 are back in ``eco/``, outside the
+  build and CI (eco/README.rst).
+
+Sign-off
+~~~~~~~~
+
+Record run 030 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` at commit
+2d10bc4 in a fresh clone, with the kit's extra DRC rules
+(runs/030_reset_pulses_signoff.rst). All three levels gave ``SIGNOFF
+PASS``, every own check and every check of both sets of hand-off views
+passed, and the run rebuilt release 3.0's netlists and final DEFs byte for
+byte. The release run 031 is the commands above at the release commit.
 
 Release 3.0
 -----------
