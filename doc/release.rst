@@ -63,7 +63,12 @@ Record run 030 is ``make signoff SIGNOFF_ARGS="--record -j 4"`` at commit
 (runs/030_reset_pulses_signoff.rst). All three levels gave ``SIGNOFF
 PASS``, every own check and every check of both sets of hand-off views
 passed, and the run rebuilt release 3.0's netlists and final DEFs byte for
-byte. The release run 031 is the commands above at the release commit.
+byte. Release 3.1 is commit a5e90fa. The release run 031 is the commands
+above at that commit. All three levels gave ``SIGNOFF PASS`` at the release
+bars with nothing open, every own check and every check of both sets of
+hand-off views passed, both trials passed with release 3.0's figures, and
+the netlists and final DEFs were release 3.0's byte for byte
+(runs/031_release_3_1.rst).
 
 Release 3.0
 -----------

@@ -465,6 +465,16 @@ own record of the last whole run.
      - none
      - 0
      - 719,831 um2 and 898,106 um2
+   * - 031
+     - all three levels, fresh clone at a5e90fa (release 3.1)
+     - make signoff with --release, then both trials; SIGNOFF PASS on every
+       level, every own and view check passing, both trials passing
+     - +0.229 (148.5 MHz), +1.965 (118 MHz), +1.015 (derivative)
+     - 0
+     - +0.072 (RADIUS 2), +0.051 (derivative)
+     - none
+     - 0 (extra rules not run at the release bars)
+     - 719,831 um2 and 898,106 um2
 
 The placement runs of RADIUS 3 and 2 are described in the physical plan
 (doc/physical.rst). At RADIUS 3 the worst placed paths ran from the border
@@ -492,7 +502,7 @@ Runs 022 to 025 belong to release 3.0, which adds the derivative
 the first sign-off of all three levels. Run 026 routes the derivative
 without global overflow, run 027 measures what power recovery gains at both
 radii, run 028 is the recorded sign-off of the closed derivative beside
-release 2.2's levels, and run 029 is the release run of release 3.0. Run
-030 belongs to release 3.1, release 3.0 with the one-sided capture check
-and the bench run of ``rst_n`` pulses in test mode: it is the recorded
-sign-off of all three levels.
+release 2.2's levels, and run 029 is the release run of release 3.0. Runs
+030 and 031 belong to release 3.1, release 3.0 with the one-sided capture
+check and the bench run of ``rst_n`` pulses in test mode. Run 030 is the
+recorded sign-off of all three levels, and run 031 the release run.
