@@ -55,3 +55,14 @@ func fast: worst hold     +0.141              +0.141              +0.136
 The worst port is ``m_axis_tready`` at slow for release 2.2 (+0.335 ns at
 148.5 MHz, block sign-off +0.309 ns) and ``video_in`` (``s_axis_tvalid``) at
 slow for the derivative (+1.468 ns, block sign-off +1.419 ns).
+
+CI
+--
+
+``.ci/run`` in a fresh clone at 51945bf, the head after this record, with an
+empty HOME and nothing else running, took 8 minutes of wall time, against
+4.6 minutes at 7469f3b; the bench's chained reset run and the sign-off
+command's own steps took longer, as in the release run::
+
+    CI took 8 minutes
+    19 passed, 0 failed
