@@ -23,10 +23,9 @@ and every own check and every check of both sets of hand-off views passed
 The ``record`` check of each level passed, so every figure equals run 030's
 record, which equals release 3.0's. The release bars leave out the kit's
 extra DRC rules above 10,000 cells; run 030 ran them on the same layouts
-with no marker. The run took longer than run 029's 24 minutes on the same
-machine kind with the same layouts; the bench runs now include
-``reset_pulses``, and the sign-off command's own steps took longer
-throughout.
+with no marker. The run took longer than run 029's 24 minutes with the same
+layouts. The new bench case adds well under a second to each simulation, and
+the cause of the rest was not analysed.
 
 ================================  ==========================================
 Output                            sha256
@@ -61,8 +60,8 @@ CI
 
 ``.ci/run`` in a fresh clone at 51945bf, the head after this record, with an
 empty HOME and nothing else running, took 8 minutes of wall time, against
-4.6 minutes at 7469f3b; the bench's chained reset run and the sign-off
-command's own steps took longer, as in the release run::
+4.6 minutes at 7469f3b. As for the release run, the cause was not
+analysed::
 
     CI took 8 minutes
     19 passed, 0 failed
