@@ -162,14 +162,15 @@ BYPASS waits to be taken                       still takes it, the active copy l
                                                configuration with 0
 ``rst_n`` during a pending commit              a taken commit is abandoned. A request
                                                still set in ``pclk`` is taken at the next
-                                               frame's first beat. ``rst_n`` within one
-                                               ``clk`` cycle and one ``pclk`` cycle of the
-                                               take (two ``pclk`` cycles when the first
-                                               edge misses the busy level) leaves the
-                                               request pending, and the next frame takes
-                                               it again. COMMIT, read from the third
-                                               ``pclk`` edge after ``rst_n`` (the fourth
-                                               when the first misses it), shows which.
+                                               frame's first beat. ``rst_n`` after the
+                                               take and before the first ``pclk`` edge
+                                               that follows the next ``clk`` edge leaves
+                                               the request pending, and the next frame
+                                               takes it again (the specification, Resets,
+                                               bounds this window). COMMIT, read from
+                                               the third ``pclk`` edge after ``rst_n``
+                                               (the fourth when the first misses it),
+                                               shows which.
                                                Otherwise NO_CONFIG stays 1 until software
                                                commits again
 ``rst_n`` with the stream running              ``s_axis_tready`` is low while ``rst_n`` is
